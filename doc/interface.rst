@@ -12,52 +12,52 @@ Admiralty-BWR interface specification
 Every port is registered next to its pin. Budgets count from the mean clock
 arrival at the port registers. The ports are listed in the following table.
 
-===================  =====  ====  =========  ======================================================
-Port                 Dir    Edge  Clock      Function
-===================  =====  ====  =========  ======================================================
-clk_ln               in     W     -          line clock, 1036.8 MHz (ADC parallel clock)
-rst_ln_n             in     W     async      reset of clk_ln and clk_cfg logic, active low
-adc_data[287:0]      in     W     clk_ln     48 samples, lane i in [6i+5:6i], lane 0 first in time
-adc_valid            in     W     clk_ln     samples present
-vga_code[5:0]        out    W     clk_ln     AFE VGA code, 0.5 dB a step; 32 after reset
-vga_update           out    W     clk_ln     one-cycle pulse in the cycle vga_code takes a new value
-fec_hard[47:0]       out    E     clk_ln     hard decision per lane, 0 when fec_valid = 0
-fec_soft[143:0]      out    E     clk_ln     soft value per lane in [3i+2:3i], 0 when fec_valid = 0
-fec_valid            out    E     clk_ln     decisions present
-fec_sob              out    E     clk_ln     first cycle of a burst
-fec_eob              out    E     clk_ln     last cycle of a burst
-fec_rate25           out    E     clk_ln     25G burst
-cfg_sync             in     E     clk_ln     rising edge sets clk_cfg phase and line time 0
-clk_mac              in     E     -          MAC clock, 311.04 MHz, asynchronous
-rst_mac_n            in     E     async      reset of clk_mac logic, active low
-mac_desc_data[31:0]  in     E     clk_mac    descriptor word
-mac_desc_valid       in     E     clk_mac    descriptor word valid
-mac_desc_ready       out    E     clk_mac    descriptor word accepted when valid and ready
-mac_status_data[31:0] out   E     clk_mac    status word
-mac_status_valid     out    E     clk_mac    one-cycle pulse per status word, no back-pressure
-axi_awaddr[11:0]     in     E     clk_cfg    AXI4-Lite write address (byte address)
-axi_awvalid          in     E     clk_cfg
-axi_awready          out    E     clk_cfg
-axi_wdata[31:0]      in     E     clk_cfg
-axi_wstrb[3:0]       in     E     clk_cfg    byte strobes, honoured per byte
-axi_wvalid           in     E     clk_cfg
-axi_wready           out    E     clk_cfg
-axi_bresp[1:0]       out    E     clk_cfg    OKAY (0) or SLVERR (2)
-axi_bvalid           out    E     clk_cfg
-axi_bready           in     E     clk_cfg
-axi_araddr[11:0]     in     E     clk_cfg    AXI4-Lite read address (byte address)
-axi_arvalid          in     E     clk_cfg
-axi_arready          out    E     clk_cfg
-axi_rdata[31:0]      out    E     clk_cfg
-axi_rresp[1:0]       out    E     clk_cfg    OKAY (0) or SLVERR (2)
-axi_rvalid           out    E     clk_cfg
-axi_rready           in     E     clk_cfg
-clk_shift            in     W     -          scan shift clock, 100 MHz
-test_mode            in     W     static     1 in shift mode
-scan_en              in     W     clk_shift  scan enable
-scan_in[15:0]        in     W     clk_shift  chain inputs
-scan_out[15:0]       out    E     clk_shift  chain outputs (0 in the RTL)
-===================  =====  ====  =========  ======================================================
+=====================  =====  ====  =========  ======================================================
+Port                   Dir    Edge  Clock      Function
+=====================  =====  ====  =========  ======================================================
+clk_ln                 in     W     -          line clock, 1036.8 MHz (ADC parallel clock)
+rst_ln_n               in     W     async      reset of clk_ln and clk_cfg logic, active low
+adc_data[287:0]        in     W     clk_ln     48 samples, lane i in [6i+5:6i], lane 0 first in time
+adc_valid              in     W     clk_ln     samples present
+vga_code[5:0]          out    W     clk_ln     AFE VGA code, 0.5 dB a step; 32 after reset
+vga_update             out    W     clk_ln     one-cycle pulse in the cycle vga_code takes a new value
+fec_hard[47:0]         out    E     clk_ln     hard decision per lane, 0 when fec_valid = 0
+fec_soft[143:0]        out    E     clk_ln     soft value per lane in [3i+2:3i], 0 when fec_valid = 0
+fec_valid              out    E     clk_ln     decisions present
+fec_sob                out    E     clk_ln     first cycle of a burst
+fec_eob                out    E     clk_ln     last cycle of a burst
+fec_rate25             out    E     clk_ln     25G burst
+cfg_sync               in     E     clk_ln     rising edge sets clk_cfg phase and line time 0
+clk_mac                in     E     -          MAC clock, 311.04 MHz, asynchronous
+rst_mac_n              in     E     async      reset of clk_mac logic, active low
+mac_desc_data[31:0]    in     E     clk_mac    descriptor word
+mac_desc_valid         in     E     clk_mac    descriptor word valid
+mac_desc_ready         out    E     clk_mac    descriptor word accepted when valid and ready
+mac_status_data[31:0]  out    E     clk_mac    status word
+mac_status_valid       out    E     clk_mac    one-cycle pulse per status word, no back-pressure
+axi_awaddr[11:0]       in     E     clk_cfg    AXI4-Lite write address (byte address)
+axi_awvalid            in     E     clk_cfg
+axi_awready            out    E     clk_cfg
+axi_wdata[31:0]        in     E     clk_cfg
+axi_wstrb[3:0]         in     E     clk_cfg    byte strobes, honoured per byte
+axi_wvalid             in     E     clk_cfg
+axi_wready             out    E     clk_cfg
+axi_bresp[1:0]         out    E     clk_cfg    OKAY (0) or SLVERR (2)
+axi_bvalid             out    E     clk_cfg
+axi_bready             in     E     clk_cfg
+axi_araddr[11:0]       in     E     clk_cfg    AXI4-Lite read address (byte address)
+axi_arvalid            in     E     clk_cfg
+axi_arready            out    E     clk_cfg
+axi_rdata[31:0]        out    E     clk_cfg
+axi_rresp[1:0]         out    E     clk_cfg    OKAY (0) or SLVERR (2)
+axi_rvalid             out    E     clk_cfg
+axi_rready             in     E     clk_cfg
+clk_shift              in     W     -          scan shift clock, 100 MHz
+test_mode              in     W     static     1 in shift mode
+scan_en                in     W     clk_shift  scan enable
+scan_in[15:0]          in     W     clk_shift  chain inputs
+scan_out[15:0]         out    E     clk_shift  chain outputs (0 in the RTL)
+=====================  =====  ====  =========  ======================================================
 
 2 Descriptor and status words
 =============================
@@ -102,29 +102,29 @@ Registers are 32 bits, on the AXI4-Lite port in clk_cfg. Address bits [1:0]
 are ignored. An address outside the map reads 0 and answers SLVERR, and a
 write there is ignored with SLVERR. The map is listed below.
 
-======  =============  ====  ======================================================  ===========
-Offset  Name           Type  Fields                                                  Reset
-======  =============  ====  ======================================================  ===========
-0x000   ID             RO    block identifier                                        0x42575201
-0x004   GAIN_WINDOW    RW    [9:0] histogram window in cycles (under 16 taken as 16)  64
-0x008   GAIN_TARGET    RW    [7:0] percentile P, [12:8] target bin Tg,               0x0008_18E6
+======  =============  ====  ==========================================================  ===========
+Offset  Name           Type  Fields                                                      Reset
+======  =============  ====  ==========================================================  ===========
+0x000   ID             RO    block identifier                                            0x42575201
+0x004   GAIN_WINDOW    RW    [9:0] histogram window in cycles (under 16 taken as 16)     64
+0x008   GAIN_TARGET    RW    [7:0] percentile P, [12:8] target bin Tg,                   0x0008_18E6
                              [21:16] afe_delay D_afe
-0x00C   LMS_CTRL       RW    [0] LMS enable, [7:4] step shift mu,                    0x0000_40A1
+0x00C   LMS_CTRL       RW    [0] LMS enable, [7:4] step shift mu,                        0x0000_40A1
                              [14:8] target level TGT (quarter LSBs)
-0x010   COEF0          RW    [9:0] initial coefficient of tap 0                      0
-0x014   COEF1          RW    [9:0] initial coefficient of tap 1                      256 (K >= 3)
-0x018   COEF2          RW    [9:0] initial coefficient of tap 2 (K >= 3)             0
-0x01C   COEF3          RW    [9:0] initial coefficient of tap 3 (K = 4)              0
-0x020   SOFT_THRESH    RW    [7:0] t1, [15:8] t2, [23:16] t3 (quarter LSBs)          0x0040_2010
-0x030   BURST_COUNT    RO    bursts started since reset, wraps                       0
-0x034   NODESC_COUNT   RC    cycles with samples without a descriptor, saturates;    0
+0x010   COEF0          RW    [9:0] initial coefficient of tap 0                          0
+0x014   COEF1          RW    [9:0] initial coefficient of tap 1                          256 (K >= 3)
+0x018   COEF2          RW    [9:0] initial coefficient of tap 2 (K >= 3)                 0
+0x01C   COEF3          RW    [9:0] initial coefficient of tap 3 (K = 4)                  0
+0x020   SOFT_THRESH    RW    [7:0] t1, [15:8] t2, [23:16] t3 (quarter LSBs)              0x0040_2010
+0x030   BURST_COUNT    RO    bursts started since reset, wraps                           0
+0x034   NODESC_COUNT   RC    cycles with samples without a descriptor, saturates;        0
                              a write of any value clears it
-0x038   NOBURST_COUNT  RO    descriptors retired as "no burst", wraps                0
-0x03C   STATUS_DROP    RO    status words lost to a full status FIFO, wraps          0
-0x040   LAST_GAIN      RO    [5:0] last VGA code, [15:8] last trim,                  0
+0x038   NOBURST_COUNT  RO    descriptors retired as "no burst", wraps                    0
+0x03C   STATUS_DROP    RO    status words lost to a full status FIFO, wraps              0
+0x040   LAST_GAIN      RO    [5:0] last VGA code, [15:8] last trim,                      0
                              [16] last pair phase
-0x044   DESC_DROP      RO    descriptor words discarded by framing, wraps            0
-======  =============  ====  ======================================================  ===========
+0x044   DESC_DROP      RO    descriptor words discarded by framing, wraps                0
+======  =============  ====  ==========================================================  ===========
 
 With K = 2, COEF0 is the main tap (reset 256) and COEF1 the post tap (reset 0).
 Coefficient registers of taps beyond K read 0 and answer SLVERR.

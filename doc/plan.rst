@@ -40,7 +40,7 @@ Operator           Meaning
 ``a >>> n``        arithmetic shift right (floor division by 2^n)
 ``sat_w(a)``       clamp to the w-bit two's complement range
 ``sgn(a)``         1 when a < 0, else 0 (the sign bit)
-``|a|``            magnitude; the magnitude of -2^(w-1) is 2^(w-1)
+``abs(a)``            magnitude; the magnitude of -2^(w-1) is 2^(w-1)
 =================  ==============================================================
 
 3 Bursts and the burst timer
@@ -115,17 +115,17 @@ overlap only when bursts start at least 160 cycles apart (section 5.4).
 
 Each cycle's samples carry these side bits through the pipeline.
 
-==========  =====  ==============================================================
-Bit         Name   Meaning
-==========  =====  ==============================================================
-0           valid  part of a burst
-1           sob    first cycle of the burst
-2           eob    last cycle of the burst
-3           rate25 25G burst (each bit sampled twice)
-5:4         bnum   burst number
-6           mark   gain-trim marker: first cycle under the new VGA code
-7           -      0
-==========  =====  ==============================================================
+==========  ======  ==============================================================
+Bit         Name    Meaning
+==========  ======  ==============================================================
+0           valid   part of a burst
+1           sob     first cycle of the burst
+2           eob     last cycle of the burst
+3           rate25  25G burst (each bit sampled twice)
+5:4         bnum    burst number
+6           mark    gain-trim marker, first cycle under the new VGA code
+7           \-      0
+==========  ======  ==============================================================
 
 Data of a cycle with valid = 0 is 0 wherever it is used (section 5 and 6).
 
@@ -146,7 +146,7 @@ completes within two clk_cfg cycles of an arm and that arm is free.
 -----------------------
 
 In each burst cycle, lanes 8g to 8g+7 form group g (g = 0..5). The group's peak
-is min(31, max |x|) over its eight samples. A 32-bin histogram counts the six
+is min(31, max abs(x)) over its eight samples. A 32-bin histogram counts the six
 peaks of each cycle over the *window*: the burst cycles k0 to
 kw = min(k0 + Wg - 1, ke), where Wg is GAIN_WINDOW (values under 16 are taken
 as 16). The histogram is cleared at each burst start.
@@ -171,12 +171,12 @@ taken as 1) and p' = max(p, 1):
 
 The tables are listed below, index from 0.
 
-==========  =======================================================================================================
-Table       Values
-==========  =======================================================================================================
-DB2[0..31]  0 0 12 19 24 28 31 34 36 38 40 42 43 45 46 47 48 49 50 51 52 53 54 54 55 56 57 57 58 58 59 60
-TRIM[-16..15]  25 27 29 30 32 34 36 38 40 43 45 48 51 54 57 60 64 68 72 76 81 85 90 96 101 107 114 121 128 135 143 152
-==========  =======================================================================================================
+==============  =======================================================================================================
+Table           Values
+==============  =======================================================================================================
+DB2[0..31]      0 0 12 19 24 28 31 34 36 38 40 42 43 45 46 47 48 49 50 51 52 53 54 54 55 56 57 57 58 58 59 60
+TRIM[-16..15]   25 27 29 30 32 34 36 38 40 43 45 48 51 54 57 60 64 68 72 76 81 85 90 96 101 107 114 121 128 135 143 152
+==============  =======================================================================================================
 
 trim is unsigned with 6 fraction bits (64 is 1.0). It is held per burst
 number.
@@ -340,14 +340,14 @@ loaded three cycles before the burst's first sample reaches the products.
 ----------
 
 For 50G bursts, lane i gives hard = 1 when y_i >= 0, and the magnitude
-a = |y_i| is compared with the thresholds t1, t2, t3 of SOFT_THRESH:
+a = abs(y_i) is compared with the thresholds t1, t2, t3 of SOFT_THRESH:
 q = 3 if a >= t3, 2 if a >= t2, 1 if a >= t1, else 0. The soft value is
 {hard, q[1:0]}.
 
 For 25G bursts the slicer adds the two samples of each bit, p = y_a + y_b, in
 the burst's pair phase: lanes (2j, 2j+1) in phase 0, and (2j+1, 2j+2) in phase 1,
 where lane 47 pairs with lane 0 of the next cycle and lane 0 with lane 47 of
-the previous cycle. hard = 1 when p >= 0, and a = |p| is compared with 2 t1,
+the previous cycle. hard = 1 when p >= 0, and a = abs(p) is compared with 2 t1,
 2 t2 and 2 t3. Both lanes of a pair give the same hard and soft value. A
 partner lane in a cycle that is not valid counts as y = 0.
 
@@ -418,14 +418,70 @@ are out of reset.
 Minimum lengths: rst_ln_n 32 clk_ln cycles, rst_mac_n 8 clk_mac cycles. Both
 clocks must run during a reset.
 
+7.4.1 Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each minimum length covers the longest chain of clock edges that the reset
+must complete before it is released. In both resets that chain is the
+clearing of the FIFO pointers on the far side of the clock crossing and the
+return of the cleared pointers, which is the only handshake between the two
+reset domains. The synchronizer flops clear asynchronously, so the assertion
+itself costs no edge. A crossing is counted at three cycles of the receiving
+clock, which are up to one cycle to the first capturing edge and the two
+synchronizer stages. This also covers a first stage that resolves late. One
+clk_mac cycle (3215.0 ps) is 3.33 clk_ln cycles (964.5 ps).
+
+The chain for rst_ln_n is listed in the following table.
+
+===================================================  =============  =============
+Step                                                 Cycles         clk_ln cycles
+===================================================  =============  =============
+Reset pipeline stage takes the synchronizer output   1 clk_ln       1.0
+First clk_mac edge that captures the clear           1 clk_mac      3.3
+Two synchronizer stages into clk_mac                 2 clk_mac      6.7
+clk_mac side of both FIFOs cleared                   1 clk_mac      3.3
+Cleared pointers return through two clk_ln stages    3 clk_ln       3.0
+Total                                                               17.3
+===================================================  =============  =============
+
+The other clk_ln logic finishes earlier. The gated control registers take the
+reset one edge after the pipeline stage, two clk_ln cycles in all, because
+each gate is held open by its region's reset stage. The clk_cfg logic needs
+two clk_cfg edges, one for its reset stage and one for the registers, which is
+at most four clk_ln cycles. clk_cfg keeps running through the reset, since its
+phase flop has no reset.
+
+The chain takes 17.3 clk_ln cycles (16.7 ns). The minimum of 32 clk_ln cycles
+(30.9 ns) leaves more than 14 cycles of margin. On release the internal reset lasts
+three cycles longer, for the two synchronizer stages and the pipeline stage,
+and the derivation takes no credit for them.
+
+The chain for rst_mac_n is listed in the following table.
+
+===================================================  =============  ==============
+Step                                                 Cycles         clk_mac cycles
+===================================================  =============  ==============
+clk_mac reset stage takes the synchronizer output    1 clk_mac      1.0
+First clk_ln edge that captures the clear            1 clk_ln       0.3
+Two synchronizer stages into clk_ln                  2 clk_ln       0.6
+clk_ln side of both FIFOs cleared                    1 clk_ln       0.3
+Cleared pointers return through two clk_mac stages   3 clk_mac      3.0
+Total                                                               5.2
+===================================================  =============  ==============
+
+The chain takes 5.2 clk_mac cycles (16.7 ns). The minimum of 8 clk_mac cycles
+(25.7 ns) leaves 2.8 cycles of margin. Both chains cross into the other
+clock, so both clocks must run during either reset.
+
 7.5 Modes
 ---------
 
 In shift mode test_mode = 1 and scan_en = 1. A mux at the clk_ln root selects
 clk_shift, the clk_mac mux takes the clk_ln tree's east end, and every clock
 gate is held open by its test enable. Mode entry: stop clk_ln and clk_mac,
-set test_mode, then start clk_shift; exit in the reverse order, then apply
-rst_ln_n and rst_mac_n.
+set test_mode, then start clk_shift. Exit is in the reverse order, followed by
+rst_ln_n and rst_mac_n and a rising edge of cfg_sync, since scan leaves the
+clk_cfg phase and the line time at arbitrary values.
 
 8 Pipeline
 ==========
@@ -440,3 +496,337 @@ LAT                                tbd        adc_data port cycle to fec port cy
 VGA latency                        12         window's last sample to vga_code
 D                                  tbd        LMS loop delay
 =================================  =========  =====================================
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is a strip with an aspect ratio of 5:1, its long axis east to west,
+at a starting utilization of 54%. Its area is derived from the unit estimates
+at three taps, as listed in the following table.
+
+===================  ======  ==============  ==========
+Content              Count   Area each       Area (um2)
+===================  ======  ==============  ==========
+Scan flops (SDFH)    12,000  0.36 um2        4,320
+Other cells          38,000  0.095 um2       3,610
+fakeregfile_128x64   14      8.36 x 33.6 um  3,933
+Total                                        11,863
+===================  ======  ==============  ==========
+
+At 54% the core needs 21,970 um2, which is 331.4 x 66.3 um at 5:1. The core
+is set at about 332 x 66.5 um (22,078 um2, 53.7% utilization). Taps, fill,
+hold cells and the clock tree fit in the remaining area. Two rows of macros
+would need 67.2 um and do not fit the height, so the macros stand in one row.
+
+These figures are derived again from the first synthesis, with its flop count
+and cell area, and the outline is frozen at RTL freeze.
+
+9.2 Macro row
+-------------
+
+The macros stand in one row along the south core edge, from x 30 to x 245 um.
+Each is placed R0, with its pins on its west edge facing a channel 7 um wide
+that holds the pin escape, the staging registers and the hold cells. The macro
+pitch is therefore 15.36 um, and the first macro starts at x 37.0 um. From
+west to east the row holds the four level-record SRAMs, under the estimator,
+and then the ten delay-line SRAMs with the two banks alternating, bank 0
+first. Soft blockages keep general logic out of the channel mouths.
+
+The macros obstruct M1 to M4 only, so signal routes on M5 to M7 and the power
+straps cross the row. The logic band above the row is 32.9 um high (y 33.6 to
+66.5 um). The 320-bit write bus runs east from region A along this band, and
+the read data converges east into region C. The long east-west buses use M4
+and M6.
+
+9.3 Regions
+-----------
+
+The regions follow the data flow from west to east. They set where each
+regional clock tree is grown and are not placement fences. The following
+table gives their first extents. The unit estimates add up to 52,300 cells,
+and their cell area is scaled to the 7,930 um2 of the outline.
+
+=======  ==========  ============================================  ==========  ==========  =======
+Region   x (um)      Content                                       Area (um2)  Cell area   Density
+                                                                               (um2)
+=======  ==========  ============================================  ==========  ==========  =======
+A        0 to 30     ingress, gain unit, clock root, full height   1,995       700         35%
+B        30 to 115   estimator logic, in the band                  2,797       1,210       43%
+B        30 to 245   macro row with its channels and the           7,224       380         -
+                     delay-line staging registers
+C        115 to 305  restore, FFE and LMS, in the band to x 245    8,267       5,000       61%
+                     and full height east of it
+D, east  305 to 332  slicer and output registers, and from x 310   1,796       640         36%
+                     the burst timer, mac_if, axi_regs and the
+                     clk_cfg gate and phase flop (ungated)
+=======  ==========  ============================================  ==========  ==========  =======
+
+Region C holds about 63% of the cells and is the densest, at about 61%. The
+channels also take the SRAM hold cells (section 11.3). The density map of the
+first placement sets the final boundaries.
+
+9.4 Pins
+--------
+
+Pins stand on the west and east edges only, since the neighbouring copies abut
+on the north and south edges. Each bus is spread evenly along its edge in bit
+order, with bit 0 at the south end. The layers are listed in the following
+table.
+
+=====  =====  ========================================================  ====
+Edge   Layer  Ports                                                     Pins
+=====  =====  ========================================================  ====
+West   M4     adc_data[287:0], adc_valid                                289
+West   M6     clk_ln, rst_ln_n, vga_code[5:0], vga_update, clk_shift,   28
+              test_mode, scan_en, scan_in[15:0]
+East   M4     fec_hard[47:0], fec_soft[143:0], fec_valid, fec_sob,      196
+              fec_eob, fec_rate25
+East   M6     mac_*, axi_*, cfg_sync, clk_mac, rst_mac_n,               192
+              scan_out[15:0]
+=====  =====  ========================================================  ====
+
+The 289 west pins on M4 take about 0.23 um of edge each, one in every four to
+five M4 tracks (pitch 0.048 um). The clk_ln pin stands at the height of the
+clock trunk, y 50 um.
+
+9.5 Power grid
+--------------
+
+The power grid uses the layers in the following table. The block's power pins
+are its M9 straps, and signal routing stays on M1 to M7.
+
+=====  ==========  ====================================================
+Layer  Direction   Use
+=====  ==========  ====================================================
+M1     horizontal  standard-cell rails
+M2     horizontal  rails over the M1 rails
+M5     vertical    straps, also across the macros, joining their M4
+                   supply pins
+M6     horizontal  straps
+M7     -           vias between M6 and M8 only
+M8     horizontal  straps
+M9     vertical    straps and block power pins
+=====  ==========  ====================================================
+
+Power enters from the OLT chip's bumps, planned on a 40 um pitch with VDD and
+VSS alternating. The copies stack at the strip's height of 66.5 um, so a copy
+can lie under a single row of bumps. Sign-off takes that worst case as the
+power sources. The row runs along the north core edge, the edge farther from
+the macro row, with VDD bumps at x 40, 120, 200 and 280 um and VSS bumps at
+x 0, 80, 160, 240 and 320 um. This phase gives VDD four bumps rather than five.
+Each bump is one source point on the nearest M9 strap of its net. The static
+drop limit of 3% per rail is measured from these sources and belongs to this
+level, with each macro counted at 1.8 mW. The strap pitches are set in the
+power grid stage to meet it.
+
+10 Clock trunk plan
+===================
+
+10.1 Structure
+--------------
+
+The clk_ln tree starts at the clk_ln pin on the west edge. The root mux, which
+selects clk_shift in shift mode, stands next to the pin. From it the trunk
+runs east along the middle of the logic band (y 50 um) on M6 with double width
+and double spacing, and is built from LVT buffers by the project's own script.
+Each regional gate is an ICG cell behind the gate wrapper, placed on the trunk
+at its region's sink centroid, and the tree builder grows each region's tree
+below its gate on M4 and M5. Gates near the root get delay cells before them,
+so that every region sees the same latency.
+
+Both clock pins of every macro (rclk and wclk) are taken off the macro tree
+and hung on region B's tree, so that they are clocked with the staging
+registers. A separate macro tree would clock them well ahead of the flops and
+cost hold cells. Region B's tree therefore reaches east along the macro row
+to x 245 um.
+
+The ungated sinks hang on trunk taps of their own and are balanced to the same
+latency. In the west these are the valid detector and the clk_ln reset
+synchronizer. In the east they are the burst timer with the line time, the
+clk_ln side of mac_if and the clk_cfg phase flop. The clk_cfg gate taps the
+trunk at its east end, next to the phase flop, and drives the clk_cfg tree of
+axi_regs and the AXI port registers.
+
+In shift mode the same trunk and gates carry clk_shift, every gate is held
+open by its test enable, and the clk_mac mux takes the trunk's east end.
+
+10.2 Planned latency
+--------------------
+
+The planned latency is 310 ps from the clk_ln pin to every sink of the clk_ln
+tree, gated or not, in every region, and to every clk_cfg sink. The following
+table splits it into the root (pin, input buffer and root mux), the trunk to
+the tap, the balancing delay before the gate, the gate and the tree below it.
+Delays are in ps at the slow corner.
+
+==================  ======  ====  =====  =======  ====  ====  =======
+Sinks               x (um)  Root  Trunk  Balance  Gate  Tree  Latency
+==================  ======  ====  =====  =======  ====  ====  =======
+Region A            15      50    10     120      40    90    310
+Region B            90      50    45     35       40    140   310
+Region C            210     50    100    0        40    120   310
+Region D            318     50    150    0        40    70    310
+clk_cfg             325     50    150    0        40    70    310
+Ungated, west       10      50    5      165      -     90    310
+Ungated, east       320     50    150    0        -     110   310
+==================  ======  ====  =====  =======  ====  ====  =======
+
+The x column gives the gate or tap position on the trunk. Region B's tree is
+the longest because it also serves the macro row. The clock reaches the gate
+pins early by the gate and tree delays, at 180 ps (A), 130 ps (B), 150 ps (C)
+and 200 ps (D and clk_cfg).
+
+10.3 Limits
+-----------
+
+The built tree is judged by the figures in the following table, at the slow
+corner with propagated clocks on the routed and extracted layout. The latency
+of a region is the mean arrival over its sinks, and each row of the table in
+section 10.2 is judged as a region.
+
+=======================================  ========  ====================  =========================
+Figure                                   Plan      Limit                 Measured by
+=======================================  ========  ====================  =========================
+Latency of each region                   310 ps    within 25 ps of plan  own latency report
+Skew over every clk_ln sink              -         under 80 ps           own skew report
+Insertion of clk_ln (latest sink)        -         under 350 ps          own latency report
+Insertion of clk_cfg (latest sink)       310 ps    under 420 ps          own latency report
+Flops behind the four regional gates     -         at least 85%          own gating count
+=======================================  ========  ====================  =========================
+
+Skew is taken over the clk_ln sinks of all regions together, the macro clock
+pins and the ungated sinks included. The clk_cfg plan leaves 110 ps under its
+cap. Because clk_cfg is one gate
+away from the balanced clk_ln tree, the paths between clk_ln and clk_cfg see
+the same skew as paths within clk_ln.
+
+10.4 Gate enables
+-----------------
+
+Each gate's enable comes straight from a burst timer flop as a timed path,
+with no retiming flop. The timer sets an enable one cycle before the region's
+first needed edge (section 7.3), and each gate is also held open while its
+region's reset stage is asserted. The timer flops are ungated sinks at the
+east end, clocked at 310 ps, and the gate's clock pin sees the edge earlier by
+its lead in the following table. The time left for wire and logic is the
+period less the setup uncertainty, the lead, about 65 ps of ICG enable setup
+and 20 ps of clock OCV, with the 5% derate, less 100 ps of clock-to-output.
+Figures are in ps at the slow corner.
+
+====  ======  ===========  ====  ====================
+Gate  x (um)  Enable wire  Lead  Left for wire
+                                 and logic
+====  ======  ===========  ====  ====================
+A     15      305 um       130   585
+B     90      230 um       180   538
+C     210     110 um       160   557
+D     318     under 10 um  110   604
+====  ======  ===========  ====  ====================
+
+A buffered M4 or M6 route of 305 um takes about 150 to 200 ps at the slow
+corner, so every enable meets setup with a wide margin. For hold, the enable
+launches from a flop that is clocked later than the gate, so the lead adds to
+the hold margin at every corner. The clk_cfg gate's enable comes from the phase
+flop beside it and is timed in the same way.
+
+11 Budgets
+==========
+
+11.1 Stage budget
+-----------------
+
+A register-to-register stage at the slow corner is budgeted as in the
+following table.
+
+===================================================  ========
+Item                                                 ps
+===================================================  ========
+clk_ln period (SDC)                                  964.5
+Setup uncertainty                                    -30
+SDFH setup through the scan mux, about               -33
+Clock OCV on the launch and capture branches         -20
+Left for clock-to-output, gates and wire             881.5
+Same with the 5% derate (881.5 / 1.05)               839.5
+SDFH clock-to-output, about                          -100
+Left for gates and wire                              about 740
+RTL limit for gates and wire a stage                 650
+Left for placement and routing                       about 90
+===================================================  ========
+
+An 8 x 10 product therefore takes two stages, the tap sum a third, and a
+48-input adder tree several. Paths between clk_ln and clk_cfg registers have
+one clk_ln period and the same budget.
+
+11.2 Port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the port registers, and
+every port is registered next to its pin. The following table gives the time
+left inside the block for the pin-to-register or register-to-pin path. For an
+input it is the period less the outside budget, the setup uncertainty, 20 ps
+of clock OCV and 33 ps of setup, with the 5% derate. For an output it is the
+period less the outside budget, the setup uncertainty and the clock OCV, with
+the 5% derate, less 100 ps of clock-to-output. Inputs are driven by
+BUFx4_ASAP7_75t_R and outputs drive 10 fF.
+
+====================  ===  =========  =======  =======  ===========
+Interface             Dir  Clock      Period   Outside  Left inside
+                                      (ps)     (ps)     (ps)
+====================  ===  =========  =======  =======  ===========
+adc_data, adc_valid   in   clk_ln     964.5    385      473
+cfg_sync              in   clk_ln     964.5    385      473
+vga_code, vga_update  out  clk_ln     964.5    435      357
+fec_*                 out  clk_ln     964.5    385      404
+mac_* inputs          in   clk_mac    3215.0   1600     1459
+mac_* outputs         out  clk_mac    3215.0   1600     1390
+axi_* inputs          in   clk_cfg    1929.0   1000     806
+axi_* outputs         out  clk_cfg    1929.0   1000     737
+scan_in, scan_en      in   clk_shift  10000    3000     6588
+scan_out              out  clk_shift  10000    3000     6519
+====================  ===  =========  =======  =======  ===========
+
+Each of these paths is a port buffer and a short wire, so all of them close
+with margin once the register stands next to the pin. The minimum budgets are
+0 ps. An input can then change at the mean clock arrival, so its path must be
+longer than the register's hold time plus 8 ps of hold uncertainty plus the
+register's lateness against the mean. The input buffer and wire cover this at
+most pins, and a delay cell is added where they do not.
+
+11.3 SRAM paths
+---------------
+
+The fakeregfile_128x64 Liberty view is typical only. Its timing carries the
+10% derate for a typical-only view, and every figure in this section that
+rests on it is an estimate. Both clock pins of each macro are on region B's
+tree at 310 ps, like the staging registers.
+
+The read path starts at rclk with 218 ps of clock-to-output, 240 ps with the
+derate. A staging register in the channel then leaves about 600 ps for the
+wire, (964.5 - 30 - 20 - 33) / 1.05 - 240. The write path from a staging
+register to the macro's inputs has about 720 ps against the 50 ps setup of the
+macro, (964.5 - 30 - 20 - 50) / 1.05 - 100, which also pays for the hold
+cells.
+
+The macro inputs need 50 ps of hold at every corner, since the view has no
+fast corner. The following table gives the delay to be added at each input at
+the fast corner.
+
+=========================================================  ===========
+Item                                                       ps
+=========================================================  ===========
+Hold time at the macro pin                                 50
+Hold uncertainty                                           8
+Clock skew from staging register to macro pin, planned     20
+Early data delay needed                                    78
+SDFH clock-to-output at the fast corner, about             -45
+Delay to add at each input, about                          33
+=========================================================  ===========
+
+Every write is a whole word, so wmask_in is constant and needs none. Each
+macro has 80 inputs that need the delay (wdata_in, both addresses and both
+enables), 1,120 in all. Room for up to five delay cells an input is allowed
+for in the channels, at most 5,600 cells or about 330 um2 of HB1xp67, against
+about 3,290 um2 of channel area. The cells are counted at the first placement.
