@@ -1,0 +1,21 @@
+// ==========================================================================
+// sync_bit.sv : two-flop synchronizer for one bit
+// ==========================================================================
+
+module sync_bit (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage  <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
