@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module bwr #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic         clk_ln,
   input  logic         rst_ln_n,
@@ -346,8 +346,9 @@ module bwr #(
 
   logic [383:0]           eq_data;
   logic [7:0]             eq_side;
+  logic [1:0]             eq_number_ahead;
   logic [46+FFE_TAPS:0]   eq_sign;
-  logic [10*FFE_TAPS-1:0] coef;
+  logic [10*FFE_TAPS-1:0] coef_load;
 
   ffe #(
     .FFE_TAPS (FFE_TAPS)
@@ -356,10 +357,11 @@ module bwr #(
     .rst_c    (rst_c),
     .rst_data (rst_data),
     .rst_side (rst_side),
-    .coef     (coef),
-    .eq_data  (eq_data),
-    .eq_side  (eq_side),
-    .eq_sign  (eq_sign)
+    .coef_load       (coef_load),
+    .eq_data         (eq_data),
+    .eq_side         (eq_side),
+    .eq_number_ahead (eq_number_ahead),
+    .eq_sign         (eq_sign)
   );
 
   lms #(
@@ -369,14 +371,15 @@ module bwr #(
     .rst_c       (rst_c),
     .rst_side    (rst_side),
     .eq_data     (eq_data),
-    .eq_side     (eq_side),
+    .eq_side         (eq_side),
+    .eq_number_ahead (eq_number_ahead),
     .eq_sign     (eq_sign),
     .bank_coef   (bank_coef),
     .bank_mu     (bank_mu),
     .bank_tgt    (bank_tgt),
     .bank_lms_en (bank_lms_en),
     .bank_trim   (bank_trim),
-    .coef        (coef)
+    .coef_load   (coef_load)
   );
 
   // --------------------------------------------------------------------------
@@ -388,6 +391,7 @@ module bwr #(
     .rst_d       (rst_d),
     .eq_data     (eq_data),
     .eq_side     (eq_side),
+    .eq_number_ahead (eq_number_ahead),
     .bank_thresh (bank_thresh),
     .bank_phase  (bank_phase),
     .fec_hard    (fec_hard),

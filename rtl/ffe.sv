@@ -12,7 +12,7 @@ module ffe #(
   input  logic [10*FFE_TAPS-1:0]  coef_load,
   output logic [383:0]            eq_data,
   output logic [7:0]              eq_side,
-  output logic [7:0]              eq_side_ahead,
+  output logic [1:0]              eq_number_ahead,
   output logic [46+FFE_TAPS:0]    eq_sign
 );
 
@@ -32,7 +32,6 @@ module ffe #(
   // that is not valid are 0 on rst_data, so neighbours need no masking.
   logic [11:0] encoded [LANES];
   logic [11:0] current [LANES];
-  logic [11:0] ahead   [AHEAD];
   logic [11:0] window  [SPAN];
 
   for (genvar i = 0; i < LANES; i++) begin : g_encode
@@ -50,10 +49,6 @@ module ffe #(
     end
   end
 
-  for (genvar i = 0; i < AHEAD; i++) begin : g_ahead
-    assign ahead[i] = encoded[i];
-  end
-
   if (MAIN > 0) begin : g_behind
     logic [11:0] behind;
     always_ff @(posedge clk_c) begin
@@ -66,8 +61,8 @@ module ffe #(
     assign window[MAIN+i] = current[i];
   end
 
-  for (genvar i = 0; i < AHEAD; i++) begin : g_window_ahead
-    assign window[MAIN+LANES+i] = ahead[i];
+  for (genvar i = 0; i < AHEAD; i++) begin : g_ahead
+    assign window[MAIN+LANES+i] = encoded[i];
   end
 
   // ------------------------------------------------------------------------
@@ -123,23 +118,26 @@ module ffe #(
   // Side bits
   // ------------------------------------------------------------------------
 
-  // eq_side_ahead leads eq_side by one cycle, so that units downstream can
-  // register their per-burst settings before the samples arrive.
+  // eq_number_ahead is the burst number one cycle ahead of eq_side, so that
+  // units downstream can register their per-burst settings in time.
   logic [7:0] side_current;
   logic [7:0] side_stage;
+  logic [7:0] side_ahead;
 
   always_ff @(posedge clk_c) begin
     if (rst_c) begin
-      side_current  <= '0;
-      side_stage    <= '0;
-      eq_side_ahead <= '0;
-      eq_side       <= '0;
+      side_current <= '0;
+      side_stage   <= '0;
+      side_ahead   <= '0;
+      eq_side      <= '0;
     end else begin
-      side_current  <= rst_side;
-      side_stage    <= side_current;
-      eq_side_ahead <= side_stage;
-      eq_side       <= eq_side_ahead;
+      side_current <= rst_side;
+      side_stage   <= side_current;
+      side_ahead   <= side_stage;
+      eq_side      <= side_ahead;
     end
   end
+
+  assign eq_number_ahead = side_ahead[5:4];
 
 endmodule

@@ -11,9 +11,18 @@ module ffe_lane #(
   output logic [7:0]           y
 );
 
+  // Rows left after a number of 3:2 counter levels
+  function automatic int rows_after_levels(int count, int levels);
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
   localparam int WIDTH       = 20;
   localparam int ROWS        = 4 * TAPS + 1;
-  localparam int STAGE1_ROWS = (TAPS > 3) ? 6 : 4;
+  // Stage 1 takes three counter levels after the row selection
+  localparam int STAGE1_ROWS = rows_after_levels(ROWS, 3);
 
   // Each Booth row is kept positive by flipping its sign bit, which adds
   // 2^11 at the row's weight; the sum of those offsets is removed here.

@@ -10,6 +10,7 @@ module lms #(
   input  logic [7:0]              rst_side,
   input  logic [383:0]            eq_data,
   input  logic [7:0]              eq_side,
+  input  logic [1:0]              eq_number_ahead,
   input  logic [46+FFE_TAPS:0]    eq_sign,
   input  logic [159:0]            bank_coef,
   input  logic [15:0]             bank_mu,
@@ -24,10 +25,10 @@ module lms #(
   localparam int SOB   = 1;
   localparam int MARK  = 6;
 
-  function automatic logic [9:0] saturate10(logic signed [14:0] value);
-    if (value > 15'sd511) begin
+  function automatic logic [9:0] saturate10(logic signed [11:0] value);
+    if (value > 12'sd511) begin
       return 10'h1FF;
-    end else if (value < -15'sd512) begin
+    end else if (value < -12'sd512) begin
       return 10'h200;
     end else begin
       return value[9:0];
@@ -35,23 +36,25 @@ module lms #(
   endfunction
 
   // ------------------------------------------------------------------------
-  // Gradients
+  // Gradient steps
   // ------------------------------------------------------------------------
 
-  logic [14*FFE_TAPS-1:0] gradient;
-  logic [7:0]             gradient_side;
+  logic [11*FFE_TAPS-1:0] step_delta;
+  logic [7:0]             step_side;
 
   lms_gradient #(
     .FFE_TAPS (FFE_TAPS)
   ) u_gradient (
-    .clk           (clk_c),
-    .rst           (rst_c),
-    .eq_data       (eq_data),
-    .eq_side       (eq_side),
-    .eq_sign       (eq_sign),
-    .bank_tgt      (bank_tgt),
-    .gradient      (gradient),
-    .gradient_side (gradient_side)
+    .clk             (clk_c),
+    .rst             (rst_c),
+    .eq_data         (eq_data),
+    .eq_side         (eq_side),
+    .eq_number_ahead (eq_number_ahead),
+    .eq_sign         (eq_sign),
+    .bank_tgt        (bank_tgt),
+    .bank_mu         (bank_mu),
+    .step_delta      (step_delta),
+    .step_side       (step_side)
   );
 
   // ------------------------------------------------------------------------
@@ -76,33 +79,25 @@ module lms #(
   end
 
   // ------------------------------------------------------------------------
-  // Gradient step
-  // ------------------------------------------------------------------------
-
-  // Only gradients of the burst that owns the coefficients are applied.
-  logic [1:0]  gradient_number;
-  logic        step;
-  logic [3:0]  mu;
-  logic [13:0] delta   [FFE_TAPS];
-  logic [9:0]  stepped [FFE_TAPS];
-  logic [9:0]  state   [FFE_TAPS];
-  logic [9:0]  initial_coef [FFE_TAPS];
-
-  assign gradient_number = gradient_side[5:4];
-  assign step = gradient_side[VALID] && gradient_number == burst_number && bank_lms_en[gradient_number];
-  assign mu   = bank_mu[4*gradient_number +: 4];
-
-  for (genvar k = 0; k < FFE_TAPS; k++) begin : g_step
-    assign initial_coef[k] = bank_coef[10*(4*start_number+k) +: 10];
-    assign delta[k]        = $signed(gradient[14*k +: 14]) >>> mu;
-    assign stepped[k]      = saturate10(15'(signed'(state[k])) - 15'(signed'(delta[k])));
-  end
-
-  // ------------------------------------------------------------------------
   // Coefficient state and the first broadcast stage
   // ------------------------------------------------------------------------
 
-  logic [9:0] broadcast [FFE_TAPS];
+  // A burst's first cycle at this unit's input loads its initial
+  // coefficients into the state and both broadcast stages at once, so its
+  // products use them from that cycle on. Only steps from the burst that
+  // owns the coefficients are applied.
+  logic [1:0] step_number;
+  logic       step;
+  logic [9:0] initial_coef [FFE_TAPS];
+  logic [9:0] state        [FFE_TAPS];
+  logic [9:0] broadcast    [FFE_TAPS];
+
+  assign step_number = step_side[5:4];
+  assign step = step_side[VALID] && step_number == burst_number && bank_lms_en[step_number];
+
+  for (genvar k = 0; k < FFE_TAPS; k++) begin : g_initial
+    assign initial_coef[k] = bank_coef[10*(4*start_number+k) +: 10];
+  end
 
   always_ff @(posedge clk_c) begin
     for (int k = 0; k < FFE_TAPS; k++) begin
@@ -111,7 +106,7 @@ module lms #(
         broadcast[k] <= initial_coef[k];
       end else begin
         if (step) begin
-          state[k] <= stepped[k];
+          state[k] <= saturate10(12'(signed'(state[k])) - 12'(signed'(step_delta[11*k +: 11])));
         end
         broadcast[k] <= state[k];
       end
@@ -122,51 +117,36 @@ module lms #(
   // Gain trim of the main tap
   // ------------------------------------------------------------------------
 
-  // The trimmed main tap takes three cycles from the state register, one
-  // more than the broadcast stages, so the product goes straight into the
-  // second broadcast stage and the main tap's later steps are taken there.
-  logic [7:0]         trim;
-  logic signed [13:0] trim_low;
-  logic signed [13:0] trim_high;
-  logic signed [17:0] trim_product;
-  logic signed [14:0] trim_scaled;
-  logic [9:0]         trimmed_coef;
-
-  assign trim = bank_trim[8*burst_number +: 8];
+  // The trimmed main tap is ready two cycles after the state register holds
+  // the stepped value, when the marked sample is at this unit's input, so it
+  // goes straight into the second broadcast stage. The main tap's later
+  // steps are then taken there, from step values delayed to match.
+  logic [7:0] trim;
+  logic [9:0] trimmed_coef;
 
   always_ff @(posedge clk_c) begin
-    logic signed [13:0] low;
-    logic signed [13:0] high;
-    low  = '0;
-    high = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (trim[b]) begin
-        low = low + (14'(signed'(state[MAIN])) <<< b);
-      end
-      if (trim[b+4]) begin
-        high = high + (14'(signed'(state[MAIN])) <<< b);
-      end
-    end
-    trim_low  <= low;
-    trim_high <= high;
+    trim <= bank_trim[8*burst_number +: 8];
   end
 
-  assign trim_product = 18'(trim_low) + (18'(trim_high) <<< 4);
-  assign trim_scaled  = 15'(trim_product >>> 6);
-  assign trimmed_coef = saturate10(trim_scaled);
+  gain_trim u_trim (
+    .clk     (clk_c),
+    .coef    (state[MAIN]),
+    .trim    (trim),
+    .trimmed (trimmed_coef)
+  );
 
   // ------------------------------------------------------------------------
-  // Main-tap step after the trim, two cycles behind the state register
+  // Main-tap step after the trim
   // ------------------------------------------------------------------------
 
   logic        trimmed;
-  logic [13:0] delta_delay [2];
+  logic [10:0] delta_delay [2];
   logic        step_delay  [2];
   logic [9:0]  main_coef;
   logic [9:0]  main_stepped;
 
   always_ff @(posedge clk_c) begin
-    delta_delay[0] <= delta[MAIN];
+    delta_delay[0] <= step_delta[11*MAIN +: 11];
     delta_delay[1] <= delta_delay[0];
   end
 
@@ -186,7 +166,7 @@ module lms #(
     end
   end
 
-  assign main_stepped = saturate10(15'(signed'(main_coef)) - 15'(signed'(delta_delay[1])));
+  assign main_stepped = saturate10(12'(signed'(main_coef)) - 12'(signed'(delta_delay[1])));
 
   // ------------------------------------------------------------------------
   // Input of the second broadcast stage

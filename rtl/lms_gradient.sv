@@ -9,7 +9,7 @@ module lms_gradient #(
   input  logic                    rst,
   input  logic [383:0]            eq_data,
   input  logic [7:0]              eq_side,
-  input  logic [7:0]              eq_side_ahead,
+  input  logic [1:0]              eq_number_ahead,
   input  logic [46+FFE_TAPS:0]    eq_sign,
   input  logic [27:0]             bank_tgt,
   input  logic [15:0]             bank_mu,
@@ -37,7 +37,7 @@ module lms_gradient #(
   logic [7:0]      side_q  [4];
 
   always_ff @(posedge clk) begin
-    target <= bank_tgt[7*eq_side_ahead[5:4] +: 7];
+    target <= bank_tgt[7*eq_number_ahead +: 7];
   end
 
   always_ff @(posedge clk) begin
@@ -62,8 +62,8 @@ module lms_gradient #(
     for (int k = 0; k < FFE_TAPS; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
         count = '0;
-        for (int i = GROUP * g; i < GROUP * (g + 1); i++) begin
-          count = count + 4'(eq_sign[i+k]);
+        for (int n = 0; n < GROUP; n++) begin
+          count = count + 4'(eq_sign[GROUP*g+n+k]);
         end
         count_part_q[k][g] <= count;
       end
@@ -151,7 +151,7 @@ module lms_gradient #(
     for (int k = 0; k < FFE_TAPS; k++) begin
       gradient_q[k] <= tree2_q[k][0] + tree2_q[k][1];
     end
-    mu <= bank_mu[4*side_q[1][5:4] +: 4];
+    mu <= bank_mu[4*side_q[2][5:4] +: 4];
   end
 
   // ------------------------------------------------------------------------

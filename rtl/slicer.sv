@@ -7,6 +7,7 @@ module slicer (
   input  logic          rst_d,
   input  logic [383:0]  eq_data,
   input  logic [7:0]    eq_side,
+  input  logic [1:0]    eq_number_ahead,
   input  logic [95:0]   bank_thresh,
   input  logic [3:0]    bank_phase,
   output logic [47:0]   fec_hard,
@@ -25,37 +26,44 @@ module slicer (
   localparam int RATE25 = 3;
 
   // ------------------------------------------------------------------------
-  // Stage 1: every decision that stays inside the cycle
+  // Burst settings, registered one cycle ahead of the samples
   // ------------------------------------------------------------------------
 
-  // Even quantizer 2j takes lane 2j alone in 50G, the pair (2j, 2j+1) in
-  // phase 0 and the pair (2j-1, 2j) in phase 1. Odd quantizers serve 50G
-  // only. Lane 47 in phase 1 pairs with the next cycle and is decided in
-  // stage 2.
-  logic [7:0]   y [LANES];
-  logic [1:0]   number;
-  logic         rate25;
-  logic         phase;
-  logic [23:0]  thresholds;
-  logic [7:0]   last_lane;
-  logic [2:0]   even_decision [PAIRS];
-  logic [2:0]   odd_decision  [PAIRS];
-  logic [143:0] in_cycle;
+  logic [23:0] thresholds;
+  logic        phase;
+  logic [23:0] held_thresholds;
+  logic        held_phase;
+
+  always_ff @(posedge clk_d) begin
+    thresholds      <= bank_thresh[24*eq_number_ahead +: 24];
+    phase           <= bank_phase[eq_number_ahead];
+    held_thresholds <= thresholds;
+    held_phase      <= phase;
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 1: pair sums, odd-lane 50G decisions, lane 47 bounds
+  // ------------------------------------------------------------------------
+
+  // Even slot j holds lane 2j alone (doubled) in 50G, the pair (2j, 2j+1)
+  // in phase 0 and the pair (2j-1, 2j) in phase 1.
+  logic [7:0] y      [LANES];
+  logic       rate25;
+  logic [7:0] last_lane;
+  logic [8:0] pair_q [PAIRS];
+  logic [2:0] odd_q  [PAIRS];
+  logic [7:0] side_q;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     assign y[i] = eq_data[8*i +: 8];
   end
 
-  assign number     = eq_side[5:4];
-  assign rate25     = eq_side[RATE25];
-  assign phase      = bank_phase[number];
-  assign thresholds = bank_thresh[24*number +: 24];
+  assign rate25 = eq_side[RATE25];
 
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-    logic [7:0] partner;
     logic [7:0] previous;
-    logic [8:0] even_value;
-    logic [8:0] odd_value;
+    logic [7:0] partner;
+    logic [2:0] odd_decision;
 
     if (j == 0) begin : g_first
       assign previous = last_lane;
@@ -73,43 +81,16 @@ module slicer (
       end
     end
 
-    assign even_value = 9'(signed'(y[2*j])) + 9'(signed'(partner));
-    assign odd_value  = {y[2*j+1], 1'b0};
-
-    soft_quantizer u_even (
-      .value      (even_value),
-      .thresholds (thresholds),
-      .decision   (even_decision[j])
-    );
-
     soft_quantizer u_odd (
-      .value      (odd_value),
+      .value      ({y[2*j+1], 1'b0}),
       .thresholds (thresholds),
-      .decision   (odd_decision[j])
+      .decision   (odd_decision)
     );
 
-    assign in_cycle[6*j +: 3] = even_decision[j];
-  end
-
-  for (genvar j = 0; j < PAIRS; j++) begin : g_odd_lane
-    always_comb begin
-      if (!rate25) begin
-        in_cycle[6*j+3 +: 3] = odd_decision[j];
-      end else if (!phase) begin
-        in_cycle[6*j+3 +: 3] = even_decision[j];
-      end else if (j < PAIRS - 1) begin
-        in_cycle[6*j+3 +: 3] = even_decision[j+1];
-      end else begin
-        in_cycle[6*j+3 +: 3] = odd_decision[j];
-      end
+    always_ff @(posedge clk_d) begin
+      pair_q[j] <= 9'(signed'(y[2*j])) + 9'(signed'(partner));
+      odd_q[j]  <= odd_decision;
     end
-  end
-
-  logic [143:0] in_cycle_q;
-  logic [7:0]   side_q;
-
-  always_ff @(posedge clk_d) begin
-    in_cycle_q <= in_cycle;
   end
 
   // Lane 47 is kept as 0 for a cycle that is not valid, since it is the
@@ -122,6 +103,26 @@ module slicer (
     end
   end
 
+  // Lane 0 of the next cycle arrives only in stage 2, so lane 47 is folded
+  // into the bounds of the boundary pair here: |p| >= 2t is p >= 2t or
+  // p <= -2t.
+  logic signed [10:0] lane47;
+  logic signed [10:0] upper_bound_q [3];
+  logic signed [10:0] lower_bound_q [3];
+  logic signed [10:0] zero_bound_q;
+
+  assign lane47 = eq_side[VALID] ? 11'(signed'(y[LANES-1])) : 11'sd0;
+
+  always_ff @(posedge clk_d) begin
+    logic signed [10:0] double;
+    for (int k = 0; k < 3; k++) begin
+      double = signed'({2'b00, thresholds[8*k +: 8], 1'b0});
+      upper_bound_q[k] <= double - lane47;
+      lower_bound_q[k] <= -double - lane47;
+    end
+    zero_bound_q <= -lane47;
+  end
+
   always_ff @(posedge clk_d) begin
     if (rst_d) begin
       side_q <= '0;
@@ -131,29 +132,53 @@ module slicer (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2: lane 47 with lane 0 of the next cycle
+  // Stage 2: decisions per lane
   // ------------------------------------------------------------------------
 
-  logic [7:0]   next_first;
-  logic [8:0]   boundary_value;
-  logic [2:0]   boundary_decision;
-  logic [1:0]   held_number;
-  logic [143:0] decided;
+  logic [2:0]         even_decision [PAIRS];
+  logic signed [10:0] next_first;
+  logic [2:0]         boundary_decision;
+  logic [143:0]       decided;
 
-  assign held_number    = side_q[5:4];
-  assign next_first     = eq_side[VALID] ? y[0] : 8'd0;
-  assign boundary_value = 9'(signed'(last_lane)) + 9'(signed'(next_first));
+  for (genvar j = 0; j < PAIRS; j++) begin : g_even
+    soft_quantizer u_even (
+      .value      (pair_q[j]),
+      .thresholds (held_thresholds),
+      .decision   (even_decision[j])
+    );
+  end
 
-  soft_quantizer u_boundary (
-    .value      (boundary_value),
-    .thresholds (bank_thresh[24*held_number +: 24]),
-    .decision   (boundary_decision)
-  );
+  assign next_first = eq_side[VALID] ? 11'(signed'(y[0])) : 11'sd0;
 
   always_comb begin
-    decided = in_cycle_q;
-    if (side_q[RATE25] && bank_phase[held_number]) begin
-      decided[3*(LANES-1) +: 3] = boundary_decision;
+    logic [2:0] reached;
+    for (int k = 0; k < 3; k++) begin
+      reached[k] = next_first >= upper_bound_q[k] || next_first <= lower_bound_q[k];
+    end
+    boundary_decision[2] = next_first >= zero_bound_q;
+    if (reached[2]) begin
+      boundary_decision[1:0] = 2'd3;
+    end else if (reached[1]) begin
+      boundary_decision[1:0] = 2'd2;
+    end else if (reached[0]) begin
+      boundary_decision[1:0] = 2'd1;
+    end else begin
+      boundary_decision[1:0] = 2'd0;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      decided[6*j +: 3] = even_decision[j];
+      if (!side_q[RATE25]) begin
+        decided[6*j+3 +: 3] = odd_q[j];
+      end else if (!held_phase) begin
+        decided[6*j+3 +: 3] = even_decision[j];
+      end else if (j < PAIRS - 1) begin
+        decided[6*j+3 +: 3] = even_decision[j+1];
+      end else begin
+        decided[6*j+3 +: 3] = boundary_decision;
+      end
     end
   end
 

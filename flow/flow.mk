@@ -1,0 +1,118 @@
+# ==========================================================================
+# flow.mk : synthesis, floorplan and placement targets
+# ==========================================================================
+
+# Run from the repository root, alone (make -f flow/flow.mk place) or
+# included by the top Makefile. A stage runs again only when the content of
+# one of its inputs has changed: each input is reduced to a hash file that
+# is rewritten only when the content differs, and make compares those.
+
+FFE_TAPS     ?= 2
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_BUILD FLOW_THREADS FLOW_HOME
+
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_HASH    := $(FLOW_BUILD)/hash
+COMMON_TCL   := flow/common.tcl flow/settings.tcl \
+                constraints/bwr_func.sdc constraints/bwr_common.tcl
+
+SHELL := /bin/bash
+
+hashes = $(addprefix $(FLOW_HASH)/,$(addsuffix .sha,$(subst /,__,$(1))))
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+# --------------------------------------------------------------------------
+# Hashes
+# --------------------------------------------------------------------------
+.SECONDEXPANSION:
+$(FLOW_HASH)/%.sha: $$(subst __,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+FORCE:
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# DFFHQx4 is barred on make's command line because the platform's config
+# overwrites DONT_USE_CELLS.
+ORFS_SYNTH   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+               FFE_TAPS=$(FFE_TAPS) NUM_CORES=$(FLOW_THREADS) \
+               BWR_RTL="$(abspath $(RTL_FILES))" \
+               DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bwr/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/bwr/base
+
+$(FLOW_RESULTS)/1_synth.v: $(call hashes,$(RTL_FILES) flow/config.mk)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(ORFS_SYNTH) clean_synth > /dev/null
+	$(ORFS_SYNTH) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW_RESULTS)/1_synth.v
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+# $(call stage,OUTPUT,SCRIPT,INPUT): each stage reads its input from
+# results/ and writes results/OUTPUT.odb.
+define stage
+$(FLOW_RESULTS)/$(1).odb: $(call hashes,$(2) $(COMMON_TCL) $(FLOW_RESULTS)/$(3))
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	    || (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
+	@test -f $$@
+endef
+
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,1_synth.v))
+$(eval $(call stage,2_2_macros,flow/macros.tcl,2_1_floorplan.odb))
+$(eval $(call stage,2_3_pins,flow/pins.tcl,2_2_macros.odb))
+$(eval $(call stage,2_4_taps,flow/taps.tcl,2_3_pins.odb))
+$(eval $(call stage,2_5_pdn,flow/pdn.tcl,2_4_taps.odb))
+$(eval $(call stage,2_6_scan,flow/scan_swap.tcl,2_5_pdn.odb))
+$(eval $(call stage,3_1_global_place,flow/global_place.tcl,2_6_scan.odb))
+$(eval $(call stage,3_2_resize,flow/resize.tcl,3_1_global_place.odb))
+$(eval $(call stage,3_3_place,flow/detail_place.tcl,3_2_resize.odb))
+
+floorplan: $(FLOW_RESULTS)/2_6_scan.odb
+
+# --------------------------------------------------------------------------
+# Placed design reports
+# --------------------------------------------------------------------------
+$(FLOW_REPORTS)/3_place_timing.rpt: \
+        $(call hashes,flow/report_timing.tcl $(COMMON_TCL) $(FLOW_RESULTS)/3_3_place.odb)
+	@mkdir -p $(FLOW_REPORTS)
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_timing.tcl \
+	    > $(FLOW_LOGS)/3_place_timing.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place_timing.log; exit 1)
+	@test -f $@
+
+# The GUI draws into an offscreen surface, so no display is needed.
+$(FLOW_REPORTS)/3_place.png: \
+        $(call hashes,flow/save_image.tcl flow/settings.tcl $(FLOW_RESULTS)/3_3_place.odb)
+	@mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -gui flow/save_image.tcl \
+	    > $(FLOW_LOGS)/3_place_image.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place_image.log; exit 1)
+	@test -f $@
+
+place: $(FLOW_REPORTS)/3_place_timing.rpt $(FLOW_REPORTS)/3_place.png
+
+# --------------------------------------------------------------------------
+# Floorplan check
+# --------------------------------------------------------------------------
+# CHECK_PLACED can name the global placement, which is where CI stops.
+CHECK_PLACED ?= $(FLOW_RESULTS)/3_3_place.odb
+
+check-floorplan: $(FLOW_RESULTS)/2_6_scan.odb $(CHECK_PLACED)
+	FLOORPLAN_DB=$(FLOW_RESULTS)/2_6_scan.odb PLACED_DB=$(CHECK_PLACED) \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
