@@ -1,0 +1,43 @@
+# ==========================================================================
+# bwr.toml : sign-off configuration of the bwr level
+# ==========================================================================
+
+include = "signoff/bwr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bwr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bwr_shift.sdc"]
+
+# ==========================================================================
+# Memories
+# ==========================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+# ==========================================================================
+# Inserted test logic
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,1458 @@
+`timescale 1ns/1ps
+// ==========================================================================
+// bwr_tb.sv : self-checking top-level testbench for bwr
+// ==========================================================================
+
+module bwr_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int  MAX_CYCLES   = 16384;
+  localparam int  MAX_WORDS    = 1024;
+  localparam int  MAX_PRINT    = 10;
+  localparam int  INIT_RESET   = 40;
+  localparam int  SETTLE       = 64;
+  localparam int  IDLE_GAP     = 64;
+  localparam int  DRAIN_MIN    = 64;
+  localparam int  DRAIN_MAX    = 4000;
+  localparam int  FAIL_GRACE   = 200;
+  localparam int  REGISTER_RUN = 8000;
+  localparam int  LANES        = 48;
+  localparam real MAC_PERIOD   = 3.215;
+  localparam real MAC_OFFSET   = 0.37;
+
+  // register offsets
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_GAIN_WINDOW   = 12'h004;
+  localparam logic [11:0] REG_GAIN_TARGET   = 12'h008;
+  localparam logic [11:0] REG_LMS_CTRL      = 12'h00C;
+  localparam logic [11:0] REG_COEF0         = 12'h010;
+  localparam logic [11:0] REG_COEF1         = 12'h014;
+  localparam logic [11:0] REG_COEF2         = 12'h018;
+  localparam logic [11:0] REG_COEF3         = 12'h01C;
+  localparam logic [11:0] REG_SOFT_THRESH   = 12'h020;
+  localparam logic [11:0] REG_BURST_COUNT   = 12'h030;
+  localparam logic [11:0] REG_NODESC_COUNT  = 12'h034;
+  localparam logic [11:0] REG_NOBURST_COUNT = 12'h038;
+  localparam logic [11:0] REG_STATUS_DROP   = 12'h03C;
+  localparam logic [11:0] REG_LAST_GAIN     = 12'h040;
+  localparam logic [11:0] REG_DESC_DROP     = 12'h044;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4257_5201;
+  localparam logic [1:0]  RESP_OKAY         = 2'd0;
+  localparam logic [1:0]  RESP_SLVERR       = 2'd2;
+
+  // status word fields that a reset word or a "no burst" word leaves open
+  localparam logic [31:0] STATUS_ALL        = 32'hFFFF_FFFF;
+  localparam logic [31:0] STATUS_NO_BURST   = 32'hFFFF_F8FF;
+  localparam logic [31:0] STATUS_RESET      = 32'hFFFF_F8F9;
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic          clk_ln           = 1'b0;
+  logic          rst_ln_n         = 1'b0;
+  logic [287:0]  adc_data         = '0;
+  logic          adc_valid        = 1'b0;
+  logic [5:0]    vga_code;
+  logic          vga_update;
+  logic [47:0]   fec_hard;
+  logic [143:0]  fec_soft;
+  logic          fec_valid;
+  logic          fec_sob;
+  logic          fec_eob;
+  logic          fec_rate25;
+  logic          cfg_sync         = 1'b0;
+  logic          clk_mac          = 1'b0;
+  logic          rst_mac_n        = 1'b0;
+  logic [31:0]   mac_desc_data    = '0;
+  logic          mac_desc_valid   = 1'b0;
+  logic          mac_desc_ready;
+  logic [31:0]   mac_status_data;
+  logic          mac_status_valid;
+  logic [11:0]   axi_awaddr       = '0;
+  logic          axi_awvalid      = 1'b0;
+  logic          axi_awready;
+  logic [31:0]   axi_wdata        = '0;
+  logic [3:0]    axi_wstrb        = '0;
+  logic          axi_wvalid       = 1'b0;
+  logic          axi_wready;
+  logic [1:0]    axi_bresp;
+  logic          axi_bvalid;
+  logic          axi_bready       = 1'b1;
+  logic [11:0]   axi_araddr       = '0;
+  logic          axi_arvalid      = 1'b0;
+  logic          axi_arready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rvalid;
+  logic          axi_rready       = 1'b1;
+  logic          clk_shift        = 1'b0;
+  logic          test_mode        = 1'b0;
+  logic          scan_en          = 1'b0;
+  logic [15:0]   scan_in          = '0;
+  logic [15:0]   scan_out;
+
+  bwr dut (
+    .clk_ln           (clk_ln),
+    .rst_ln_n         (rst_ln_n),
+    .adc_data         (adc_data),
+    .adc_valid        (adc_valid),
+    .vga_code         (vga_code),
+    .vga_update       (vga_update),
+    .fec_hard         (fec_hard),
+    .fec_soft         (fec_soft),
+    .fec_valid        (fec_valid),
+    .fec_sob          (fec_sob),
+    .fec_eob          (fec_eob),
+    .fec_rate25       (fec_rate25),
+    .cfg_sync         (cfg_sync),
+    .clk_mac          (clk_mac),
+    .rst_mac_n        (rst_mac_n),
+    .mac_desc_data    (mac_desc_data),
+    .mac_desc_valid   (mac_desc_valid),
+    .mac_desc_ready   (mac_desc_ready),
+    .mac_status_data  (mac_status_data),
+    .mac_status_valid (mac_status_valid),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bresp        (axi_bresp),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_araddr       (axi_araddr),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .clk_shift        (clk_shift),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Run selection and vectors
+  // ==========================================================================
+
+  string test_name;
+  string case_dir;
+  bit    vectors_used    = 1'b1;
+  bit    register_checks = 1'b0;
+  bit    register_phase  = 1'b0;
+  bit    loaded          = 1'b0;
+
+  // the top bit of each entry stays set where a file holds no line
+  logic [292:0] adc_mem    [MAX_CYCLES];
+  logic [200:0] fec_mem    [MAX_CYCLES];
+  logic [12:0]  vga_mem    [MAX_CYCLES];
+  logic [48:0]  mac_mem    [MAX_WORDS];
+  logic [64:0]  axi_mem    [MAX_WORDS];
+  logic [32:0]  status_mem [MAX_WORDS];
+  logic [48:0]  rst_mem    [MAX_WORDS];
+  logic [32:0]  meta_mem   [1];
+
+  localparam string VECTOR_FILES [8] = '{"adc.hex", "fec.hex", "vga.hex", "mac.hex", "axi.hex",
+                                          "status.hex", "rst.hex", "meta.hex"};
+
+  int n_cycles  = 0;
+  int axi_total = 0;
+  int axi_done  = 0;
+  int rst_total = 0;
+
+  // descriptor words to offer, from mac.hex or from the register checks
+  logic [31:0] mac_word [MAX_WORDS];
+  int          mac_when [MAX_WORDS];
+  int          mac_total = 0;
+  int          mac_next  = 0;
+
+  // expected status words, in order; an optional word may be lost
+  logic [31:0] status_expect   [MAX_WORDS];
+  logic [31:0] status_mask     [MAX_WORDS];
+  bit          status_optional [MAX_WORDS];
+  int          status_total = 0;
+  int          status_seen  = 0;
+  logic [31:0] status_last  = '0;
+
+  // ==========================================================================
+  // Cycle count and clk_cfg phase
+  // ==========================================================================
+
+  // Every clk_ln-side stimulus and check runs at the falling edge, half a
+  // cycle away from the edges of the gated clocks inside the block.
+  event tick;
+  int   port_cycle     = -1;
+  int   clock_count    = 0;
+  int   watchdog_limit = 1000000;
+  bit   running        = 1'b0;
+
+  // Phase flop as the block keeps it: toggles every cycle, set by the cfg_sync
+  // rise, no reset. cfg_phase is 1 in a cycle whose closing edge is a clk_cfg edge.
+  bit   cfg_sync_seen   = 1'b0;
+  bit   cfg_phase       = 1'b0;
+  bit   cfg_known       = 1'b0;
+  bit   cfg_edge_passed = 1'b0;
+  bit   cfg_edge_valid  = 1'b0;
+  int   line_time       = 0;
+
+  always @(posedge clk_ln) begin
+    line_time       <= (cfg_sync && !cfg_sync_seen) ? 1 : line_time + 1;
+    cfg_edge_passed <= cfg_phase;
+    cfg_edge_valid  <= cfg_known;
+    cfg_sync_seen   <= cfg_sync;
+    if (cfg_sync && !cfg_sync_seen) begin
+      cfg_phase <= 1'b1;
+      cfg_known <= 1'b1;
+    end
+    else begin
+      cfg_phase <= !cfg_phase;
+    end
+  end
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors            = 0;
+  int first_error_cycle = -1;
+
+  function automatic void fail(string text);
+    if (errors < MAX_PRINT)
+      $display("BENCH FAIL cycle %0d %s", port_cycle, text);
+    if (errors == 0)
+      first_error_cycle = port_cycle;
+    errors++;
+  endfunction
+
+  function automatic void fail_field(string field, logic [191:0] expected, logic [191:0] actual);
+    fail($sformatf("%s expected 0x%0h actual 0x%0h", field, expected, actual));
+  endfunction
+
+  task automatic finish_run();
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d mismatches in run %s, first at cycle %0d", errors, test_name, first_error_cycle);
+      $error("BENCH FAIL run %s", test_name);
+    end
+    else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns = 0.9645;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9645;
+    clk_ln = 1'b0;
+    forever #(period_ns / 2.0) clk_ln = ~clk_ln;
+  end
+
+  initial begin
+    clk_mac = 1'b0;
+    #(MAC_OFFSET);
+    forever #(MAC_PERIOD / 2.0) clk_mac = ~clk_mac;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  int ln_reset_edges    = 0;
+  int mac_reset_edges   = 0;
+  int mac_release_edges = 1000;
+
+  always @(posedge clk_ln) begin
+    if (!rst_ln_n)
+      ln_reset_edges <= ln_reset_edges + 1;
+    else
+      ln_reset_edges <= 0;
+  end
+
+  always @(posedge clk_mac) begin
+    if (!rst_ln_n || !rst_mac_n) begin
+      mac_reset_edges   <= mac_reset_edges + 1;
+      mac_release_edges <= 0;
+    end
+    else begin
+      mac_reset_edges   <= 0;
+      mac_release_edges <= mac_release_edges + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Per-cycle stimulus and output checks
+  // ==========================================================================
+
+  logic [199:0] fec_line         = '0;
+  logic [11:0]  vga_line         = '0;
+  logic [40:0]  axi_outputs      = '0;
+  logic [40:0]  axi_outputs_last = '0;
+  bit           axi_outputs_held = 1'b0;
+  int           idle_cycles      = IDLE_GAP;
+  bit           burst_seen       = 1'b0;
+  int           valid_lanes      = 0;
+  int           burst_span       = 0;
+  int           span_start       = -1;
+  int           span_lanes       = 0;
+
+  always @(negedge clk_ln) begin
+    clock_count++;
+    if (running)
+      port_cycle++;
+    if (clock_count > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d clk_ln cycles (status %0d of %0d, writes %0d of %0d)",
+                     clock_count, status_seen, status_total, axi_done, axi_total));
+      finish_run();
+    end
+
+    if (running && vectors_used && !register_phase && port_cycle < n_cycles) begin
+      adc_data  = adc_mem[port_cycle][287:0];
+      adc_valid = adc_mem[port_cycle][288];
+      cfg_sync  = adc_mem[port_cycle][289];
+    end
+    else if (running && vectors_used && !register_phase) begin
+      adc_data  = '0;
+      adc_valid = 1'b0;
+      cfg_sync  = 1'b0;
+    end
+
+    if (port_cycle >= 0) begin
+      check_fec_zero();
+      check_in_reset();
+      check_axi_timing();
+      count_throughput();
+      if (port_cycle == 0)
+        check_first_cycle();
+      if (vectors_used && port_cycle < n_cycles)
+        check_vectors(port_cycle);
+      if (register_phase && fec_valid)
+        fail("fec_valid is 1 while no descriptor can start a burst");
+    end
+
+    if (errors >= MAX_PRINT || (errors != 0 && port_cycle > first_error_cycle + FAIL_GRACE))
+      finish_run();
+
+    -> tick;
+  end
+
+  function automatic void check_fec_zero();
+    if (!fec_valid && (fec_hard != '0 || fec_soft != '0 || fec_sob || fec_eob || fec_rate25))
+      fail($sformatf("fec outputs not 0 while fec_valid is 0: hard 0x%0h soft 0x%0h sob %0d eob %0d rate25 %0d",
+                     fec_hard, fec_soft, fec_sob, fec_eob, fec_rate25));
+  endfunction
+
+  // The reset reaches registers through a synchronizer and a reset pipeline
+  // stage, so outputs are checked from the third cycle of an rst_ln_n.
+  function automatic void check_in_reset();
+    if (ln_reset_edges >= 2) begin
+      if (fec_valid)
+        fail("fec_valid is 1 during rst_ln_n");
+      if (vga_code != 6'd32 || vga_update)
+        fail($sformatf("vga_code during rst_ln_n expected 32 actual %0d (update %0d)", vga_code, vga_update));
+    end
+  endfunction
+
+  function automatic void check_first_cycle();
+    if (vga_code != 6'd32)
+      fail_field("vga_code after reset", 192'd32, 192'(vga_code));
+    if (vga_update)
+      fail("vga_update is 1 before any descriptor");
+    if (fec_valid)
+      fail("fec_valid is 1 before any burst");
+  endfunction
+
+  // AXI outputs are registered on clk_cfg, so they change only on its edges.
+  function automatic void check_axi_timing();
+    axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
+                   axi_rvalid, axi_rresp, axi_rdata};
+    if (axi_outputs_held && cfg_edge_valid && !cfg_edge_passed && axi_outputs != axi_outputs_last)
+      fail($sformatf("AXI outputs changed on a clk_ln edge that is not a clk_cfg edge: 0x%0h to 0x%0h",
+                     axi_outputs_last, axi_outputs));
+    axi_outputs_last = axi_outputs;
+    axi_outputs_held = cfg_edge_valid;
+  endfunction
+
+  // lanes delivered per cycle from fec_sob to fec_eob, over whole bursts only
+  function automatic void count_throughput();
+    if (fec_valid && fec_sob) begin
+      span_start = port_cycle;
+      span_lanes = 0;
+    end
+    if (fec_valid)
+      span_lanes += LANES;
+    if (fec_valid && fec_eob && span_start >= 0) begin
+      valid_lanes += span_lanes;
+      burst_span  += port_cycle - span_start + 1;
+      span_start   = -1;
+    end
+  endfunction
+
+  function automatic void check_vectors(int k);
+    bit care_fec;
+    bit care_vga;
+    fec_line = fec_mem[k][199:0];
+    vga_line = vga_mem[k][11:0];
+    care_fec = fec_line[196];
+    care_vga = vga_line[8];
+
+    // fec fields
+    if (care_fec) begin
+      if (fec_valid != fec_line[192])
+        fail_field("fec_valid", 192'(fec_line[192]), 192'(fec_valid));
+      if (fec_sob != fec_line[193])
+        fail_field("fec_sob", 192'(fec_line[193]), 192'(fec_sob));
+      if (fec_eob != fec_line[194])
+        fail_field("fec_eob", 192'(fec_line[194]), 192'(fec_eob));
+      if (fec_rate25 != fec_line[195])
+        fail_field("fec_rate25", 192'(fec_line[195]), 192'(fec_rate25));
+      if (fec_hard != fec_line[47:0])
+        fail_field("fec_hard", 192'(fec_line[47:0]), 192'(fec_hard));
+      if (fec_soft != fec_line[191:48])
+        fail_field("fec_soft", 192'(fec_line[191:48]), 192'(fec_soft));
+    end
+
+    // first burst after an idle gap: whole first cycle with its start flag
+    if (care_fec && fec_line[192] && fec_line[193] && (idle_cycles >= IDLE_GAP || !burst_seen)) begin
+      assert (fec_valid && fec_sob && fec_hard == fec_line[47:0] && fec_soft == fec_line[191:48])
+      else fail("first cycle of a burst after an idle gap is not delivered whole with fec_sob");
+    end
+    if (fec_line[192]) begin
+      idle_cycles = 0;
+      burst_seen  = 1'b1;
+    end
+    else begin
+      idle_cycles++;
+    end
+
+    // vga fields
+    if (care_vga) begin
+      if (vga_update != vga_line[7])
+        fail_field("vga_update", 192'(vga_line[7]), 192'(vga_update));
+      if (vga_code != vga_line[5:0])
+        fail_field("vga_code", 192'(vga_line[5:0]), 192'(vga_code));
+    end
+
+    // an expected update stands 12 cycles after its window's last sample
+    if (care_vga && vga_line[7]) begin
+      assert (vga_update && vga_code == vga_line[5:0])
+      else fail($sformatf("VGA code %0d not at vga_code by 12 cycles after the window's last sample", vga_line[5:0]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // MAC port
+  // ==========================================================================
+
+  bit mac_take     = 1'b0;
+  bit mac_withdraw = 1'b0;
+
+  // back-pressure seen outside resets, and words taken before it first came
+  bit expect_fifo_full = 1'b0;
+  int mac_refusals     = 0;
+  int mac_taken_early  = 0;
+
+  always @(negedge clk_mac) begin
+    if (mac_take) begin
+      mac_next++;
+      mac_desc_valid = 1'b0;
+      mac_take       = 1'b0;
+    end
+    if (mac_withdraw) begin
+      mac_total      = mac_next;
+      mac_desc_valid = 1'b0;
+    end
+    if (!rst_mac_n) begin
+      mac_desc_valid = 1'b0;
+    end
+    else if (!mac_desc_valid && mac_next < mac_total && port_cycle >= mac_when[mac_next]) begin
+      mac_desc_data  = mac_word[mac_next];
+      mac_desc_valid = 1'b1;
+    end
+    mac_take = mac_desc_valid && mac_desc_ready;
+    if (mac_desc_valid && !mac_desc_ready && rst_ln_n && rst_mac_n && mac_release_edges > 16) begin
+      if (mac_refusals == 0)
+        mac_taken_early = mac_next;
+      mac_refusals++;
+    end
+  end
+
+  // Handshake outputs stay low while either reset is held and in the first
+  // clk_mac cycles after both are released. A registered port behind a reset
+  // synchronizer and a reset stage needs two clk_mac edges for rst_mac_n and
+  // three for rst_ln_n, which crosses from the other clock, so those edges
+  // are not judged. The initial reset is low from time 0 without a falling
+  // edge, so its synchronizers act only on the first clock edge.
+  int initial_grace = 1;
+
+  always @(negedge clk_mac) begin
+    if (clock_count > 0) begin
+      if ((!rst_mac_n && mac_reset_edges >= 2 + initial_grace) || (!rst_ln_n && mac_reset_edges >= 3 + initial_grace) ||
+          (rst_ln_n && rst_mac_n && mac_release_edges < 2)) begin
+        if (mac_desc_ready || mac_status_valid)
+          fail($sformatf("mac_desc_ready %0d mac_status_valid %0d with rst_ln_n %0d rst_mac_n %0d, %0d clk_mac edges in reset, %0d since release",
+                         mac_desc_ready, mac_status_valid, rst_ln_n, rst_mac_n, mac_reset_edges, mac_release_edges));
+      end
+    end
+  end
+
+  // Status words, compared in order. A pulse while a reset is held is not
+  // a word: before the reset has acted it is left from the start state, and
+  // after that the check above reports it.
+  always @(negedge clk_mac) begin
+    if (mac_status_valid && rst_ln_n && rst_mac_n) begin
+      while (status_seen < status_total && status_optional[status_seen] && !status_match(status_seen, mac_status_data))
+        status_seen++;
+      if (status_seen >= status_total) begin
+        if (status_seen > 0 && mac_status_data == status_last)
+          fail($sformatf("status word 0x%08h appears twice", mac_status_data));
+        else
+          fail($sformatf("status word %0d unexpected: 0x%08h", status_seen, mac_status_data));
+        status_seen++;
+      end
+      else begin
+        if (!status_match(status_seen, mac_status_data)) begin
+          if (status_seen > 0 && mac_status_data == status_last)
+            fail($sformatf("status word 0x%08h appears twice", mac_status_data));
+          else
+            fail($sformatf("status word %0d expected 0x%08h (mask 0x%08h) actual 0x%08h",
+                           status_seen, status_expect[status_seen], status_mask[status_seen], mac_status_data));
+        end
+        status_seen++;
+      end
+      status_last = mac_status_data;
+    end
+  end
+
+  function automatic bit status_match(int index, logic [31:0] word);
+    return (word & status_mask[index]) == (status_expect[index] & status_mask[index]);
+  endfunction
+
+  // required words not yet received
+  function automatic int status_missing();
+    int count = 0;
+    for (int i = status_seen; i < status_total; i++)
+      if (!status_optional[i])
+        count++;
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite master on the bench's own clk_cfg
+  // ==========================================================================
+
+  // Tasks start at a falling edge right after a clk_cfg edge and sample the
+  // block's outputs at the falling edge right before the next one.
+  task automatic cfg_align();
+    while (!(cfg_edge_valid && cfg_edge_passed))
+      @(tick);
+  endtask
+
+  task automatic cfg_sample();
+    while (!cfg_phase)
+      @(tick);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output bit done, output int accept_cycle);
+    done = 1'b0;
+    resp = RESP_OKAY;
+    cfg_align();
+    axi_awaddr  = addr;
+    axi_wdata   = data;
+    axi_wstrb   = strb;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+
+    // address and data together
+    forever begin
+      cfg_sample();
+      if (!rst_ln_n) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        return;
+      end
+      if (axi_awready != axi_wready)
+        fail($sformatf("axi_awready %0d and axi_wready %0d differ", axi_awready, axi_wready));
+      if (axi_awready && axi_wready)
+        break;
+      @(tick);
+    end
+    accept_cycle = port_cycle;
+    @(tick);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+
+    // response in the next clk_cfg cycle
+    cfg_sample();
+    if (!axi_bvalid && rst_ln_n)
+      fail($sformatf("axi_bvalid not set in the cycle after the write to 0x%03h was accepted", addr));
+    while (!(axi_bvalid && axi_bready)) begin
+      if (!rst_ln_n)
+        return;
+      @(tick);
+      cfg_sample();
+    end
+    resp = axi_bresp;
+    done = 1'b1;
+    @(tick);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done, output int accept_cycle);
+    done = 1'b0;
+    data = '0;
+    resp = RESP_OKAY;
+    cfg_align();
+    axi_araddr  = addr;
+    axi_arvalid = 1'b1;
+
+    forever begin
+      cfg_sample();
+      if (!rst_ln_n) begin
+        axi_arvalid = 1'b0;
+        return;
+      end
+      if (axi_arready)
+        break;
+      @(tick);
+    end
+    accept_cycle = port_cycle;
+    @(tick);
+    axi_arvalid = 1'b0;
+
+    cfg_sample();
+    if (!axi_rvalid && rst_ln_n)
+      fail($sformatf("axi_rvalid not set in the cycle after the read of 0x%03h was accepted", addr));
+    while (!(axi_rvalid && axi_rready)) begin
+      if (!rst_ln_n)
+        return;
+      @(tick);
+      cfg_sample();
+    end
+    data = axi_rdata;
+    resp = axi_rresp;
+    done = 1'b1;
+    @(tick);
+  endtask
+
+  // Taps beyond FFE_TAPS answer SLVERR, and a write to a read-only register
+  // has no stated response, so neither is judged here.
+  function automatic bit write_response_known(logic [11:0] addr);
+    int index = int'(addr[11:2]);
+    return !(index == 0 || index == 6 || index == 7 || (index >= 12 && index <= 17 && index != 13));
+  endfunction
+
+  function automatic logic [1:0] write_response(logic [11:0] addr);
+    int index = int'(addr[11:2]);
+    return (index <= 8 || (index >= 12 && index <= 17)) ? RESP_OKAY : RESP_SLVERR;
+  endfunction
+
+  // vector writes, each started at its cycle or after the one before
+
+  initial begin : axi_vectors
+    logic [1:0] resp;
+    bit         done;
+    int         accepted;
+    wait (loaded);
+    for (int i = 0; i < axi_total; i++) begin
+      while (port_cycle < int'(axi_mem[i][63:48]) || !rst_ln_n)
+        @(tick);
+      axi_write(axi_mem[i][43:32], axi_mem[i][31:0], 4'hF, resp, done, accepted);
+      if (done && write_response_known(axi_mem[i][43:32]) && resp != write_response(axi_mem[i][43:32]))
+        fail($sformatf("write %0d to 0x%03h answered %0d", i, axi_mem[i][43:32], resp));
+      axi_done++;
+    end
+  end
+
+  // ==========================================================================
+  // Reset events from rst.hex
+  // ==========================================================================
+
+  // Events may overlap, so each reset is held while any event asks for it.
+  int ln_holds  = 0;
+  int mac_holds = 0;
+
+  initial begin : reset_vectors
+    int start;
+    int last_start;
+    wait (loaded);
+    last_start = 0;
+    for (int i = 0; i < rst_total; i++) begin
+      start = int'(rst_mem[i][47:32]);
+      if (start < last_start)
+        fail($sformatf("reset event %0d at cycle %0d is listed after one at %0d", i, start, last_start));
+      last_start = start;
+      while (port_cycle < start)
+        @(tick);
+      if (rst_mem[i][0])
+        hold_line_reset(int'(rst_mem[i][31:16]));
+      if (rst_mem[i][1])
+        hold_mac_reset(int'(rst_mem[i][31:16]));
+    end
+  end
+
+  task automatic hold_line_reset(input int length);
+    ln_holds++;
+    rst_ln_n = 1'b0;
+    fork
+      begin
+        repeat (length) @(tick);
+        ln_holds--;
+        if (ln_holds == 0)
+          rst_ln_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic hold_mac_reset(input int length);
+    mac_holds++;
+    rst_mac_n = 1'b0;
+    fork
+      begin
+        repeat (length) @(posedge clk_mac);
+        @(negedge clk_mac);
+        mac_holds--;
+        if (mac_holds == 0)
+          rst_mac_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Loading
+  // ==========================================================================
+
+  task automatic load_vectors();
+    for (int i = 0; i < MAX_CYCLES; i++) begin
+      adc_mem[i] = {1'b1, 292'd0};
+      fec_mem[i] = {1'b1, 200'd0};
+      vga_mem[i] = {1'b1, 12'd0};
+    end
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      mac_mem[i]    = {1'b1, 48'd0};
+      axi_mem[i]    = {1'b1, 64'd0};
+      status_mem[i] = {1'b1, 32'd0};
+      rst_mem[i]    = {1'b1, 48'd0};
+    end
+    meta_mem[0] = {1'b1, 32'd0};
+
+    foreach (VECTOR_FILES[i])
+      check_file({case_dir, "/", VECTOR_FILES[i]});
+    if (errors != 0)
+      finish_run();
+
+    $readmemh({case_dir, "/meta.hex"}, meta_mem);
+    $readmemh({case_dir, "/adc.hex"}, adc_mem);
+    $readmemh({case_dir, "/fec.hex"}, fec_mem);
+    $readmemh({case_dir, "/vga.hex"}, vga_mem);
+    $readmemh({case_dir, "/mac.hex"}, mac_mem);
+    $readmemh({case_dir, "/axi.hex"}, axi_mem);
+    $readmemh({case_dir, "/status.hex"}, status_mem);
+    $readmemh({case_dir, "/rst.hex"}, rst_mem);
+
+    if (meta_mem[0][32]) begin
+      fail($sformatf("no run length in %s/meta.hex", case_dir));
+      finish_run();
+    end
+    n_cycles = int'(meta_mem[0][31:0]);
+    if (n_cycles <= 0 || n_cycles > MAX_CYCLES) begin
+      fail($sformatf("run length %0d outside 1..%0d", n_cycles, MAX_CYCLES));
+      finish_run();
+    end
+    if (count_lines_adc() != n_cycles || count_lines_fec() != n_cycles || count_lines_vga() != n_cycles) begin
+      fail($sformatf("vector files hold %0d/%0d/%0d lines (adc/fec/vga), meta gives %0d",
+                     count_lines_adc(), count_lines_fec(), count_lines_vga(), n_cycles));
+      finish_run();
+    end
+    if (!adc_mem[0][289])
+      fail("line 0 of adc.hex does not carry cfg_sync");
+
+    mac_total = 0;
+    while (mac_total < MAX_WORDS && !mac_mem[mac_total][48]) begin
+      mac_word[mac_total] = mac_mem[mac_total][31:0];
+      mac_when[mac_total] = int'(mac_mem[mac_total][47:32]);
+      mac_total++;
+    end
+    axi_total = 0;
+    while (axi_total < MAX_WORDS && !axi_mem[axi_total][64])
+      axi_total++;
+    rst_total = 0;
+    while (rst_total < MAX_WORDS && !rst_mem[rst_total][48])
+      rst_total++;
+    status_total = 0;
+    while (status_total < MAX_WORDS && !status_mem[status_total][32]) begin
+      status_expect[status_total] = status_mem[status_total][31:0];
+      status_mask[status_total]     = STATUS_ALL;
+      status_optional[status_total] = 1'b0;
+      status_total++;
+    end
+    watchdog_limit = INIT_RESET + SETTLE + n_cycles + DRAIN_MAX;
+    if (test_name == "fifo_full")
+      expect_fifo_full = 1'b1;
+  endtask
+
+  // an empty file still holds its comment line, so every file must exist
+  task automatic check_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("vector file %s missing", path));
+    else
+      $fclose(fd);
+  endtask
+
+  function automatic int count_lines_adc();
+    int n = 0;
+    while (n < MAX_CYCLES && !adc_mem[n][292])
+      n++;
+    return n;
+  endfunction
+
+  function automatic int count_lines_fec();
+    int n = 0;
+    while (n < MAX_CYCLES && !fec_mem[n][200])
+      n++;
+    return n;
+  endfunction
+
+  function automatic int count_lines_vga();
+    int n = 0;
+    while (n < MAX_CYCLES && !vga_mem[n][12])
+      n++;
+    return n;
+  endfunction
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    rst_ln_n       = 1'b0;
+    rst_mac_n      = 1'b0;
+    adc_data       = '0;
+    adc_valid      = 1'b0;
+    cfg_sync       = 1'b0;
+    mac_desc_data  = '0;
+    mac_desc_valid = 1'b0;
+    axi_awaddr     = '0;
+    axi_awvalid    = 1'b0;
+    axi_wdata      = '0;
+    axi_wstrb      = '0;
+    axi_wvalid     = 1'b0;
+    axi_bready     = 1'b1;
+    axi_araddr     = '0;
+    axi_arvalid    = 1'b0;
+    axi_rready     = 1'b1;
+    clk_shift      = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $error("BENCH FAIL no run selected");
+      $finish;
+    end
+    case_dir        = {"tests/cases/", test_name};
+    vectors_used    = (test_name != "registers");
+    register_checks = !vectors_used || $test$plusargs("registers");
+    watchdog_limit  = 0;
+    if (vectors_used)
+      load_vectors();
+    else
+      expect_status(32'h0000_0008, STATUS_RESET);
+    if (register_checks)
+      watchdog_limit += REGISTER_RUN;
+    loaded = 1'b1;
+
+    // initial reset of both sides, then settle
+    repeat (INIT_RESET) @(tick);
+    rst_ln_n      = 1'b1;
+    rst_mac_n     = 1'b1;
+    initial_grace = 0;
+    repeat (SETTLE - 1) @(tick);
+    running = 1'b1;
+    @(tick);
+
+    if (vectors_used)
+      run_vectors();
+    if (register_checks)
+      run_registers();
+
+    $display("FIGURE cycles %0d", clock_count);
+    if (burst_span > 0)
+      $display("FIGURE samples_per_cycle %0d", valid_lanes / burst_span);
+    finish_run();
+  end
+
+  task automatic run_vectors();
+    int drained;
+    while (port_cycle < n_cycles)
+      @(tick);
+
+    // let status words and writes finish, then look for stray words
+    drained = 0;
+    while (drained < DRAIN_MIN || status_missing() != 0 || axi_done < axi_total) begin
+      @(tick);
+      drained++;
+    end
+    if (status_missing() != 0)
+      fail($sformatf("%0d expected status words missing", status_missing()));
+    if (expect_fifo_full && (mac_refusals == 0 || mac_taken_early < 4))
+      fail($sformatf("descriptor FIFO did not fill: %0d words taken before mac_desc_ready first fell (%0d refusals)",
+                     mac_taken_early, mac_refusals));
+    if (rst_total == 0)
+      check_counters();
+  endtask
+
+  // Without a reset in the run, the counters follow from the status words.
+  task automatic check_counters();
+    int bursts;
+    int no_bursts;
+    int last_burst;
+    logic [31:0] value;
+    bursts     = 0;
+    no_bursts  = 0;
+    last_burst = -1;
+    for (int i = 0; i < status_total; i++) begin
+      if (status_expect[i][0]) begin
+        no_bursts++;
+      end
+      else if (!status_expect[i][3]) begin
+        bursts++;
+        last_burst = i;
+      end
+    end
+    expect_register(REG_BURST_COUNT, 32'(bursts), RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, 32'(no_bursts), RESP_OKAY);
+    if (status_total > 0 && last_burst == status_total - 1) begin
+      read_register(REG_LAST_GAIN, value);
+      if (value[5:0] != status_expect[last_burst][24:19] || value[15:8] != status_expect[last_burst][18:11])
+        fail($sformatf("LAST_GAIN expected code %0d trim %0d actual 0x%08h",
+                       status_expect[last_burst][24:19], status_expect[last_burst][18:11], value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] value);
+    logic [1:0] resp;
+    bit         done;
+    int         accepted;
+    axi_read(addr, value, resp, done, accepted);
+    if (!done)
+      fail($sformatf("read of 0x%03h lost", addr));
+  endtask
+
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input logic [1:0] resp_expected);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          accepted;
+    axi_read(addr, data, resp, done, accepted);
+    if (!done)
+      fail($sformatf("read of 0x%03h lost", addr));
+    else if (data != value || resp != resp_expected)
+      fail($sformatf("read 0x%03h expected 0x%08h resp %0d actual 0x%08h resp %0d",
+                     addr, value, resp_expected, data, resp));
+  endtask
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strb,
+                                input logic [1:0] resp_expected, input bit check_resp);
+    logic [1:0] resp;
+    bit         done;
+    int         accepted;
+    axi_write(addr, value, strb, resp, done, accepted);
+    if (!done)
+      fail($sformatf("write of 0x%03h lost", addr));
+    else if (check_resp && resp != resp_expected)
+      fail($sformatf("write 0x%03h expected resp %0d actual %0d", addr, resp_expected, resp));
+  endtask
+
+  // ==========================================================================
+  // Register checks: AXI map, counters, framing, FIFOs and resets
+  // ==========================================================================
+
+  logic [31:0] shadow [18];
+  logic [31:0] field  [18];
+  int          taps = 3;
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++)
+      merged[8*b +: 8] = strb[b] ? data[8*b +: 8] : old[8*b +: 8];
+    return merged;
+  endfunction
+
+  task automatic write_shadow(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strb);
+    int index = int'(addr[11:2]);
+    write_register(addr, value, strb, RESP_OKAY, 1'b1);
+    shadow[index] = strobe_merge(shadow[index], value, strb) & field[index];
+  endtask
+
+  task automatic check_shadow(input logic [11:0] addr);
+    expect_register(addr, shadow[int'(addr[11:2])], RESP_OKAY);
+  endtask
+
+  task automatic reset_shadow();
+    for (int i = 0; i < 18; i++) begin
+      shadow[i] = '0;
+      field[i]  = '0;
+    end
+    shadow[0]  = ID_VALUE;
+    shadow[1]  = 32'd64;
+    shadow[2]  = 32'h0008_18E6;
+    shadow[3]  = 32'h0000_40A1;
+    shadow[4]  = (taps == 2) ? 32'd256 : 32'd0;
+    shadow[5]  = (taps == 2) ? 32'd0 : 32'd256;
+    shadow[8]  = 32'h0040_2010;
+    field[1]   = 32'h0000_03FF;
+    field[2]   = 32'h003F_1FFF;
+    field[3]   = 32'h0000_7FF1;
+    for (int k = 0; k < taps; k++)
+      field[4 + k] = 32'h0000_03FF;
+    field[8]   = 32'h00FF_FFFF;
+  endtask
+
+  task automatic idle(input int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic send_samples(input int count);
+    for (int i = 0; i < count; i++) begin
+      for (int w = 0; w < 9; w++)
+        adc_data[32*w +: 32] = $urandom;
+      adc_valid = 1'b1;
+      @(tick);
+    end
+    adc_data  = '0;
+    adc_valid = 1'b0;
+  endtask
+
+  task automatic offer_descriptor(input logic [6:0] tag, input logic [5:0] code, input bit rate25,
+                                  input logic [16:0] length, input logic [19:0] start, input logic [10:0] window);
+    offer_word({1'b1, length, rate25, code, tag});
+    offer_word({1'b0, start, window});
+  endtask
+
+  task automatic offer_word(input logic [31:0] word);
+    mac_word[mac_total] = word;
+    mac_when[mac_total] = 0;
+    mac_total++;
+  endtask
+
+  task automatic expect_status(input logic [31:0] word, input logic [31:0] mask);
+    status_expect[status_total]   = word;
+    status_mask[status_total]     = mask;
+    status_optional[status_total] = 1'b0;
+    status_total++;
+  endtask
+
+  task automatic expect_status_optional(input logic [31:0] word, input logic [31:0] mask);
+    expect_status(word, mask);
+    status_optional[status_total - 1] = 1'b1;
+  endtask
+
+  function automatic logic [31:0] no_burst_word(logic [6:0] tag, logic [5:0] code, bit nodesc);
+    return {tag, code, 8'd64, 3'd0, 4'd0, 1'b0, nodesc, 1'b0, 1'b1};
+  endfunction
+
+  task automatic wait_status(input string step);
+    int waited = 0;
+    while (status_missing() != 0 && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (status_missing() != 0)
+      fail($sformatf("%s: %0d status words missing", step, status_missing()));
+  endtask
+
+  // line time a given number of cycles from now
+  function automatic logic [19:0] time_ahead(int cycles);
+    return 20'(line_time + cycles);
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0]  resp;
+    logic [1:0]  read_resp;
+    bit          done;
+    bit          read_done;
+    int          write_cycle;
+    int          read_cycle;
+    int          accepted;
+    int          stream_start;
+    int          count;
+
+    register_phase = 1'b1;
+    if (!vectors_used) begin
+      cfg_sync = 1'b1;
+      @(tick);
+      cfg_sync = 1'b0;
+      idle(4);
+    end
+
+    // rst_ln_n moving the clk_cfg phase, the first access after it, the reset word
+    reset_line(40, 1'b1);
+    fork
+      expect_register(REG_ID, ID_VALUE, RESP_OKAY);
+      expect_status(32'h0000_0008, STATUS_RESET);
+    join
+    wait_status("reset word after rst_ln_n");
+
+    // identifier, address bits [1:0] ignored
+    expect_register(12'h003, ID_VALUE, RESP_OKAY);
+
+    // tap count from the coefficient registers that answer
+    axi_read(REG_COEF3, value, resp, done, accepted);
+    if (resp == RESP_OKAY) begin
+      taps = 4;
+    end
+    else begin
+      axi_read(REG_COEF2, value, resp, done, accepted);
+      taps = (resp == RESP_OKAY) ? 3 : 2;
+    end
+    $display("registers: coefficient registers answer for %0d taps", taps);
+    reset_shadow();
+
+    // reset values of the whole map
+    for (int a = 0; a < 20; a++) begin
+      if (a < 9 && (a < 4 || a == 8 || a - 4 < taps))
+        expect_register(12'(4 * a), shadow[a], RESP_OKAY);
+      else if (a >= 12 && a <= 17)
+        expect_register(12'(4 * a), 32'd0, RESP_OKAY);
+      else
+        expect_register(12'(4 * a), 32'd0, RESP_SLVERR);
+    end
+    expect_register(12'h100, 32'd0, RESP_SLVERR);
+    expect_register(12'hFFC, 32'd0, RESP_SLVERR);
+
+    // writes outside the map and to read-only registers
+    write_register(12'h024, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 1'b1);
+    write_register(12'h800, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, 1'b1);
+    expect_register(12'h024, 32'd0, RESP_SLVERR);
+    if (taps < 4) begin
+      write_register(REG_COEF3, 32'h0000_03FF, 4'hF, RESP_SLVERR, 1'b0);
+      expect_register(REG_COEF3, 32'd0, RESP_SLVERR);
+    end
+    write_register(REG_ID, 32'd0, 4'hF, RESP_OKAY, 1'b0);
+    write_register(REG_BURST_COUNT, 32'd5, 4'hF, RESP_OKAY, 1'b0);
+    expect_register(REG_ID, ID_VALUE, RESP_OKAY);
+    expect_register(REG_BURST_COUNT, 32'd0, RESP_OKAY);
+
+    // full writes, reserved bits read 0
+    write_shadow(REG_GAIN_WINDOW, 32'hFFFF_FFFF, 4'hF);
+    check_shadow(REG_GAIN_WINDOW);
+    write_shadow(REG_LMS_CTRL, 32'hFFFF_FFFF, 4'hF);
+    check_shadow(REG_LMS_CTRL);
+    for (int k = 0; k < taps; k++) begin
+      write_shadow(12'(REG_COEF0 + 4 * k), 32'h0000_0155 << k, 4'hF);
+      check_shadow(12'(REG_COEF0 + 4 * k));
+    end
+
+    // byte strobes
+    write_shadow(REG_GAIN_WINDOW, 32'h0000_02A5, 4'b0001);
+    check_shadow(REG_GAIN_WINDOW);
+    write_shadow(REG_GAIN_TARGET, 32'hA5C3_5A3C, 4'b0001);
+    check_shadow(REG_GAIN_TARGET);
+    write_shadow(REG_GAIN_TARGET, 32'h0000_1500, 4'b0010);
+    check_shadow(REG_GAIN_TARGET);
+    write_shadow(REG_GAIN_TARGET, 32'h0027_0000, 4'b0100);
+    check_shadow(REG_GAIN_TARGET);
+    write_shadow(REG_GAIN_TARGET, 32'hFFFF_FFFF, 4'b0000);
+    check_shadow(REG_GAIN_TARGET);
+    write_shadow(REG_SOFT_THRESH, 32'h1122_3344, 4'b1010);
+    check_shadow(REG_SOFT_THRESH);
+    write_shadow(REG_SOFT_THRESH, 32'h0055_0000, 4'b0100);
+    check_shadow(REG_SOFT_THRESH);
+
+    // read and write of one register accepted together: the read sees the old value
+    value = shadow[1];
+    fork
+      axi_write(REG_GAIN_WINDOW, 32'h0000_0155, 4'hF, resp, done, write_cycle);
+      axi_read(REG_GAIN_WINDOW, read_value, read_resp, read_done, read_cycle);
+    join
+    shadow[1] = 32'h0000_0155;
+    if (write_cycle != read_cycle)
+      fail($sformatf("read and write offered together accepted in cycles %0d and %0d", read_cycle, write_cycle));
+    if (read_value != value)
+      fail_field("GAIN_WINDOW read with a write in the same cycle", 192'(value), 192'(read_value));
+    check_shadow(REG_GAIN_WINDOW);
+
+    check_response_hold();
+
+    // samples without a descriptor
+    send_samples(37);
+    idle(40);
+    expect_register(REG_NODESC_COUNT, 32'd37, RESP_OKAY);
+    expect_register(REG_NODESC_COUNT, 32'd37, RESP_OKAY);
+    write_register(REG_NODESC_COUNT, 32'h0000_1234, 4'hF, RESP_OKAY, 1'b1);
+    expect_register(REG_NODESC_COUNT, 32'd0, RESP_OKAY);
+
+    // descriptor already past its window: "no burst" at once, nodesc flagged
+    offer_descriptor(7'h11, 6'd20, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+    expect_status(no_burst_word(7'h11, 6'd20, 1'b1), STATUS_NO_BURST);
+    wait_status("no-burst descriptor");
+    expect_register(REG_NOBURST_COUNT, 32'd1, RESP_OKAY);
+
+    // framing: a first word followed by a first word, and an orphan second word
+    offer_word({1'b1, 17'd100, 1'b0, 6'd21, 7'h12});
+    offer_descriptor(7'h13, 6'd22, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+    expect_status(no_burst_word(7'h13, 6'd22, 1'b0), STATUS_NO_BURST);
+    wait_status("first word after a first word");
+    offer_word({1'b0, time_ahead(-5000), 11'd10});
+    offer_descriptor(7'h14, 6'd40, 1'b1, 17'd300, time_ahead(-4000), 11'd20);
+    expect_status(no_burst_word(7'h14, 6'd40, 1'b0), STATUS_NO_BURST);
+    wait_status("orphan second word");
+    idle(20);
+    expect_register(REG_DESC_DROP, 32'd2, RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, 32'd3, RESP_OKAY);
+    expect_register(REG_BURST_COUNT, 32'd0, RESP_OKAY);
+
+    // a clearing write during a stream of samples: only later samples count
+    stream_start = port_cycle;
+    fork
+      send_samples(200);
+      begin
+        idle(100);
+        axi_write(REG_NODESC_COUNT, 32'd0, 4'hF, resp, done, write_cycle);
+      end
+    join
+    idle(40);
+    read_register(REG_NODESC_COUNT, value);
+    count = stream_start + 200 - write_cycle;
+    if (int'(value) < count - 16 || int'(value) > count + 16)
+      fail($sformatf("NODESC_COUNT after a clear in mid-stream expected about %0d actual %0d", count, value));
+
+    // descriptor FIFO fills while the head waits for its start time
+    accepted = mac_next;
+    for (int i = 0; i < 12; i++)
+      offer_descriptor(7'h20 + 7'(i), 6'd30, 1'b0, 17'd100, time_ahead(300000), 11'd10);
+    idle(400);
+    accepted = mac_next - accepted;
+    $display("registers: %0d descriptor words taken before mac_desc_ready fell", accepted);
+    if (accepted < 4 || accepted >= 24 || mac_desc_ready)
+      fail($sformatf("descriptor FIFO did not fill: %0d of 24 words taken, ready %0d", accepted, mac_desc_ready));
+
+    // rst_ln_n at its minimum length with the FIFO full, a word offered right after
+    reset_line(32, 1'b0);
+    fork
+      expect_register(REG_ID, ID_VALUE, RESP_OKAY);
+      begin
+        offer_descriptor(7'h31, 6'd33, 1'b0, 17'd50, time_ahead(-3000), 11'd10);
+        expect_status(32'h0000_0008, STATUS_RESET);
+        expect_status(no_burst_word(7'h31, 6'd33, 1'b0), STATUS_NO_BURST);
+      end
+    join
+    wait_status("after rst_ln_n with the FIFO full");
+    reset_shadow();
+    for (int a = 1; a < 9; a++)
+      if (a < 4 || a == 8 || a - 4 < taps)
+        check_shadow(12'(4 * a));
+    expect_register(REG_NODESC_COUNT, 32'd0, RESP_OKAY);
+    expect_register(REG_DESC_DROP, 32'd0, RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, 32'd1, RESP_OKAY);
+    expect_register(REG_BURST_COUNT, 32'd0, RESP_OKAY);
+
+    reset_mac_with_fifo_full();
+
+    idle(100);
+    expect_register(REG_STATUS_DROP, 32'd0, RESP_OKAY);
+    expect_register(REG_BURST_COUNT, 32'd0, RESP_OKAY);
+
+    // a clean start for the sweeps: empty queue, no head waiting
+    reset_line(32, 1'b0);
+    expect_status(32'h0000_0008, STATUS_RESET);
+    wait_status("rst_ln_n ahead of the sweeps");
+    sweep_resets(1'b1, 0, 7);
+    sweep_resets(1'b0, 7, 32);
+    if (status_missing() != 0)
+      fail($sformatf("%0d expected status words missing", status_missing()));
+  endtask
+
+  // A response waits for its ready, and no second transfer is accepted meanwhile.
+  task automatic check_response_hold();
+    logic [31:0] data;
+    cfg_align();
+    axi_bready  = 1'b0;
+    axi_awaddr  = REG_LMS_CTRL;
+    axi_wdata   = 32'h0000_3F51;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    forever begin
+      cfg_sample();
+      if (axi_awready && axi_wready)
+        break;
+      @(tick);
+    end
+    @(tick);
+    shadow[3]  = 32'h0000_3F51;
+    axi_awaddr = REG_SOFT_THRESH;
+    axi_wdata  = 32'h0033_2211;
+    for (int i = 0; i < 4; i++) begin
+      cfg_sample();
+      if (!axi_bvalid || axi_bresp != RESP_OKAY)
+        fail($sformatf("axi_bvalid %0d bresp %0d not held while axi_bready is 0", axi_bvalid, axi_bresp));
+      if (axi_awready || axi_wready)
+        fail("second write accepted while a write response is pending");
+      @(tick);
+    end
+    axi_bready = 1'b1;
+    forever begin
+      cfg_sample();
+      if (axi_awready && axi_wready)
+        break;
+      @(tick);
+    end
+    @(tick);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    shadow[8]   = 32'h0033_2211;
+    cfg_sample();
+    if (!axi_bvalid)
+      fail("axi_bvalid not set for the second write");
+    @(tick);
+    check_shadow(REG_LMS_CTRL);
+    check_shadow(REG_SOFT_THRESH);
+
+    cfg_align();
+    axi_rready  = 1'b0;
+    axi_araddr  = REG_ID;
+    axi_arvalid = 1'b1;
+    forever begin
+      cfg_sample();
+      if (axi_arready)
+        break;
+      @(tick);
+    end
+    @(tick);
+    axi_araddr = REG_GAIN_TARGET;
+    for (int i = 0; i < 4; i++) begin
+      cfg_sample();
+      if (!axi_rvalid || axi_rdata != ID_VALUE || axi_rresp != RESP_OKAY)
+        fail($sformatf("read response not held while axi_rready is 0: rvalid %0d rdata 0x%08h", axi_rvalid, axi_rdata));
+      if (axi_arready)
+        fail("second read accepted while a read response is pending");
+      @(tick);
+    end
+    axi_rready = 1'b1;
+    forever begin
+      cfg_sample();
+      if (axi_arready)
+        break;
+      @(tick);
+    end
+    @(tick);
+    axi_arvalid = 1'b0;
+    cfg_sample();
+    data = axi_rdata;
+    if (!axi_rvalid || data != shadow[2])
+      fail($sformatf("second read expected 0x%08h actual 0x%08h (rvalid %0d)", shadow[2], data, axi_rvalid));
+    @(tick);
+  endtask
+
+  // rst_ln_n with offered descriptor words withdrawn. With move_phase, a
+  // cfg_sync rise inside the reset shifts the clk_cfg phase by one clk_ln
+  // cycle, and the AXI outputs must follow the new phase after the reset.
+  task automatic reset_line(input int length, input bit move_phase);
+    int held;
+    rst_ln_n     = 1'b0;
+    mac_withdraw = 1'b1;
+    held         = 0;
+    if (move_phase) begin
+      idle(10);
+      while (!cfg_phase) begin
+        @(tick);
+        held++;
+      end
+      cfg_sync = 1'b1;
+      @(tick);
+      cfg_sync = 1'b0;
+      held += 11;
+    end
+    idle(length - held);
+    mac_withdraw = 1'b0;
+    rst_ln_n     = 1'b1;
+  endtask
+
+  // A reset in each cycle of a descriptor's way from the MAC port through the
+  // descriptor FIFO, the burst timer and the status FIFO back to the port.
+  // The swept descriptor's status word may come or be lost, never twice, and
+  // a descriptor offered after the reset gets exactly its own word.
+  task automatic sweep_resets(input bit line, input int first_step, input int steps);
+    int          taken;
+    int          offset;
+    logic [6:0]  swept;
+    logic [6:0]  fresh;
+    for (int step = first_step; step < first_step + steps; step++) begin
+      offset = line ? 5 * (step - first_step) : step - first_step;
+      swept  = 7'h40 + 7'(step);
+      fresh  = 7'(step);
+      taken  = mac_next;
+      offer_descriptor(swept, 6'd24, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+      expect_status_optional(no_burst_word(swept, 6'd24, 1'b0), STATUS_NO_BURST);
+      while (mac_next < taken + 2)
+        @(tick);
+      idle(offset);
+      if (line) begin
+        expect_status(32'h0000_0008, STATUS_RESET);
+        reset_line(32, 1'b0);
+      end
+      else begin
+        @(negedge clk_mac);
+        rst_mac_n = 1'b0;
+        repeat (8) @(posedge clk_mac);
+        @(negedge clk_mac);
+        rst_mac_n = 1'b1;
+        @(tick);
+      end
+      offer_descriptor(fresh, 6'd25, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+      expect_status(no_burst_word(fresh, 6'd25, 1'b0), STATUS_NO_BURST);
+      wait_status($sformatf("reset %0d cycles after a descriptor was taken", offset));
+    end
+  endtask
+
+  // rst_mac_n alone at its minimum length clears the full descriptor FIFO.
+  task automatic reset_mac_with_fifo_full();
+    int taken;
+    for (int i = 0; i < 12; i++)
+      offer_descriptor(7'h40 + 7'(i), 6'd30, 1'b0, 17'd100, time_ahead(300000), 11'd10);
+    idle(400);
+    if (mac_desc_ready)
+      fail("descriptor FIFO not full before rst_mac_n");
+    @(negedge clk_mac);
+    rst_mac_n    = 1'b0;
+    mac_withdraw = 1'b1;
+    repeat (8) @(posedge clk_mac);
+    @(negedge clk_mac);
+    rst_mac_n    = 1'b1;
+    mac_withdraw = 1'b0;
+
+    taken = mac_next;
+    for (int i = 0; i < 4; i++)
+      offer_descriptor(7'h50 + 7'(i), 6'd30, 1'b0, 17'd100, time_ahead(300000), 11'd10);
+    idle(400);
+    if (mac_next - taken < 4)
+      fail($sformatf("descriptor FIFO not cleared by rst_mac_n: %0d words taken after it", mac_next - taken));
+  endtask
+
+endmodule
