@@ -34,14 +34,14 @@ function:
 # --------------------------------------------------------------------------
 # Constraints and taps on the placed database
 # --------------------------------------------------------------------------
-early: $(FLOW_BUILD)/3_1_global_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+early: $(FLOW_RESULTS)/3_1_global_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 ci: cases-check function early
-	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_BUILD)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_RESULTS)/3_1_global_place.odb
 
 # --------------------------------------------------------------------------
 # Whole sign-off

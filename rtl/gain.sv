@@ -195,9 +195,17 @@ module gain (
 
   always_ff @(posedge clk_a) begin
     if (result_valid[11]) begin
-      gain_vga                              <= result_vga;
-      gain_trim                             <= result_trim;
-      bank_trim[result_number[11] * 8 +: 8] <= result_trim;
+      gain_vga  <= result_vga;
+      gain_trim <= result_trim;
+    end
+  end
+
+  // Trim per burst number
+  for (genvar n = 0; n < 4; n++) begin : g_trim
+    always_ff @(posedge clk_a) begin
+      if (result_valid[11] && result_number[11] == 2'(n)) begin
+        bank_trim[8*n +: 8] <= result_trim;
+      end
     end
   end
 

@@ -41,3 +41,41 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ==========================================================================
+# Functional ports in shift mode
+# ==========================================================================
+# The tester drives and samples every pin on clk_shift while it shifts, so
+# the functional ports take the scan budget in that mode.
+
+[[timing.port]]
+name      = "adc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "cfg_sync"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "mac_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "vga_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "fec_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]

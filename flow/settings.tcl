@@ -1,0 +1,63 @@
+# ==========================================================================
+# settings.tcl : floorplan and placement settings for every stage
+# ==========================================================================
+
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set results_dir   $build_dir/results
+set reports_dir   $build_dir/reports
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+set target_utilization  0.54
+set core_aspect         5.0
+set row_height          0.270
+set site_width          0.054
+set core_margin_y       0.540
+set core_margin_x       [expr {$core_aspect * $core_margin_y}]
+
+# --------------------------------------------------------------------------
+# Macro row
+# --------------------------------------------------------------------------
+set sram_master         fakeregfile_128x64
+set macro_channel       7.020
+set macro_halo          1.080
+set macro_row_start     0.090
+set mouth_depth         5.400
+set mouth_rise          1.080
+
+# Level-record SRAMs sit under the estimator, west of the delay line.
+set record_pattern      {*u_wander.*}
+set delay_line_pattern  {*u_delay_line.*}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+set pin_layers          {M4 M6}
+set west_pin_patterns   {adc_* vga_* clk_ln clk_shift rst_ln_n test_mode scan_en scan_in*}
+set east_pin_patterns   {fec_* axi_* mac_* clk_mac rst_mac_n cfg_sync scan_out*}
+
+# --------------------------------------------------------------------------
+# Routing and placement
+# --------------------------------------------------------------------------
+set min_routing_layer   M2
+set max_routing_layer   M7
+set min_clock_layer     M4
+set place_density       0.62
+set tap_distance        25
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+# Synchronizer stages stay plain flops, so that no scan mux sits on a
+# crossing: the two stages of every sync_bit (instances named *_to_*, whose
+# second stage takes the name of its output) and both stages of every
+# reset_sync, which have an asynchronous preset and no scan version.
+set synchronizer_patterns {*_to_*.first_stage* *_to_*.data_out* *_reset_sync.*}
+set scan_swap_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
