@@ -7,7 +7,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/bwr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases cases-check bench function early signoff fourstate
+.PHONY: all ci cases cases-check bench function early signoff fourstate constraint-matches
 
 all: place
 
@@ -40,8 +40,14 @@ early: $(FLOW_RESULTS)/3_1_global_place.odb
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: cases-check function early
+ci: cases-check function early constraint-matches
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_RESULTS)/3_1_global_place.odb
+
+# A constraint whose object matches nothing is only a warning in the tools,
+# so the stage logs are searched for it.
+constraint-matches: $(FLOW_RESULTS)/3_1_global_place.odb
+	@! grep -H -E '\[WARNING (STA|ORD)-[0-9]+\] .* not found' $(FLOW_LOGS)/*.log
+	@echo "no constraint matches nothing"
 
 # --------------------------------------------------------------------------
 # Whole sign-off

@@ -27,5 +27,18 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# --------------------------------------------------------------------------
+# Constraint coverage
+# --------------------------------------------------------------------------
+# An unconstrained endpoint, an unclocked register or a missing port delay
+# stops the flow here, before any later stage is judged.
+sta::redirect_string_begin
+check_setup -verbose
+set setup_report [sta::redirect_string_end]
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    utl::error FLW 60 "check_setup is not clean"
+}
+
 connect_supplies
 save_stage 3_1_global_place
