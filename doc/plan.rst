@@ -492,9 +492,12 @@ same figures.
 =================================  =========  =====================================
 Figure                             Cycles     Meaning
 =================================  =========  =====================================
-LAT                                tbd        adc_data port cycle to fec port cycle
+LAT                                276        adc_data port cycle to fec port cycle
 VGA latency                        12         window's last sample to vga_code
-D                                  tbd        LMS loop delay
+D                                  10         LMS loop delay
+P_ING                              3          adc_data port to the ingress output
+Region B                           267        ingress output to restore output
+Region C and D                     6          restore output to the fec ports
 =================================  =========  =====================================
 
 9 Floorplan
@@ -523,6 +526,13 @@ would need 67.2 um and do not fit the height, so the macros stand in one row.
 
 These figures are derived again from the first synthesis, with its flop count
 and cell area, and the outline is frozen at RTL freeze.
+
+The first synthesis at FFE_TAPS = 2 gives 100,955 cells and 17,229 um2 with
+the macros, of which about 13,300 um2 is standard cells. At 54% of the free
+area with the macros placed, the core is 413.10 x 82.62 um (306 rows, exactly
+5:1) inside a die of 418.5 x 83.7 um. The utilization after the floorplan is
+54.0%. The macro row then runs from x 46.9 to x 255.4 um and the region
+boundaries scale with the core width. These are the figures of run r04.
 
 9.2 Macro row
 -------------

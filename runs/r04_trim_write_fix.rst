@@ -46,3 +46,15 @@ sdc, constrained and exceptions passing in both modes.
 
 Not run: clock tree, routing, hold at any corner, the fast corner, and every
 check that needs a routed layout.
+
+The CI checks were each seen to fail once on a bad input. The floorplan check
+on a copy of the database with adc_valid moved to the north edge on M5
+printed ``FAIL pins adc_valid on M5; adc_valid on the north or south edge`` and
+``11 passed, 1 failed``, and exited 1. The search for constraints that match
+nothing failed on a log holding
+``[WARNING STA-0366] port 'bogus_port' not found.``. The check_setup step was
+run on the floorplan database without constraints and reported 411 input
+ports with no input delay, which stops the global placement stage.
+
+A clean clone ran ``.ci/run`` in 11 min 33 s with 8 threads (commit 70fe50b,
+without the locked folder beside it, so the lock check read N/A there).
