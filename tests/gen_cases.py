@@ -46,8 +46,11 @@ PRBS = prbs15()
 # Run items
 # --------------------------------------------------------------------------
 # A Burst item is one ONU burst and its descriptor. Its start is the first
-# cycle with adc_valid, and the descriptor's expected start time S is
-# start + shift. The descriptor's length L defaults to the valid cycles.
+# cycle with adc_valid, and the descriptor's expected start time S is the
+# line time of cycle start + shift. The descriptor's length L defaults to the
+# valid cycles. The AFE adds offset to the burst's signal, and from the
+# burst's middle cycle on it subtracts drop as well. A 25G burst's sample
+# pairs move by one lane from cycle slip of the burst on.
 
 
 @dataclass
@@ -64,6 +67,9 @@ class Burst:
     length:     int = None
     offer:      int = None
     tag:        int = None
+    offset:     float = 0.0
+    drop:       float = 0.0
+    slip:       int = None
 
 
 @dataclass
@@ -101,6 +107,13 @@ class Write:
 class Reset:
     cycle:      int
     which:      int
+    length:     int
+
+
+# cfg_sync high from cycle for length cycles; its rise sets line time 0
+@dataclass
+class Sync:
+    cycle:      int
     length:     int
 
 
@@ -165,6 +178,9 @@ RUNS = {
         Burst(gap=100, cycles=600, rate25=True, phase=1, amplitude=10, code=36),
         Burst(gap=60, cycles=300, rate25=True, phase=1, amplitude=18, code=28, half=0),
         Burst(gap=40, cycles=400, rate25=True, phase=0, amplitude=8, code=40),
+
+        # Pair slip inside the phase count, even and odd counts close
+        Burst(gap=40, cycles=300, rate25=True, phase=0, amplitude=14, code=32, slip=17),
     ]),
 
     "guards": Run(seed=13, step_at=1000, step=-4.0, items=[
@@ -172,6 +188,10 @@ RUNS = {
         Burst(gap=20, cycles=100, amplitude=12, code=30),
         Burst(gap=20, cycles=500, amplitude=15, code=34),
         Burst(gap=200, cycles=400, rate25=True, phase=1, amplitude=13, code=31),
+
+        # Samples beyond the descriptor's length
+        Burst(start=2000, cycles=7, length=5, amplitude=14, code=36, offer=1800),
+        Burst(start=2060, cycles=300, amplitude=13, code=33, half=16, offer=1800),
     ]),
 
     "ln_reset": Run(seed=14, items=[
@@ -217,6 +237,10 @@ RUNS = {
 
         # Samples ahead of the window, after an idle gap
         Burst(start=2400, cycles=400, amplitude=14, code=31, half=16, shift=19, offer=1500),
+
+        # Second cfg_sync rise, window opening one cycle after the samples
+        Sync(2900, 3),
+        Burst(start=3000, cycles=300, amplitude=13, code=34, half=16, shift=17, offer=2910),
     ]),
 
     "windows": Run(seed=18, items=[
@@ -226,6 +250,10 @@ RUNS = {
         Burst(gap=100, cycles=400, amplitude=16, code=30),
         Write(2200, model.GAIN_WINDOW, 5),
         Burst(start=2800, cycles=400, amplitude=12, code=32),
+
+        # Write between arm and start
+        Burst(start=3500, cycles=400, amplitude=12, code=32, half=300),
+        Write(3350, model.GAIN_WINDOW, 200),
     ]),
 
     "axi": Run(seed=19, items=[
@@ -241,6 +269,7 @@ RUNS = {
         Burst(gap=40, cycles=700, amplitude=12, code=30),
         Write(1000, model.LMS_CTRL, lms_ctrl(False, 6, 80)),
         Write(1010, COEF[1], coefficient(200)),
+        Write(1020, model.SOFT_THRESH, soft_thresh(21, 46, 70)),
         Burst(gap=40, cycles=500, amplitude=15, code=33),
     ]),
 
@@ -263,6 +292,12 @@ RUNS = {
         Write(1100, model.GAIN_TARGET, gain_target(0xE6, 24, 20)),
         Burst(gap=60, cycles=600, amplitude=7.5, code=56),
         Burst(gap=60, cycles=500, amplitude=26, code=3),
+
+        # Lows at the rail against a raised estimate
+        Write(2700, model.LMS_CTRL, lms_ctrl(False, 10, 64)),
+        Write(2710, model.SOFT_THRESH, soft_thresh(16, 32, 124)),
+        Write(2720, model.GAIN_TARGET, gain_target(0xE6, 31, 8)),
+        Burst(start=2900, cycles=600, amplitude=24, code=32, offset=10, drop=14),
     ]),
 
     "fifo_full": Run(seed=22, items=[
@@ -287,11 +322,18 @@ class Layout:
     words:      list = field(default_factory=list)
     writes:     list = field(default_factory=list)
     resets:     list = field(default_factory=list)
+    syncs:      list = field(default_factory=list)
     end:        int = 0
+
+
+def line_time(layout, cycle):
+    rise = max(sync.cycle for sync in layout.syncs if sync.cycle <= cycle)
+    return cycle - rise
 
 
 def lay_out(run):
     layout = Layout()
+    layout.syncs = [Sync(0, 1)] + [item for item in run.items if isinstance(item, Sync)]
     tag = 1
     previous_end = None
     anchor = None
@@ -309,7 +351,8 @@ def lay_out(run):
             offer = item.offer if item.offer is not None else (0 if anchor is None else anchor + 32)
             length = item.length if item.length is not None else item.cycles
             layout.words.append((offer, first_word(length, item.rate25, item.code, item.tag)))
-            layout.words.append((offer, second_word(item.start + item.shift, item.half)))
+            expected = line_time(layout, item.start + item.shift)
+            layout.words.append((offer, second_word(expected, item.half)))
             anchor = item.start
         elif isinstance(item, Descriptor):
             if item.tag is None:
@@ -317,7 +360,7 @@ def lay_out(run):
                 tag += 1
             offer = item.offer if item.offer is not None else (0 if anchor is None else anchor + 32)
             layout.words.append((offer, first_word(item.length, item.rate25, item.code, item.tag)))
-            layout.words.append((offer, second_word(item.start, item.half)))
+            layout.words.append((offer, second_word(line_time(layout, item.start), item.half)))
             anchor = item.start
             layout.end = max(layout.end, item.start + item.half + 8)
         elif isinstance(item, Samples):
@@ -348,12 +391,14 @@ def symbols(burst_index, count, rate25, phase):
     return 2.0 * chosen - 1.0
 
 
-def waveform(burst_index, cycles, rate25, phase):
+def waveform(burst_index, cycles, rate25, phase, slip=None):
     count = cycles * model.LANES
     a = symbols(burst_index, count, rate25, phase)
     pre, main, post = CHANNEL
-    v = pre * a[2:] + main * a[1:-1] + post * a[:-2]
-    return v.reshape(cycles, model.LANES)
+    v = (pre * a[2:] + main * a[1:-1] + post * a[:-2]).reshape(cycles, model.LANES)
+    if slip is not None:
+        v[slip:] = waveform(burst_index, cycles, rate25, 1 - phase)[slip:]
+    return v
 
 
 def samples(run, layout, cycles, gains):
@@ -368,7 +413,10 @@ def samples(run, layout, cycles, gains):
         rate25 = getattr(item, "rate25", False)
         phase = getattr(item, "phase", 0)
         span = slice(item.start, item.start + item.cycles)
-        signal[span] = item.amplitude * waveform(index, item.cycles, rate25, phase)
+        slip = getattr(item, "slip", None)
+        signal[span] = item.amplitude * waveform(index, item.cycles, rate25, phase, slip)
+        signal[span] += getattr(item, "offset", 0.0)
+        signal[item.start + item.cycles // 2:item.start + item.cycles] -= getattr(item, "drop", 0.0)
         valid[span] = True
         if index in gains:
             km, factor = gains[index]
@@ -386,7 +434,8 @@ def samples(run, layout, cycles, gains):
 def stimulus(run, layout, cycles, gains):
     data, valid = samples(run, layout, cycles, gains)
     sync = np.zeros(cycles, dtype=bool)
-    sync[0] = True
+    for pulse in layout.syncs:
+        sync[pulse.cycle:pulse.cycle + pulse.length] = True
     return model.Stimulus(cycles, data, valid, sync, list(layout.words), list(layout.writes),
                           list(layout.resets))
 
