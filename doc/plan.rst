@@ -578,6 +578,13 @@ Region C holds about 63% of the cells and is the densest, at about 61%. The
 channels also take the SRAM hold cells (section 11.3). The density map of the
 first placement sets the final boundaries.
 
+In the placed strip of run r04 the core is 413.1 um long and the macro row runs
+from x 46.9 to x 255.4 um. Scaled to that length, the regions are A from 0 to
+37 um, B from 37 to 143 um in the band and over the macro row, C from 143 to
+380 um and D with the east units from 380 to 413 um. The regional gates of the
+trunk plan (section 10) move with them, to about x 19, 112, 261 and 396 um.
+These are estimates until the trunk is built from the sink centroids.
+
 9.4 Pins
 --------
 
