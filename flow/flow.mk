@@ -116,3 +116,11 @@ CHECK_PLACED ?= $(FLOW_RESULTS)/3_3_place.odb
 check-floorplan: $(FLOW_RESULTS)/2_6_scan.odb $(CHECK_PLACED)
 	FLOORPLAN_DB=$(FLOW_RESULTS)/2_6_scan.odb PLACED_DB=$(CHECK_PLACED) \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Clock tree trial (not a stage of the flow)
+# --------------------------------------------------------------------------
+.PHONY: cts-trial
+cts-trial: $(FLOW_RESULTS)/3_3_place.odb
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/cts_trial.tcl > $(FLOW_LOGS)/4_1_cts_trial.log 2>&1

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : cell counts per tap count
 .. ==========================================================================
 
-=====================================
+================================
 r01 First synthesis and FFE_TAPS
-=====================================
+================================
 
 The whole design was synthesised by ORFS at SS (WC libraries, LVT then RVT)
 for each accepted tap count. The first pass used ``SYNTH_ARGS = -noabc`` and

@@ -2,9 +2,9 @@
 .. r02_first_placement.rst : first placement of the full design
 .. ==========================================================================
 
-=====================================
+===================
 r02 First placement
-=====================================
+===================
 
 The first RTL at 3 taps was taken through floorplan, power grid, scan swap,
 global placement, repair and detailed placement. The report

@@ -2,9 +2,9 @@
 .. r04_trim_write_fix.rst : placement with the trim write fixed
 .. ==========================================================================
 
-=====================================
+=======================================
 r04 Placement with the trim write fixed
-=====================================
+=======================================
 
 The per-burst trim is now written by four registers, each enabled by its own
 burst number. The Yosys reading of the ingress and gain units then matched
