@@ -29,9 +29,9 @@ from commit bb87dfa (run r04) unless a row names another run.
 | SLVT share | at most 25% | 0.0% | r04 |
 | VGA code latency | at most 12 cycles | 12 (bench assertion) | signoff bench, bb87dfa |
 | No control output unknown after reset | none | none (make fourstate) | bb87dfa |
-| clk_ln insertion | 350 ps | not built | - |
-| clk_cfg insertion | 420 ps | not built | - |
-| clk_ln skew | 80 ps | not built | - |
+| clk_ln insertion | 350 ps | trunk not built; 890 ps with the stock tree | r05 trial |
+| clk_cfg insertion | 420 ps | trunk not built; 1,508 ps with the stock tree | r05 trial |
+| clk_ln skew | 80 ps | trunk not built; 367 ps with the stock tree | r05 trial |
 | Region latency against the trunk plan | within 25 ps | not built | - |
 | Flops behind regional gates | at least 85% | not measured | - |
 | Setup and hold, every mode and corner | 0 ps | not run (no routed layout) | - |
@@ -48,7 +48,9 @@ the flow through detailed placement with timing met at SS before the clock tree.
 
 Open, each listed in signoff/pending:
 - The clock trunk and regional trees, scan stitching, routing, GDS and every
-  check that needs them. No whole sign-off run has been made.
+  check that needs them. No whole sign-off run has been made. A trial with
+  the stock tree builder (r05) gives 890 ps of clk_ln and 1.5 ns of clk_cfg
+  latency, which is why the block needs its own trunk.
 - The design is twice the planned instance count (run r01 says where). FFE_TAPS
   is 2, the accepted value nearest the planned size.
 
