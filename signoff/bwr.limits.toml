@@ -106,3 +106,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 48
+
+# Outline frozen at RTL freeze: die 418.5 x 83.7 um (5:1, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 35028.5
