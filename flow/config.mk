@@ -37,6 +37,12 @@ export GDS_ALLOW_EMPTY     = fake.*
 # against the clock period (map -D); at two taps it placed at -96 ps WNS
 # against -147 ps for the default script, with 1% less area.
 export ADDER_MAP_FILE      =
-export SYNTH_ARGS          = -noabc
 export ABC_AREA            = 1
 export SYNTH_HIERARCHICAL  = 0
+
+# --------------------------------------------------------------------------
+# Script
+# --------------------------------------------------------------------------
+# The project's script keeps RTL register names and never merges equal
+# flops, so the netlist compares with the RTL register by register.
+export SYNTH_SCRIPT        = $(BWR_ROOT)/flow/synth.tcl

@@ -54,7 +54,7 @@ ORFS_SYNTH   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bwr/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/bwr/base
 
-$(FLOW_RESULTS)/1_synth.v: $(call hashes,$(RTL_FILES) flow/config.mk)
+$(FLOW_RESULTS)/1_synth.v: $(call hashes,$(RTL_FILES) flow/config.mk flow/synth.tcl)
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	$(ORFS_SYNTH) clean_synth > /dev/null
 	$(ORFS_SYNTH) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1
