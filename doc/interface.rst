@@ -166,3 +166,19 @@ Each delay-line bank writes one address and reads the address of its next
 write in the same cycle, so a read and a write never meet on one address.
 Each level-record SRAM is written once every four cycles and read in the cycle
 before each write, at the address about to be written.
+
+4.4 Resets at the ports
+-----------------------
+
+A reset length counts the rising edges of the reset's own clock while the
+pin is low. A reset of the minimum length in section 7.4 of the block
+specification therefore spans 32 rising edges of clk_ln for rst_ln_n and 8
+of clk_mac for rst_mac_n. Any port can be driven in the first cycle after a
+reset pin rises. An AXI or descriptor transfer offered then is held by its
+valid signal and is accepted once the logic behind the port has left reset.
+
+The internal reset outlasts rst_ln_n by three clk_ln cycles, so ADC samples
+in the first three cycles after its release can be lost without being
+counted in NODESC_COUNT. Every later sample is counted or starts a burst.
+rst_mac_n alone leaves the ADC port and its counters running, and every
+sample during and after it is counted or starts a burst.

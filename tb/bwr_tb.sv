@@ -12,16 +12,19 @@ module bwr_tb;
   localparam int  MAX_CYCLES   = 16384;
   localparam int  MAX_WORDS    = 1024;
   localparam int  MAX_PRINT    = 10;
-  localparam int  INIT_RESET   = 40;
-  localparam int  SETTLE       = 64;
-  localparam int  IDLE_GAP     = 64;
-  localparam int  DRAIN_MIN    = 64;
-  localparam int  DRAIN_MAX    = 4000;
-  localparam int  FAIL_GRACE   = 200;
-  localparam int  REGISTER_RUN = 8000;
-  localparam int  LANES        = 48;
-  localparam real MAC_PERIOD   = 3.215;
-  localparam real MAC_OFFSET   = 0.37;
+  localparam int  LN_RESET_MIN  = 32;
+  localparam int  MAC_RESET_MIN = 8;
+  localparam int  SETTLE        = 64;
+  localparam int  IDLE_GAP      = 64;
+  localparam int  DRAIN_MIN     = 64;
+  localparam int  DRAIN_MAX     = 4000;
+  localparam int  FAIL_GRACE    = 200;
+  localparam int  REGISTER_RUN  = 8000;
+  localparam int  DIRECTED_RUN  = 40000;
+  localparam int  LANES         = 48;
+  localparam int  START_SPACING = 8;
+  localparam real MAC_PERIOD    = 3.215;
+  localparam real MAC_OFFSET    = 0.37;
 
   // register offsets
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -150,6 +153,7 @@ module bwr_tb;
   bit    vectors_used    = 1'b1;
   bit    register_checks = 1'b0;
   bit    register_phase  = 1'b0;
+  bit    directed_bursts = 1'b0;
   bit    loaded          = 1'b0;
 
   // the top bit of each entry stays set where a file holds no line
@@ -180,9 +184,10 @@ module bwr_tb;
   logic [31:0] status_expect   [MAX_WORDS];
   logic [31:0] status_mask     [MAX_WORDS];
   bit          status_optional [MAX_WORDS];
-  int          status_total = 0;
-  int          status_seen  = 0;
-  logic [31:0] status_last  = '0;
+  int          status_total   = 0;
+  int          status_seen    = 0;
+  int          status_matched = 0;
+  logic [31:0] status_last    = '0;
 
   // ==========================================================================
   // Cycle count and clk_cfg phase
@@ -309,6 +314,7 @@ module bwr_tb;
   int           burst_span       = 0;
   int           span_start       = -1;
   int           span_lanes       = 0;
+  int           sob_cycles [$];
 
   always @(negedge clk_ln) begin
     clock_count++;
@@ -336,11 +342,12 @@ module bwr_tb;
       check_in_reset();
       check_axi_timing();
       count_throughput();
+      check_start_spacing();
       if (port_cycle == 0)
         check_first_cycle();
       if (vectors_used && port_cycle < n_cycles)
         check_vectors(port_cycle);
-      if (register_phase && fec_valid)
+      if (register_phase && !directed_bursts && fec_valid)
         fail("fec_valid is 1 while no descriptor can start a burst");
     end
 
@@ -385,6 +392,17 @@ module bwr_tb;
                      axi_outputs_last, axi_outputs));
     axi_outputs_last = axi_outputs;
     axi_outputs_held = cfg_edge_valid;
+  endfunction
+
+  // Bursts start at least START_SPACING cycles apart, and the fixed latency
+  // keeps that spacing at the fec port.
+  function automatic void check_start_spacing();
+    if (!(fec_valid && fec_sob))
+      return;
+    if (sob_cycles.size() > 0 && port_cycle - sob_cycles[$] < START_SPACING)
+      fail($sformatf("fec_sob %0d cycles after the previous one, at least %0d expected",
+                     port_cycle - sob_cycles[$], START_SPACING));
+    sob_cycles.push_back(port_cycle);
   endfunction
 
   // lanes delivered per cycle from fec_sob to fec_eob, over whole bursts only
@@ -531,6 +549,9 @@ module bwr_tb;
           else
             fail($sformatf("status word %0d expected 0x%08h (mask 0x%08h) actual 0x%08h",
                            status_seen, status_expect[status_seen], status_mask[status_seen], mac_status_data));
+        end
+        else begin
+          status_matched++;
         end
         status_seen++;
       end
@@ -801,7 +822,9 @@ module bwr_tb;
       status_optional[status_total] = 1'b0;
       status_total++;
     end
-    watchdog_limit = INIT_RESET + SETTLE + n_cycles + DRAIN_MAX;
+    watchdog_limit = LN_RESET_MIN + SETTLE + n_cycles + DRAIN_MAX;
+    if (has_directed_phase())
+      watchdog_limit += DIRECTED_RUN;
     if (test_name == "fifo_full")
       expect_fifo_full = 1'b1;
   endtask
@@ -880,10 +903,18 @@ module bwr_tb;
       watchdog_limit += REGISTER_RUN;
     loaded = 1'b1;
 
-    // initial reset of both sides, then settle
-    repeat (INIT_RESET) @(tick);
-    rst_ln_n      = 1'b1;
-    rst_mac_n     = 1'b1;
+    // initial reset of both sides at their minimum lengths, then settle
+    fork
+      begin
+        repeat (LN_RESET_MIN) @(tick);
+        rst_ln_n = 1'b1;
+      end
+      begin
+        repeat (MAC_RESET_MIN) @(posedge clk_mac);
+        @(negedge clk_mac);
+        rst_mac_n = 1'b1;
+      end
+    join
     initial_grace = 0;
     repeat (SETTLE - 1) @(tick);
     running = 1'b1;
@@ -891,6 +922,8 @@ module bwr_tb;
 
     if (vectors_used)
       run_vectors();
+    if (has_directed_phase())
+      run_directed();
     if (register_checks)
       run_registers();
 
@@ -945,6 +978,241 @@ module bwr_tb;
       if (value[5:0] != status_expect[last_burst][24:19] || value[15:8] != status_expect[last_burst][18:11])
         fail($sformatf("LAST_GAIN expected code %0d trim %0d actual 0x%08h",
                        status_expect[last_burst][24:19], status_expect[last_burst][18:11], value));
+    end
+  endtask
+
+
+  // ==========================================================================
+  // Directed phases after the vectors
+  // ==========================================================================
+
+  localparam int RESET_LINE        = 1;
+  localparam int RESET_MAC         = 2;
+  localparam int RESET_BOTH        = 3;
+  localparam int SWEEP_STEPS       = 32;
+  localparam int FIRST_SAMPLES     = 16;
+  localparam int OVERFLOW_EPISODES = 3;
+  localparam int OVERFLOW_PERIOD   = 1000;
+
+  // fields that the bench cannot predict without the model: VGA code, trim, nodesc
+  localparam logic [31:0] STATUS_BURST       = 32'hFE00_07FB;
+  localparam logic [31:0] STATUS_NO_BURST_ND = 32'hFFFF_F8FB;
+
+  function automatic bit has_directed_phase();
+    return test_name inside {"guards", "fifo_full", "ln_reset", "mac_reset", "both_resets"};
+  endfunction
+
+  function automatic logic [31:0] burst_word(logic [6:0] tag, logic [1:0] number, bit short_start);
+    return {tag, 6'd0, 8'd0, 1'b0, number, 4'd0, 1'b0, 1'b0, short_start, 1'b0};
+  endfunction
+
+  task automatic run_directed();
+    register_phase = 1'b1;
+    case (test_name)
+      "guards":      minimum_spacing();
+      "fifo_full":   status_overflow();
+      "ln_reset":    reset_phase(RESET_LINE);
+      "mac_reset":   reset_phase(RESET_MAC);
+      "both_resets": reset_phase(RESET_BOTH);
+      default:       ;
+    endcase
+    if (status_missing() != 0)
+      fail($sformatf("%0d expected status words missing after the directed phase", status_missing()));
+  endtask
+
+  // Two bursts at the minimum start spacing: a 3-cycle burst, 5 samples
+  // without a descriptor, and the next burst START_SPACING cycles after the
+  // first. Both heads are armed before the samples arrive.
+  task automatic minimum_spacing();
+    logic [31:0] bursts;
+    logic [31:0] nodesc_before;
+    logic [31:0] nodesc_after;
+    int          sobs;
+    read_register(REG_BURST_COUNT, bursts);
+    read_register(REG_NODESC_COUNT, nodesc_before);
+    offer_descriptor(7'h60, 6'd30, 1'b0, 17'd3, time_ahead(400), 11'd300);
+    offer_descriptor(7'h61, 6'd34, 1'b0, 17'd40, time_ahead(400), 11'd300);
+    expect_status(burst_word(7'h60, bursts[1:0], 1'b0), STATUS_BURST);
+    expect_status(burst_word(7'h61, bursts[1:0] + 2'd1, 1'b1), STATUS_BURST);
+    idle(250);
+
+    directed_bursts = 1'b1;
+    sobs = sob_cycles.size();
+    send_samples(START_SPACING + 40);
+    idle(400);
+    wait_status("two bursts at the minimum spacing");
+    directed_bursts = 1'b0;
+
+    if (sob_cycles.size() != sobs + 2)
+      fail($sformatf("%0d bursts delivered at the minimum spacing, 2 expected", sob_cycles.size() - sobs));
+    else if (sob_cycles[sobs + 1] - sob_cycles[sobs] != START_SPACING)
+      fail($sformatf("second burst started %0d cycles after the first, so the minimum spacing of %0d was not reached",
+                     sob_cycles[sobs + 1] - sob_cycles[sobs], START_SPACING));
+    read_register(REG_NODESC_COUNT, nodesc_after);
+    if (nodesc_after - nodesc_before != 32'(START_SPACING - 3))
+      fail($sformatf("NODESC_COUNT grew by %0d between bursts at the minimum spacing, %0d expected",
+                     nodesc_after - nodesc_before, START_SPACING - 3));
+    expect_register(REG_BURST_COUNT, bursts + 32'd2, RESP_OKAY);
+  endtask
+
+  // A 4-cycle burst waits for its gain result while four expired descriptors
+  // queue behind it. The five words then leave back to back, faster than
+  // clk_mac drains the status FIFO, so at least one is lost. Every word is
+  // delivered or counted in STATUS_DROP. The third episode starts one cycle
+  // later in its period than the second, so that the drops fall on cycles of
+  // both parities.
+  task automatic status_overflow();
+    logic [31:0] bursts;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [6:0]  tag;
+    int          matched;
+    int          delivered;
+    int          first_start;
+    int          start;
+    first_start = port_cycle + 400;
+    for (int episode = 0; episode < OVERFLOW_EPISODES; episode++) begin
+      start = first_start + episode * OVERFLOW_PERIOD + (episode == 2);
+      tag   = 7'h70 + 7'(8 * episode);
+      read_register(REG_BURST_COUNT, bursts);
+      read_register(REG_STATUS_DROP, drops_before);
+      matched = status_matched;
+      offer_descriptor(tag, 6'd30, 1'b0, 17'd4, time_ahead(start - port_cycle + 100), 11'd300);
+      expect_status_optional(burst_word(tag, bursts[1:0], 1'b0), STATUS_BURST);
+      for (int i = 1; i <= 4; i++) begin
+        offer_descriptor(tag + 7'(i), 6'(20 + i), 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+        expect_status_optional(no_burst_word(tag + 7'(i), 6'(20 + i), 1'b0), STATUS_NO_BURST_ND);
+      end
+      while (port_cycle < start)
+        @(tick);
+
+      directed_bursts = 1'b1;
+      send_samples(4);
+      idle(600);
+      directed_bursts = 1'b0;
+
+      delivered = status_matched - matched;
+      read_register(REG_STATUS_DROP, drops_after);
+      if (drops_after == drops_before)
+        fail($sformatf("status FIFO did not overflow in episode %0d: %0d of 5 words delivered, STATUS_DROP %0d",
+                       episode, delivered, drops_after));
+      if (32'(delivered) + drops_after - drops_before != 32'd5)
+        fail($sformatf("episode %0d: %0d status words delivered and STATUS_DROP grew by %0d, 5 words pushed",
+                       episode, delivered, drops_after - drops_before));
+    end
+  endtask
+
+  // Resets of kind at their minimum lengths: accesses on every port in the
+  // first cycle after the release, then a sweep over a descriptor's way
+  // through both FIFOs.
+  task automatic reset_phase(input int kind);
+    first_cycle_access(kind);
+    reset_sweep(kind);
+  endtask
+
+  // Asserts the resets at this falling clk_ln edge and releases each after
+  // its minimum length, rst_mac_n at the falling clk_ln edge after its
+  // eighth clk_mac edge. Returns at the last release. Words not yet taken
+  // are withdrawn.
+  task automatic apply_reset(input int kind);
+    mac_withdraw = 1'b1;
+    if (kind & RESET_LINE)
+      rst_ln_n = 1'b0;
+    if (kind & RESET_MAC)
+      rst_mac_n = 1'b0;
+    fork
+      begin
+        if (kind & RESET_LINE) begin
+          repeat (LN_RESET_MIN) @(tick);
+          rst_ln_n = 1'b1;
+        end
+      end
+      begin
+        if (kind & RESET_MAC) begin
+          repeat (MAC_RESET_MIN) @(posedge clk_mac);
+          @(tick);
+          rst_mac_n = 1'b1;
+        end
+      end
+    join
+    mac_withdraw = 1'b0;
+  endtask
+
+  // ADC samples, a descriptor word, an AXI write and an AXI read, all
+  // offered in the first cycle after the release.
+  task automatic first_cycle_access(input int kind);
+    logic [31:0] nodesc_before;
+    logic [31:0] nodesc_after;
+    logic [31:0] window_value;
+    logic [31:0] window_expected;
+    logic [1:0]  resp;
+    logic [1:0]  read_resp;
+    bit          done;
+    bit          read_done;
+    int          write_cycle;
+    int          read_cycle;
+    bit          line;
+    line = (kind & RESET_LINE) != 0;
+
+    write_register(REG_GAIN_WINDOW, 32'h0000_0155, 4'hF, RESP_OKAY, 1'b1);
+    read_register(REG_NODESC_COUNT, nodesc_before);
+    window_expected = line ? 32'd64 : 32'h0000_0155;
+    if (line) begin
+      nodesc_before = '0;
+      expect_status(32'h0000_0008, STATUS_RESET);
+    end
+
+    apply_reset(kind);
+    offer_descriptor(7'h3A, 6'd27, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+    expect_status(no_burst_word(7'h3A, 6'd27, 1'b0), STATUS_NO_BURST_ND);
+    mac_desc_data  = mac_word[mac_next];
+    mac_desc_valid = 1'b1;
+    fork
+      send_samples(FIRST_SAMPLES);
+      axi_write(REG_SOFT_THRESH, 32'h0060_3018, 4'hF, resp, done, write_cycle);
+      axi_read(REG_GAIN_WINDOW, window_value, read_resp, read_done, read_cycle);
+    join
+    wait_status($sformatf("accesses in the first cycle after reset %0d", kind));
+
+    if (!done || resp != RESP_OKAY)
+      fail($sformatf("write in the first cycle after reset %0d: done %0d resp %0d", kind, done, resp));
+    if (!read_done || read_resp != RESP_OKAY || window_value != window_expected)
+      fail($sformatf("read in the first cycle after reset %0d expected 0x%08h actual 0x%08h (done %0d resp %0d)",
+                     kind, window_expected, window_value, read_done, read_resp));
+    expect_register(REG_SOFT_THRESH, 32'h0060_3018, RESP_OKAY);
+
+    // Samples that meet the three cycles of internal reset after an
+    // rst_ln_n release may be lost.
+    read_register(REG_NODESC_COUNT, nodesc_after);
+    if (line ? (nodesc_after > FIRST_SAMPLES || nodesc_after < FIRST_SAMPLES - 3)
+             : (nodesc_after - nodesc_before != FIRST_SAMPLES))
+      fail($sformatf("NODESC_COUNT after %0d samples from the first cycle after reset %0d: %0d, from %0d",
+                     FIRST_SAMPLES, kind, nodesc_after, nodesc_before));
+  endtask
+
+  // One reset a step, its start moved one clk_ln cycle a step from the offer
+  // of a descriptor's first word until after its status word has left the
+  // port, which takes about 27 cycles. That word may come or be lost, never
+  // twice, and a descriptor offered after the reset gets exactly its own word.
+  task automatic reset_sweep(input int kind);
+    int         taken;
+    logic [6:0] swept;
+    logic [6:0] fresh;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      swept = 7'h40 + 7'(step);
+      fresh = 7'(step);
+      taken = mac_next;
+      offer_descriptor(swept, 6'd24, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+      expect_status_optional(no_burst_word(swept, 6'd24, 1'b0), STATUS_NO_BURST);
+      while (mac_next == taken && !mac_desc_valid)
+        @(tick);
+      idle(step);
+      if (kind & RESET_LINE)
+        expect_status(32'h0000_0008, STATUS_RESET);
+      apply_reset(kind);
+      offer_descriptor(fresh, 6'd25, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
+      expect_status(no_burst_word(fresh, 6'd25, 1'b0), STATUS_NO_BURST);
+      wait_status($sformatf("reset %0d, %0d cycles after a descriptor word was offered", kind, step));
     end
   endtask
 
@@ -1277,15 +1545,6 @@ module bwr_tb;
     idle(100);
     expect_register(REG_STATUS_DROP, 32'd0, RESP_OKAY);
     expect_register(REG_BURST_COUNT, 32'd0, RESP_OKAY);
-
-    // a clean start for the sweeps: empty queue, no head waiting
-    reset_line(32, 1'b0);
-    expect_status(32'h0000_0008, STATUS_RESET);
-    wait_status("rst_ln_n ahead of the sweeps");
-    sweep_resets(1'b1, 0, 7);
-    sweep_resets(1'b0, 7, 32);
-    if (status_missing() != 0)
-      fail($sformatf("%0d expected status words missing", status_missing()));
   endtask
 
   // A response waits for its ready, and no second transfer is accepted meanwhile.
@@ -1392,43 +1651,6 @@ module bwr_tb;
     idle(length - held);
     mac_withdraw = 1'b0;
     rst_ln_n     = 1'b1;
-  endtask
-
-  // A reset in each cycle of a descriptor's way from the MAC port through the
-  // descriptor FIFO, the burst timer and the status FIFO back to the port.
-  // The swept descriptor's status word may come or be lost, never twice, and
-  // a descriptor offered after the reset gets exactly its own word.
-  task automatic sweep_resets(input bit line, input int first_step, input int steps);
-    int          taken;
-    int          offset;
-    logic [6:0]  swept;
-    logic [6:0]  fresh;
-    for (int step = first_step; step < first_step + steps; step++) begin
-      offset = line ? 5 * (step - first_step) : step - first_step;
-      swept  = 7'h40 + 7'(step);
-      fresh  = 7'(step);
-      taken  = mac_next;
-      offer_descriptor(swept, 6'd24, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
-      expect_status_optional(no_burst_word(swept, 6'd24, 1'b0), STATUS_NO_BURST);
-      while (mac_next < taken + 2)
-        @(tick);
-      idle(offset);
-      if (line) begin
-        expect_status(32'h0000_0008, STATUS_RESET);
-        reset_line(32, 1'b0);
-      end
-      else begin
-        @(negedge clk_mac);
-        rst_mac_n = 1'b0;
-        repeat (8) @(posedge clk_mac);
-        @(negedge clk_mac);
-        rst_mac_n = 1'b1;
-        @(tick);
-      end
-      offer_descriptor(fresh, 6'd25, 1'b0, 17'd100, time_ahead(-5000), 11'd10);
-      expect_status(no_burst_word(fresh, 6'd25, 1'b0), STATUS_NO_BURST);
-      wait_status($sformatf("reset %0d cycles after a descriptor was taken", offset));
-    end
   endtask
 
   // rst_mac_n alone at its minimum length clears the full descriptor FIFO.

@@ -204,6 +204,11 @@ RUNS = {
         Write(592, model.SOFT_THRESH, soft_thresh(12, 40, 80)),
         Burst(start=900, cycles=500, amplitude=13, code=36, offer=592),
         Burst(gap=30, cycles=300, rate25=True, phase=0, amplitude=14, code=33),
+
+        # Reset with a gain result halfway through its pipeline
+        Burst(start=2100, cycles=74, length=400, amplitude=14, code=30),
+        Reset(2170, RST_LN, 32),
+        Burst(start=2400, cycles=300, amplitude=12, code=35, offer=2202),
     ]),
 
     "mac_reset": Run(seed=15, items=[
@@ -254,6 +259,9 @@ RUNS = {
         # Write between arm and start
         Burst(start=3500, cycles=400, amplitude=12, code=32, half=300),
         Write(3350, model.GAIN_WINDOW, 200),
+
+        # Arm in the cycle in which region B's drain runs out
+        Burst(gap=349, cycles=300, amplitude=12, code=36, half=20),
     ]),
 
     "axi": Run(seed=19, items=[
@@ -298,6 +306,10 @@ RUNS = {
         Write(2710, model.SOFT_THRESH, soft_thresh(16, 32, 124)),
         Write(2720, model.GAIN_TARGET, gain_target(0xE6, 31, 8)),
         Burst(start=2900, cycles=600, amplitude=24, code=32, offset=10, drop=14),
+
+        # Burst shorter than its window, so its status word leaves right
+        # after the gain result, with a trim unlike the burst before
+        Burst(gap=60, cycles=30, amplitude=10, code=60),
     ]),
 
     "fifo_full": Run(seed=22, items=[

@@ -86,17 +86,24 @@ Open, each listed in signoff/pending with its figure:
 
 ## Surviving mutants
 
-Six mutants of the standard draw survive the bench. Each is listed with the
-reason found for it; none is excluded from the check.
+Three mutants of the standard draw survive the bench, 1 of 30 in all logic
+and 2 of 20 in control logic (sign-off's mutants check on the bench of this
+commit). Each is listed with the reason found for it, and none is excluded
+from the check.
 
 | Mutant | Reason |
 |---|---|
-| histogram count bit 6 of bin 22 stuck at 0 | moves the selected bin only from 22 to 23, which have the same DB2 entry, so the VGA code and trim do not change |
-| spacing counter bit 2 inverted | lets a burst start 4 cycles after the previous one; the model refuses stimulus that close to a head change, so no run reaches it |
-| gain result pipeline not cleared by rst_ln_n | the pipeline empties inside the 32-cycle minimum reset while vga_code is held; a short reset would show it, and no run applies one |
-| STATUS_DROP carry flag inverted | no status word is dropped in any run, since the MAC side reads every cycle |
-| region B drain constant bit 3 inverted | lengthens the drain from 320 to 328 cycles, which changes power only |
-| status trim load condition inverted | the right value is reloaded before the push in every run; a burst ending right after its gain result would show it |
+| histogram count bit 6 of bin 22 stuck at 0 | The count of bins 0 to 22 then reads low, which can only move the selected bin from 22 to 23. DB2 gives 54 for both, so the VGA code and the trim do not change. |
+| gain result pipeline not cleared by rst_ln_n | The 12-stage result pipeline keeps shifting while the reset holds gate A open, so a reset of the 32-cycle minimum empties it before vga_code leaves 32. The ln_reset run resets 7 cycles into the pipeline, and a trial with the reset started in each cycle from 4 before to 13 after the window's last sample (less the two that the model refuses) gave the same outputs. |
+| region B drain constant bit 3 inverted | The drain grows from 320 to 328 cycles and gate B stays open longer. Region B holds no state that needs a clock once its pipeline is empty, so only power changes. The windows run arms a burst in the cycle in which the drain runs out, and a trial with arms in every second cycle from 11 before to 10 after that cycle gave the same outputs. |
+
+Three more that run r07 left are now caught by the following runs:
+
+| Mutant | Caught by |
+|---|---|
+| spacing counter bit 2 inverted | guards run, two bursts at the minimum spacing of 8 cycles |
+| STATUS_DROP carry flag inverted | fifo_full run, status FIFO overflow in three episodes |
+| status trim load condition inverted | gainstep run, a burst shorter than its histogram window, with a trim unlike the burst before |
 
 ## Build and test
 
