@@ -2,27 +2,21 @@
 # synth.tcl : Yosys synthesis that keeps RTL register names
 # ==========================================================================
 
-# ORFS's stock script runs Yosys's synth command, which merges flops that
-# hold equal values and folds the words of a register array into one wide
-# word. The RTL comparison at sign-off then finds registers without a
-# partner. Here arrays are mapped to one register per word before
-# flattening, and every opt pass runs with -keepdc, which keeps equal flops
-# apart.
+# ORFS's stock script runs Yosys's synth command, whose opt passes merge
+# flops that hold equal values and whose memory passes rename the registers
+# of an array. The RTL comparison at sign-off then finds registers without
+# a partner. This script runs the same passes with -keepdc, which keeps
+# equal flops apart, and a memory pass that leaves every array word under
+# its own name.
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # --------------------------------------------------------------------------
-# Register arrays
-# --------------------------------------------------------------------------
-yosys proc
-memory_collect
-memory_map
-
-# --------------------------------------------------------------------------
 # Coarse
 # --------------------------------------------------------------------------
+yosys proc
 flatten
 opt_expr -keepdc
 opt_clean
@@ -34,12 +28,24 @@ opt_clean
 alumacc
 share
 opt -keepdc
+
+# Yosys's memory pass without opt_mem, memory_dff and word widening, each
+# of which renames array registers. opt_mem drops constant bit columns and
+# renumbers the rest, memory_dff folds an output register into the read
+# port, and widening joins the words of an array into one.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_share -nowiden
+opt_clean
+memory_collect
 opt_clean
 
 # --------------------------------------------------------------------------
 # Fine
 # --------------------------------------------------------------------------
 opt -fast -full -keepdc
+memory_map
 opt -full -keepdc
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -keepdc
