@@ -68,7 +68,7 @@ DR-7    Enable retiming flops at each gate's input    high      No retiming flop
         clock are clocked at 120 to 218 ps against              path from a burst timer flop that is          (gating checks) at
         sinks at about 300 ps, over the 80 ps skew              balanced to the sink latency, and it closes   every corner, own skew
         limit. They also add a cycle, so the first              setup and hold against the gate's early       report
-        sample is lost.                                         clock (section 10.4).
+        sample is lost.                                         clock (section 10.6).
 DR-8    With a histogram window longer than about     medium    The timer loads the initial coefficients      bench windows
         255 cycles, the gain trim arrives after the             three cycles early. The trim is held per
         burst's first sample reaches the equalizer.             burst number and enters the main tap at the
@@ -77,7 +77,7 @@ DR-8    With a histogram window longer than about     medium    The timer loads 
         late.
 DR-9    A divider flop cannot meet both limits. At    medium    clk_cfg comes from a clock gate on the        own latency report
         the trunk's end it is 60 to 155 ps early                balanced tree, as for DR-4, and is planned    (clk_cfg insertion),
-        against the clk_ln sinks, and balanced it               at 310 ps (sections 7.2 and 10.2).            own skew report
+        against the clk_ln sinks, and balanced it               at 305 ps (sections 7.2 and 10.4).            own skew report
         puts clk_cfg at 507 to 556 ps against the
         420 ps cap.
 DR-10   The stage budget took 50 ps of                medium    Stages of at most 650 ps of gates and wire    first synthesis and

@@ -12,11 +12,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------------------
 # Trunk settings
 # --------------------------------------------------------------------------
-# SLVT buffers take about 15% off each stage of the tree at the slow
-# corner, for a few hundred cells.
+# In run r07 each BUFx16f took about 24 ps of a 35 ps trunk segment of
+# 80 um, so the trunk buffers are BUFx24 at about the same pitch.
 set trunk_y          50.0
-set trunk_pitch      80.0
+set trunk_segments   5
 set trunk_master     BUFx16f_ASAP7_75t_SL
+set root_master      AO22x2_ASAP7_75t_SL
+set gate_master      ICGx5_ASAP7_75t_SL
 set tap_master       BUFx16f_ASAP7_75t_SL
 set leaf_master      BUFx16f_ASAP7_75t_SL
 set delay_master     BUFx2_ASAP7_75t_L
@@ -24,6 +26,12 @@ set tree_root        BUFx16f_ASAP7_75t_SL
 set tree_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set balance_step_ps  25.0
 set balance_slack_ps 8.0
+
+# A regional gate is cloned so that no tree below one spans more than
+# clone_span in x or holds more than clone_sinks sinks; the clones share
+# the gate's enable and test enable.
+set clone_span       60.0
+set clone_sinks      2500
 
 set gate_nets {
     A    clk_a
@@ -33,8 +41,10 @@ set gate_nets {
     cfg  clk_cfg
 }
 
-# M5 has 19 ohm/um against the platform's clock estimate of 51.
-set_wire_rc -clock -layer M5
+# Clock wires run on M5 to M7, and are estimated with the resistance and
+# capacitance that extraction gave long M6 wires in run r07 (13.3 ohm/um and
+# about 0.19 fF/um, against 11.9 and 0.176 in the platform's layer table).
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # --------------------------------------------------------------------------
 # Helpers
@@ -136,10 +146,19 @@ proc leaf_buffers {net} {
 # --------------------------------------------------------------------------
 # Root and its loads
 # --------------------------------------------------------------------------
+# The root mux is the only stage that every sink shares, so it takes the
+# fastest flavour.
 set root_mux [$block findInst u_clock_reset.u_root_mux.u_clock_ao]
+$root_mux swapMaster [$db findMaster $root_master]
 set root_net [[$root_mux findITerm Y] getNet]
 set mac_mux  [$block findInst u_clock_reset.u_mac_mux.u_clock_ao]
-lassign [center $root_mux] root_x root_y
+
+# The root mux stands beside the clk_ln pin, wherever the placer put it.
+set clock_pin [lindex [[$block findBTerm clk_ln] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+set root_x    [expr {[$pin_box xMax] + [um 1.0]}]
+set root_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+place_at $root_mux $root_x $root_y
 
 set gates     {}
 set ungated   {}
@@ -162,6 +181,11 @@ if {[dict size $gates] != [llength $gate_nets] / 2} {
     utl::error FLW 70 "found [dict size $gates] of the [expr {[llength $gate_nets] / 2}] clock gates"
 }
 
+# The gates drive the roots of large trees, so they take a strong SLVT ICG.
+dict for {region gate} $gates {
+    $gate swapMaster [$db findMaster $gate_master]
+}
+
 # --------------------------------------------------------------------------
 # SRAM clock pins
 # --------------------------------------------------------------------------
@@ -173,21 +197,76 @@ foreach iterm [net_loads [$block findNet clk_b]] {
         lappend macro_pins $iterm
     }
 }
-
-# --------------------------------------------------------------------------
-# Gates at their sink centroids
-# --------------------------------------------------------------------------
-set heads {}
-foreach {region name} $gate_nets {
-    set gate [dict get $gates $region]
-    lassign [centroid [net_loads [$block findNet $name]]] x y
-    place_at $gate $x $y
-    dict set heads $region [list $gate CLK $x]
-    utl::info FLW 71 [format "gate %-3s at x %6.1f y %5.1f um, %d sinks" $region \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength [net_loads [$block findNet $name]]]]
-}
 foreach iterm $macro_pins {
     $iterm disconnect
+}
+
+# --------------------------------------------------------------------------
+# Gate clones
+# --------------------------------------------------------------------------
+# Each regional gate's sinks are cut into bands of equal width in x,
+# between the 1st and 99th percentile of their x.
+# The gate keeps the westmost band and a clone takes each other band, so
+# that every tree below a gate stays short. Outliers join the nearest band.
+# Each head stands at its band's centroid. Every head loads the trunk, so
+# the bands are no smaller than the tree needs.
+set heads      {}
+set head_group {}
+foreach {region name} $gate_nets {
+    set gate  [dict get $gates $region]
+    set net   [$block findNet $name]
+    set sinks [net_loads $net]
+    set xs    {}
+    foreach iterm $sinks {
+        lappend xs [lindex [center [$iterm getInst]] 0]
+    }
+    set sorted [lsort -integer $xs]
+    set count  [llength $sorted]
+    set low    [lindex $sorted [expr {$count / 100}]]
+    set high   [lindex $sorted [expr {$count - 1 - $count / 100}]]
+    set bands  1
+    if {$region in {A B C D}} {
+        set bands [expr {max(1, int(ceil(double($high - $low) / [um $clone_span])), \
+            int(ceil(double($count) / $clone_sinks)))}]
+    }
+    set width  [expr {max(1, ($high - $low) / $bands)}]
+
+    set members {}
+    foreach iterm $sinks x $xs {
+        set band [expr {min($bands - 1, max(0, ($x - $low) / $width))}]
+        dict lappend members $band $iterm
+    }
+
+    for {set band 0} {$band < $bands} {incr band} {
+        if {![dict exists $members $band]} {
+            continue
+        }
+        set band_sinks [dict get $members $band]
+        if {$band == 0} {
+            set head $gate
+            set head_net $net
+            set label $region
+        } else {
+            set label ${region}$band
+            set head [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$band"]
+            foreach pin {ENA SE} {
+                [$head findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set head_net [odb::dbNet_create $block ${name}_clone_$band]
+            $head_net setSigType CLOCK
+            [$head findITerm GCLK] connect $head_net
+            foreach iterm $band_sinks {
+                $iterm disconnect
+                $iterm connect $head_net
+            }
+        }
+        lassign [centroid $band_sinks] x y
+        place_at $head $x $y
+        dict set heads $label [list $head CLK $x]
+        dict set head_group $label $region
+        utl::info FLW 71 [format "head %-4s at x %6.1f y %5.1f um, %d sinks" $label \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $band_sinks]]
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -218,6 +297,7 @@ foreach {side sinks} [list west $west east $east] {
         $iterm connect $net
     }
     dict set heads $side [list $tap A $x]
+    dict set head_group $side $side
     utl::info FLW 72 [format "ungated %-4s tap at x %6.1f y %5.1f um, %d sinks" $side \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks]]
 }
@@ -225,13 +305,14 @@ foreach {side sinks} [list west $west east $east] {
 # --------------------------------------------------------------------------
 # Trunk
 # --------------------------------------------------------------------------
-# A buffer every trunk pitch along y = trunk_y from the root mux east; each
-# head joins the trunk net of the segment that it stands in.
+# trunk_segments buffers along y = trunk_y from the root mux east, evenly
+# spaced over the core; each head joins the net of the segment it stands in.
 set trunk_nets {}
 set previous   $root_net
-set x          [expr {$root_x + [um 2.0]}]
-set index      0
-while {$x < [$core_box xMax]} {
+set start      [expr {$root_x + [um 2.0]}]
+set pitch      [expr {([$core_box xMax] - $start) / $trunk_segments}]
+for {set index 0} {$index < $trunk_segments} {incr index} {
+    set x [expr {$start + $index * $pitch}]
     set buffer [new_buffer $trunk_master clk_trunk_buffer_$index $x [um $trunk_y]]
     [$buffer findITerm A] connect $previous
     set net [odb::dbNet_create $block clk_trunk_$index]
@@ -239,8 +320,6 @@ while {$x < [$core_box xMax]} {
     [$buffer findITerm Y] connect $net
     lappend trunk_nets [list $x $net]
     set previous $net
-    set x [expr {$x + [um $trunk_pitch]}]
-    incr index
 }
 
 proc trunk_net_at {x} {
@@ -253,16 +332,18 @@ proc trunk_net_at {x} {
     return $chosen
 }
 
-dict for {region head} $heads {
+dict for {label head} $heads {
     lassign $head inst pin x
     [$inst findITerm $pin] connect [trunk_net_at $x]
 }
 [$mac_mux findITerm B1] connect $previous
-utl::info FLW 73 "trunk of [llength $trunk_nets] buffers, pitch $trunk_pitch um"
+utl::info FLW 73 [format "trunk of %d buffers, pitch %.1f um" $trunk_segments [expr {double($pitch) / $dbu}]]
 
-# Double spacing keeps neighbours off the trunk. A double width breaks the
-# rule that no M4 or M5 wire is an even multiple of the minimum width.
-create_ndr -name clock_trunk -spacing {*2}
+# The trunk runs on M6 with three free tracks on each side, which takes
+# most coupling off it. A double width breaks the rule that no M4 or M5
+# wire is an even multiple of the minimum width, and extraction gives a
+# wider M6 wire the resistance of a narrow one.
+create_ndr -name clock_trunk -spacing {M2:M5 *2 M6 0.192 M7 *2}
 foreach segment $trunk_nets {
     assign_ndr -ndr clock_trunk -net [[lindex $segment 1] getName]
 }
@@ -270,11 +351,11 @@ foreach segment $trunk_nets {
 # --------------------------------------------------------------------------
 # Region trees
 # --------------------------------------------------------------------------
-set tree_nets {clk_a clk_b clk_c clk_d clk_cfg clk_mac_root}
-foreach side {west east} {
-    if {[dict exists $heads $side]} {
-        lappend tree_nets clk_free_$side
-    }
+set tree_nets {clk_mac_root}
+dict for {label head} $heads {
+    lassign $head inst pin x
+    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
+    lappend tree_nets [[[$inst findITerm $output] getNet] getName]
 }
 # Clusters of up to 20 sinks within 25 um, and buffers 100 um apart. At 30
 # sinks within 40 um (run r06) 140 leaf pins saw up to 155 ps of slew at the
@@ -289,9 +370,14 @@ clock_tree_synthesis \
     -distance_between_buffers 100
 
 # Each macro gets a leaf buffer of its own for both clock pins, fed from
-# the net that feeds region B's nearest leaf, so it is clocked with the
-# flops beside it. The two pins take 50 fF, hence the strong buffer.
-set leaves [leaf_buffers [[[dict get $gates B] findITerm GCLK] getNet]]
+# the net that feeds the nearest leaf of region B's gates, so it is clocked
+# with the flops beside it. The two pins take 50 fF, hence the strong buffer.
+set leaves {}
+dict for {label head} $heads {
+    if {[dict get $head_group $label] eq "B"} {
+        lappend leaves {*}[leaf_buffers [[[lindex $head 0] findITerm GCLK] getNet]]
+    }
+}
 set macros {}
 foreach iterm $macro_pins {
     dict lappend macros [$iterm getInst] $iterm
@@ -323,92 +409,127 @@ dict for {macro pins} $macros {
 utl::info FLW 74 "[llength $macro_pins] SRAM clock pins on [dict size $macros] leaves of region B"
 
 # --------------------------------------------------------------------------
-# Latency of each group
+# Latency of each head
 # --------------------------------------------------------------------------
 # The tree builder renames the nets below each head, so each group is
 # traced from its head's output pin.
-set group_roots {}
-dict for {region gate} $gates {
-    lappend group_roots $region [$gate findITerm GCLK]
-}
-foreach side {west east} {
-    if {[dict exists $heads $side]} {
-        lappend group_roots $side [[lindex [dict get $heads $side] 0] findITerm Y]
-    }
+set head_roots {}
+dict for {label head} $heads {
+    lassign $head inst pin x
+    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
+    lappend head_roots $label [$inst findITerm $output]
 }
 
-proc group_members {} {
+proc head_members {} {
     set members {}
-    foreach {group root} $::group_roots {
+    foreach {label root} $::head_roots {
         foreach iterm [tree_sinks [$root getNet]] {
             set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            dict lappend members $group $pin
+            dict lappend members $label $pin
         }
     }
     return $members
 }
 
-proc group_latency {members} {
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach name $pins {
+        set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Trunk and trees are estimated apart: each head's input arrival with the
+# trunk's wire values, and the rest with those of the trees.
+proc head_latency {members} {
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::trunk_wire_capacitance
+    estimate_parasitics -placement
+    set trunk {}
+    dict for {label head} $::heads {
+        lassign $head inst pin x
+        dict set trunk $label [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+    }
+
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+    estimate_parasitics -placement
     set latency {}
-    dict for {group pins} $members {
-        set sum 0.0
-        foreach name $pins {
-            set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise]}]
-        }
-        dict set latency $group [expr {$sum / [llength $pins]}]
+    dict for {label pins} $members {
+        lassign [dict get $::heads $label] inst pin x
+        set at_in [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+        dict set latency $label [expr {[dict get $trunk $label] + [mean_latency $pins] - $at_in}]
     }
     return $latency
 }
 
+proc region_latency {latency members} {
+    set by_region {}
+    dict for {label pins} $members {
+        set region [dict get $::head_group $label]
+        set count [llength $pins]
+        set sum [expr {[dict get $latency $label] * $count}]
+        if {[dict exists $by_region $region]} {
+            lassign [dict get $by_region $region] previous_count previous_sum
+            set count [expr {$count + $previous_count}]
+            set sum [expr {$sum + $previous_sum}]
+        }
+        dict set by_region $region [list $count $sum]
+    }
+    set result {}
+    dict for {region figures} $by_region {
+        lassign $figures count sum
+        dict set result $region [list $count [expr {$sum / $count}]]
+    }
+    return $result
+}
+
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
-# Heads that see the clock early get a chain of delay buffers ahead of
-# them, sized from the measured shortfall, over three rounds.
-set members [group_members]
+# Each head is delayed to its region's planned latency, as the placed
+# estimate gives it, by a chain of delay buffers ahead of the head, over
+# three rounds.
+set members [head_members]
 set chains  {}
 for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set latency [group_latency $members]
-    set target  [tcl::mathfunc::max {*}[dict values $latency]]
+    set latency [head_latency $members]
     set changed 0
-    dict for {group value} $latency {
-        utl::info FLW 75 [format "round %d %-4s %6.1f ps" $round $group $value]
+    dict for {label value} $latency {
+        set target [dict get $clock_plan_estimate [dict get $head_group $label]]
+        utl::info FLW 75 [format "round %d %-4s %6.1f ps, plan %6.1f ps" $round $label $value $target]
         set short [expr {int(floor(($target - $value) / $balance_step_ps + 0.5))}]
         if {$target - $value < $balance_slack_ps || $short < 1} {
             continue
         }
 
         # Lengthen the head's chain by the shortfall.
-        set head [dict get $heads $group]
-        lassign $head inst pin x
+        lassign [dict get $heads $label] inst pin x
         set iterm  [$inst findITerm $pin]
         set source [$iterm getNet]
         $iterm disconnect
         lassign [center $inst] hx hy
-        set count [expr {[dict exists $chains $group] ? [dict get $chains $group] : 0}]
+        set count [expr {[dict exists $chains $label] ? [dict get $chains $label] : 0}]
         for {set i 0} {$i < $short} {incr i} {
-            set delay [new_buffer $delay_master clk_balance_buffer_${group}_$count $hx [expr {$hy + [um 0.27]}]]
+            set delay [new_buffer $delay_master clk_balance_buffer_${label}_$count $hx [expr {$hy + [um 0.27]}]]
             [$delay findITerm A] connect $source
-            set source [odb::dbNet_create $block clk_balance_${group}_$count]
+            set source [odb::dbNet_create $block clk_balance_${label}_$count]
             $source setSigType CLOCK
             [$delay findITerm Y] connect $source
             incr count
         }
         $iterm connect $source
-        dict set chains $group $count
+        dict set chains $label $count
         incr changed
     }
     if {!$changed} {
         break
     }
 }
-dict for {group count} $chains {
-    utl::info FLW 76 "$group: $count delay buffers ahead of its head"
+dict for {label count} $chains {
+    utl::info FLW 76 "$label: $count delay buffers ahead of its head"
 }
 
 # --------------------------------------------------------------------------
@@ -418,10 +539,30 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+set latency [head_latency $members]
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $trunk_wire_capacitance
 estimate_parasitics -placement
-set latency [group_latency $members]
-dict for {group value} $latency {
-    utl::info FLW 77 [format "placed latency %-4s %6.1f ps" $group $value]
+set root_arrival [get_property [sta::find_pin [$root_mux getName]/Y] arrival_max_rise]
+set trunk_arrival {}
+dict for {label head} $heads {
+    lassign $head inst pin x
+    dict set trunk_arrival $label [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+}
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+estimate_parasitics -placement
+dict for {label value} $latency {
+    lassign [dict get $heads $label] inst pin x
+    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
+    set at_in  [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+    set at_out [get_property [sta::find_pin [$inst getName]/$output] arrival_max_rise]
+    utl::info FLW 77 [format "placed latency %-4s %6.1f ps: root %5.1f, head input %5.1f, gate %5.1f, tree %5.1f" \
+        $label $value $root_arrival [dict get $trunk_arrival $label] [expr {$at_out - $at_in}] \
+        [expr {$value - [dict get $trunk_arrival $label] - ($at_out - $at_in)}]]
+}
+dict for {region figures} [region_latency $latency $members] {
+    lassign $figures count value
+    utl::info FLW 79 [format "placed latency of region %-4s %6.1f ps over %d sinks, plan %6.1f ps" \
+        $region $value $count [dict get $clock_plan_estimate $region]]
 }
 report_clock_skew -setup
 report_clock_skew -hold

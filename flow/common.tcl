@@ -48,8 +48,8 @@ proc read_views {} {
 # --------------------------------------------------------------------------
 # Stage database
 # --------------------------------------------------------------------------
-proc read_constraints {} {
-    read_sdc constraints/bwr_func.sdc
+proc read_constraints {{sdc constraints/bwr_func.sdc}} {
+    read_sdc $sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
 

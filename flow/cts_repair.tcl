@@ -20,7 +20,11 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+
+# Scan flops may be resized here, so that a long net out of an x1 flop gets
+# a stronger driver rather than a slow edge.
+unset_dont_use [get_lib_cells SDFH*]
 
 # Shift paths are timed on the clk_ln tree that carries clk_shift in shift
 # mode, so that their hold misses are repaired here too.

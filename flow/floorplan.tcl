@@ -1,5 +1,5 @@
 # ==========================================================================
-# floorplan.tcl : outline from the synthesised area
+# floorplan.tcl : frozen outline, tracks and tie cells
 # ==========================================================================
 
 source flow/common.tcl
@@ -44,16 +44,20 @@ foreach inst [$block getInsts] {
 # Outline
 # --------------------------------------------------------------------------
 # A whole number of rows high and exactly five times as wide: 5 x 0.27 um is
-# 25 sites, so the width also falls on the site grid.
+# 25 sites, so the width also falls on the site grid. The outline was frozen
+# at RTL freeze, so the row count is fixed; the count that the synthesised
+# area would give is reported beside it.
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set row_count   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set area_rows   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set row_count   $frozen_row_count
 set core_height [expr {$row_count * $row_height}]
 set core_width  [expr {$core_aspect * $core_height}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
-utl::info FLW 1 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %d rows" \
-    $cell_area $macro_area $core_width $core_height $row_count]
+utl::info FLW 1 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %d rows (%d from the area), utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $row_count $area_rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

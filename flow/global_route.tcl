@@ -12,13 +12,14 @@ foreach lib $lib_files {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db $results_dir/4_3_repair.odb
+read_db $results_dir/4_4_shift.odb
 
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+unset_dont_use [get_lib_cells SDFH*]
 unset_case_analysis [get_ports scan_en]
 
 # --------------------------------------------------------------------------

@@ -47,7 +47,7 @@ foreach entry [lsort -integer -index 0 $delay_slices] {
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
-# Region A (ingress and gain) keeps the first 9% of the strip. Each SRAM has
+# Region A (ingress and gain) keeps the first 10.5% of the strip. Each SRAM has
 # its pins on the west edge and a channel of at least macro_channel west of
 # it, for pin escape, staging registers and hold buffers. Left edges are
 # rounded up to the site grid.

@@ -12,6 +12,7 @@ set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 # Outline
 # --------------------------------------------------------------------------
 set target_utilization  0.54
+set frozen_row_count    306
 set core_aspect         5.0
 set row_height          0.270
 set site_width          0.054
@@ -24,13 +25,34 @@ set core_margin_x       [expr {$core_aspect * $core_margin_y}]
 set sram_master         fakeregfile_128x64
 set macro_channel       7.020
 set macro_halo          1.080
-set macro_row_start     0.090
+set macro_row_start     0.105
 set mouth_depth         5.400
 set mouth_rise          1.080
 
 # Level-record SRAMs sit under the estimator, west of the delay line.
 set record_pattern      {*u_wander.*}
 set delay_line_pattern  {*u_delay_line.*}
+
+# --------------------------------------------------------------------------
+# Clock regions
+# --------------------------------------------------------------------------
+# Region A ends at the macro row's west channel. These are the east edge of
+# region B in the band and the west edge of region D, in um.
+set region_bc_x         150.0
+set region_cd_x         368.0
+set region_net_limit    64
+
+# Planned latency of each clock region in ps, at the slow corner as the
+# clock stage estimates it; doc/plan.rst section 10 derives the plan.
+set clock_plan_estimate {
+    A     280
+    B     285
+    C     300
+    D     320
+    cfg   305
+    west  280
+    east  325
+}
 
 # --------------------------------------------------------------------------
 # Pins
@@ -44,7 +66,14 @@ set east_pin_patterns   {fec_* axi_* mac_* clk_mac rst_mac_n cfg_sync scan_out*}
 # --------------------------------------------------------------------------
 set min_routing_layer   M2
 set max_routing_layer   M7
-set min_clock_layer     M4
+set min_clock_layer     M5
+
+# Clock wire estimate in kohm/um and fF/um, from long M6 wires extracted in
+# run r07 and from an extracted trunk segment on M6 with free tracks beside
+# it; doc/plan.rst section 10 gives the calibration.
+set clock_wire_resistance  1.33e-2
+set clock_wire_capacitance 0.190
+set trunk_wire_capacitance 0.100
 set place_density       0.62
 set tap_distance        25
 

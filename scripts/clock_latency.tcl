@@ -12,28 +12,42 @@ set report   [expr {[info exists ::env(LATENCY_REPORT)] ? $::env(LATENCY_REPORT)
 # --------------------------------------------------------------------------
 # Plan and limits (ps)
 # --------------------------------------------------------------------------
+# Planned latency of each region from doc/plan.rst section 10, extracted.
 set plan {
-    A     310
-    B     310
-    C     310
-    D     310
-    cfg   310
-    east  310
+    A     280
+    B     285
+    C     300
+    D     320
+    cfg   305
+    east  325
 }
 set plan_window    25.0
 set ln_insertion   350.0
 set cfg_insertion  420.0
 set ln_skew        80.0
 set gated_share    85.0
+set port_offset    35.0
 
-set heads {
-    A     {u_clock_reset.u_gate_a.u_icg GCLK}
-    B     {u_clock_reset.u_gate_b.u_icg GCLK}
-    C     {u_clock_reset.u_gate_c.u_icg GCLK}
-    D     {u_clock_reset.u_gate_d.u_icg GCLK}
-    cfg   {u_clock_reset.u_gate_cfg.u_icg GCLK}
+# A regional gate may have clones, named after it, which count as the gate.
+set gate_heads {
+    A     u_clock_reset.u_gate_a.u_icg
+    B     u_clock_reset.u_gate_b.u_icg
+    C     u_clock_reset.u_gate_c.u_icg
+    D     u_clock_reset.u_gate_d.u_icg
+    cfg   u_clock_reset.u_gate_cfg.u_icg
+}
+set tap_heads {
     west  {clk_free_west_tap Y}
     east  {clk_free_east_tap Y}
+}
+
+# Port registers, by interface, and whether they capture an input or
+# launch an output.
+set port_groups {
+    adc       {in  {adc_data[*] adc_valid}}
+    cfg_sync  {in  cfg_sync}
+    vga       {out {vga_code[*] vga_update}}
+    fec       {out fec_*}
 }
 
 # --------------------------------------------------------------------------
@@ -87,17 +101,37 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-set groups {}
-dict for {group head} $heads {
-    lassign $head name pin
+# Each head is a gate, a clone of a gate, or a tap; its group is the region.
+set heads {}
+dict for {group name} $gate_heads {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        if {$group ni {west east}} {
-            fail "no head $name for group $group"
-        }
+        fail "no head $name for group $group"
         continue
     }
-    dict set groups $group [tree_sinks [[$inst findITerm $pin] getNet]]
+    dict set heads $group [list $inst GCLK $group]
+    foreach clone [$block getInsts] {
+        if {[string match "${name}_clone_*" [$clone getName]]} {
+            set label "$group[string range [$clone getName] [string length "${name}_clone_"] end]"
+            dict set heads $label [list $clone GCLK $group]
+        }
+    }
+}
+dict for {group head} $tap_heads {
+    lassign $head name pin
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict set heads $group [list $inst $pin $group]
+    }
+}
+
+set groups {}
+set head_sinks {}
+dict for {label head} $heads {
+    lassign $head inst pin group
+    set sinks [tree_sinks [[$inst findITerm $pin] getNet]]
+    dict set head_sinks $label $sinks
+    dict lappend groups $group {*}$sinks
 }
 
 # --------------------------------------------------------------------------
@@ -153,12 +187,24 @@ proc driver_inst {net} {
     return "NULL"
 }
 
+proc mean_arrival {sinks} {
+    set sum 0.0
+    set count 0
+    foreach iterm $sinks {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne ""} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
 set split {}
 set root_mux [$block findInst u_clock_reset.u_root_mux.u_clock_ao]
-dict for {group head} $heads {
-    lassign $head name pin
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![dict exists $latency $group] || $root_mux eq "NULL"} {
+dict for {label head} $heads {
+    lassign $head inst pin group
+    if {![dict exists $latency $group] || $root_mux eq "NULL" || ![llength [dict get $head_sinks $label]]} {
         continue
     }
     set input [expr {$pin eq "GCLK" ? "CLK" : "A"}]
@@ -167,16 +213,61 @@ dict for {group head} $heads {
         set source [driver_inst [[$source findITerm A] getNet]]
     }
     if {$source eq "NULL" || ![string match clk_trunk_* [$source getName]]} {
-        fail "no trunk buffer ahead of the $group head"
+        fail "no trunk buffer ahead of head $label"
         continue
     }
     set at_root  [arrival $root_mux Y]
     set at_trunk [arrival $source Y]
     set at_in    [arrival $inst $input]
     set at_out   [arrival $inst $pin]
-    set mean     [lindex [dict get $latency $group] 1]
-    dict set split $group [list $at_root [expr {$at_trunk - $at_root}] [expr {$at_in - $at_trunk}] \
-        [expr {$at_out - $at_in}] [expr {$mean - $at_out}] [$source getName]]
+    set mean     [mean_arrival [dict get $head_sinks $label]]
+    dict set split $label [list $at_root [expr {$at_trunk - $at_root}] [expr {$at_in - $at_trunk}] \
+        [expr {$at_out - $at_in}] [expr {$mean - $at_out}] $mean [$source getName]]
+}
+
+# --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+# The mean arrival at each interface's registers, against the mean over
+# every clk_ln sink.
+set port_latency {}
+dict for {name entry} $port_groups {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns]
+    if {![llength $ports]} {
+        fail "no ports for $name"
+        continue
+    }
+    if {$direction eq "in"} {
+        set pins [all_fanout -from $ports -endpoints_only -flat]
+    } else {
+        set pins [all_fanin -to $ports -startpoints_only -flat]
+    }
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set inst [sta::pin_instance $pin]
+        if {$inst eq "NULL" || $inst eq ""} {
+            continue
+        }
+        set clock_pin ""
+        foreach candidate {CLK} {
+            set found [sta::find_pin "[get_full_name $inst]/$candidate"]
+            if {$found ne "" && $found ne "NULL"} {
+                set clock_pin $found
+            }
+        }
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} {
+        fail "no registers found for the $name ports"
+        continue
+    }
+    dict set port_latency $name [list $count [expr {$sum / $count}]]
 }
 
 # --------------------------------------------------------------------------
@@ -225,11 +316,11 @@ dict for {group figures} $latency {
 }
 line ""
 
-line "Split of the mean latency (ps)"
-line [format "  %-6s %7s %7s %8s %7s %7s  %s" group root trunk balance gate tree "trunk tap"]
-dict for {group figures} $split {
-    lassign $figures root trunk balance gate tree tap
-    line [format "  %-6s %7.1f %7.1f %8.1f %7.1f %7.1f  %s" $group $root $trunk $balance $gate $tree $tap]
+line "Split of the mean latency of each head (ps)"
+line [format "  %-6s %7s %7s %8s %7s %7s %7s  %s" head root trunk balance gate tree mean "trunk tap"]
+dict for {label figures} $split {
+    lassign $figures root trunk balance gate tree mean tap
+    line [format "  %-6s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f  %s" $label $root $trunk $balance $gate $tree $mean $tap]
 }
 line ""
 
@@ -252,6 +343,19 @@ if {[dict exists $latency cfg]} {
     line [format "  %-36s %8.1f ps   limit %6.1f" "clk_cfg insertion (latest sink)" $insertion $cfg_insertion]
     if {$insertion > $cfg_insertion} {
         fail [format "clk_cfg insertion %.1f ps" $insertion]
+    }
+}
+if {[llength $all_ln]} {
+    set ln_mean [expr {[tcl::mathop::+ {*}$all_ln] / [llength $all_ln]}]
+    line [format "  %-36s %8.1f ps" "clk_ln mean over every sink" $ln_mean]
+    dict for {name figures} $port_latency {
+        lassign $figures count mean
+        set offset [expr {$mean - $ln_mean}]
+        line [format "  %-36s %8.1f ps   %+6.1f ps from the mean, limit %4.1f (%d registers)" \
+            "$name port registers" $mean $offset $port_offset $count]
+        if {abs($offset) > $port_offset} {
+            fail [format "%s port registers %+.1f ps from the clk_ln mean" $name $offset]
+        }
     }
 }
 set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]

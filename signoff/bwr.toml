@@ -101,10 +101,8 @@ output_ns = [0.0, 3.0]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mac_if.u_desc_fifo.read_pointer_gray", "u_mac_if.u_desc_fifo.write_pointer_gray",
-          "u_mac_if.u_status_fifo.read_pointer_gray", "u_mac_if.u_status_fifo.write_pointer_gray",
-          "u_mac_if.u_desc_fifo.read_pointer[2]", "u_mac_if.u_desc_fifo.write_pointer[2]",
-          "u_mac_if.u_status_fifo.read_pointer[2]", "u_mac_if.u_status_fifo.write_pointer[2]"]
-reason = "Gray-coded FIFO pointers, one bit changing per step; bit 2 of each binary pointer is the Gray code's top bit, which synthesis merged with it"
+          "u_mac_if.u_status_fifo.read_pointer_gray", "u_mac_if.u_status_fifo.write_pointer_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
