@@ -13,6 +13,7 @@ SIGNOFF_OUT := build/signoff
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Test vectors
