@@ -70,8 +70,10 @@ with that corner alone, from the functional SDC without its driving cells.
 With several corners loaded, the fast view would get the slow
 clock-to-output, and a driving cell on the clock port would be counted into
 every arc. The SRAM has a typical view only, which every corner reads, so
-arcs that pass through a macro are estimates. The model leaves out the
-block's derates, and section 11 gives what that costs.
+arcs that pass through a macro are estimates. No port arc does, since every
+port is registered next to its pin. VDD and VSS are pg_pins, so the signal
+pins are those of the LEF. The model leaves out the block's derates, and
+section 11 gives what that costs.
 
 The shift mode has no Liberty view. Scan is timed flat or on the tester's
 own terms with bwr_shift.sdc.

@@ -51,8 +51,37 @@ if {$task eq "model"} {
     delete_generated_clock [get_clocks clk_cfg]
     set_propagated_clock [all_clocks]
 
-    write_timing_model -library_name bwr_$corner -cell_name bwr \
-        $views_dir/bwr_${mode}_$corner.lib
+    set model $views_dir/bwr_${mode}_$corner.lib
+    write_timing_model -library_name bwr_$corner -cell_name bwr $model
+
+    # The supply ports come out as signal inputs. They are written again as
+    # pg_pins, so that the view's signal pins are the LEF's.
+    set file [open $model]
+    set text [read $file]
+    close $file
+    if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text line voltage]} {
+        utl::error FLW 71 "no nom_voltage in $model"
+    }
+    set maps ""
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        switch -- [$bterm getSigType] {
+            POWER   { set type primary_power;  set level $voltage }
+            GROUND  { set type primary_ground; set level 0.0 }
+            default { continue }
+        }
+        set signal "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+        set supply "    pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }\n"
+        if {[string first $signal $text] < 0} {
+            utl::error FLW 72 "no signal pin $name in $model"
+        }
+        set text [string map [list $signal $supply] $text]
+        append maps "  voltage_map($name, $level);\n"
+    }
+    set text [string map [list $line "$line$maps"] $text]
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
     exit
 }
 
