@@ -122,6 +122,82 @@ DR-17   Arming the next burst copies the              medium    The configuratio
         next burst's coefficients and thresholds.
 ======  ============================================  ========  ============================================  ======================
 
+1.1 Clock trunk revision
+------------------------
+
+The clock trunk, the region guides and the planned size were revised after
+run r07 (sections 9.1.1, 9.3.1 and 10). The revision was reviewed in the same
+way by one reviewer who had only the requirements and the revised plan.
+RV-1 to RV-5 are the faults of run r07 that led to the revision, and RV-6 to
+RV-16 the findings of that review. They are listed in the following table.
+
+======  ============================================  ========  ============================================  ======================
+Id      Failing case                                  Severity  Fix, or reason for none                       Covered by
+======  ============================================  ========  ============================================  ======================
+RV-1    The east end sets the insertion. In run r07   high      Region guides (section 9.3.1), gate clones    run r08, own latency
+        region D reached 44 + 172 + 31 + 91 = 338 ps            in 60 um bands, an SLVT root mux beside the   report
+        at its mean with no balance delay, and the              pin and a trunk on M6 with free tracks
+        latest sink came 47.5 ps after the highest              beside it, budgeted at 190 ps to the east
+        group mean.                                             heads and 100 ps below them (section 10.2).
+                                                                Trial t1 estimates 197.5 ps and about 150
+                                                                ps, so the budget is not met.
+RV-2    The clock stage estimated about 30 ps for     medium    The estimate takes extraction's values for    run r08, own latency
+        each 80 um trunk segment against 40 to 45 ps            long M6 wires and for a trunk segment with    report against the
+        extracted, so the balance delays were sized             free tracks (section 10.3). On the r07        clock stage log
+        short.                                                  layout, M5's values read each segment 4 to
+                                                                10 ps later than its extraction.
+RV-3    Two bump rows on the r07 grid still give      high      The power grid is redesigned at the cause     run r08, sign-off ir
+        about 4% of static drop at best, against 3%.            found in the voltage maps, and the sources
+                                                                follow the two-row bump plan at the frozen
+                                                                height (section 9.5).
+RV-4    Region A at 276 ps and the rest at 335 ps     medium    The plan rises from 280 ps (region A) to 325  run r08, own latency
+        meets the skew limit but puts the ADC                   ps, around a mean of about 300 ps, and the    report, sign-off
+        registers 61 ps from the mean over all                  own report judges each interface's registers  clocks
+        sinks, over sign-off's 48 ps.                           against the mean (section 10.4).
+RV-5    The schedule offsets each east group from     medium    Section 10.4 gives the offsets, and hold is   run r08, sign-off
+        the clk_shift mean in shift mode, which the             repaired with the shift constraints at both   slack in shift mode
+        shift-mode port budgets and the scan paths              corners in flow/shift_repair.tcl.
+        see as hold loss.
+RV-6    The plan itself misses two limits: trial t1   high      Not fixed in run r08. One flat target of      run r08, own latency
+        gives a latest sink at 355 ps (limit 350)               about 305 ps, tap buffers that take the       report
+        and 125 ps from the earliest to the latest              clone pins off the trunk and tree skew
+        sink (limit 80). The region plans alone span            targets of 30 ps are the next steps. The
+        45 ps.                                                  miss stays on the pending list.
+RV-7    If the cfg_sync and adc_valid registers were  high      None needed: the cfg_sync register, the       bench nodesc and axi,
+        behind gate A, a cfg_sync rise or samples               clk_cfg phase flop and the valid detector     run r08 own latency
+        with no descriptor would be missed while the            are ungated (sections 7.3 and 10.4). The      report (gated share)
+        gate is closed.                                         text of section 10.4 was corrected.
+RV-8    The port-register offset is judged on region  medium    The own report takes the mean of each         run r08, sign-off
+        means, so one register deep in a tree can               interface's registers, and sign-off's clocks  clocks
+        sit 60 ps from the mean.                                check judges every port register against 48
+                                                                ps.
+RV-9    Section 10.4 said a later capture clock adds  medium    Text corrected. The shift-mode stage repairs  run r08, sign-off
+        hold margin in shift mode; it costs margin,             hold on every shift-mode path, scan paths     slack in shift mode
+        and the 16 scan chains cross from region A              included, at both corners.
+        to region D.
+RV-10   The stage budget of section 11.1 has no term  medium    No RTL change: the placed strip repairs the   run r08, sign-off
+        for the scheduled offset, so an east-to-west            few such paths, and sign-off times every one  slack
+        path at the 650 ps RTL limit keeps 46.7 ps              (trial t1: -7.6 ps before the clock stage's
+        for placement and routing instead of 90.                repair).
+RV-11   If the delay-line staging flops took region   medium    The delay line's flops are left unguided and  run r08, placement
+        B's rectangle by their clock, they would                seed region C's free cells (section 9.3.1),   picture
+        stand up to 110 um from the eastern SRAMs.              so they stay in the channels, and region B's
+                                                                clones cover the row.
+RV-12   Section 6.1 gave three taps as the default    medium    Section 6.1 now gives FFE_TAPS = 2 as the     design.json, every run
+        while the outline is frozen at two.                     RTL's and the built value.
+RV-13   Some tables did not add up: the split rows    low       Corrected, with the rounding stated.          -
+        of section 10.4 and the scaled unit counts
+        of section 9.1.1.
+RV-14   The root mux cannot stand 1 um east of the    low       The text says that it stands at the core's    run r08, clock stage
+        pin, since the core starts 2.7 um in.                   west edge beside the pin, where the clock     log
+                                                                stage places it.
+RV-15   Sections 9.2, 9.4 and 9.5 still used the      low       Restated at the frozen outline.               -
+        first outline of 332 x 66.5 um.
+RV-16   Section 11.3 put the SRAM clock pins at 310   low       Aligned: the pins hang on region B's tree     run r08, sign-off
+        ps, against region B's plan of 285 ps and               with the leaf's 20 ps of skew that section    slack
+        the BUFx16f leaf ahead of them.                         11.3 budgets.
+======  ============================================  ========  ============================================  ======================
+
 2 Suspicions
 ============
 

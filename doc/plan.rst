@@ -306,8 +306,8 @@ cycle ahead of its overwrite and held in a register.
 6.1 FFE
 -------
 
-FFE_TAPS = K taps (2 to 4, 3 by default), main tap index m = 1 for K >= 3 and
-m = 0 for K = 2. Coefficients c_k are 10-bit two's complement with 8 fraction
+FFE_TAPS = K taps (2 to 4; 2 in the RTL and the built design), main tap
+index m = 1 for K >= 3 and m = 0 for K = 2. Coefficients c_k are 10-bit two's complement with 8 fraction
 bits (256 is 1.0), the same for all 48 lanes. For lane i of cycle t:
 
     y_i = sat8( (sum over k of c_k * r[i+k-m]) >>> 8 )
@@ -534,13 +534,50 @@ area with the macros placed, the core is 413.10 x 82.62 um (306 rows, exactly
 54.0%. The macro row then runs from x 46.9 to x 255.4 um and the region
 boundaries scale with the core width. These are the figures of run r04.
 
+9.1.1 Planned size
+~~~~~~~~~~~~~~~~~~
+
+The planned size is corrected to the first synthesis at FFE_TAPS = 2, the
+smallest tap count that the architecture accepts: about 101,000 cells
+(100,955 in run r01), against the first estimate of about 50,000. The
+overrun is neither padded nor cut. Flat synthesis does not keep unit names on
+logic cells, so each unit's share in the following table is taken from one
+hierarchical synthesis of the same RTL and settings (166,210 cells, since
+logic is not optimized across unit boundaries) and scaled to the flat count.
+The shares are therefore estimates. The first estimate for each unit was made
+at three taps.
+
+=======================  ===========  ==========  ==============
+Unit                     First        Share       Cells at two
+                         estimate                 taps, scaled
+=======================  ===========  ==========  ==============
+FFE                      23,000       46.8%       47,200
+Wander estimator         8,000        16.5%       16,700
+LMS                      6,000        9.9%        10,000
+Ingress and gain unit    4,500        7.6%        7,700
+Slicer                   1,500        7.2%        7,300
+Restore                  4,000        5.0%        5,000
+Burst timer              600          3.6%        3,600
+Other units (note)       -            3.3%        3,300
+Total                    47,600       99.9%       100,800
+=======================  ===========  ==========  ==============
+
+The other units are mac_if, the delay-line control, axi_regs and the clock and
+reset logic, which the first estimate did not list (its total of about 50,000
+includes them). The shares are rounded, so the scaled total is short of the
+100,955 cells by about 150. The FFE lane needs 13 Booth rows, a counter tree
+and a carry-propagate adder for each output, and the slicer needs 49
+quantizers of three comparators, which the first estimate did not count in
+full.
+
 9.2 Macro row
 -------------
 
-The macros stand in one row along the south core edge, from x 30 to x 245 um.
-Each is placed R0, with its pins on its west edge facing a channel 7 um wide
-that holds the pin escape, the staging registers and the hold cells. The macro
-pitch is therefore 15.36 um, and the first macro starts at x 37.0 um. From
+The macros stand in one row along the south core edge. The row starts at
+10.5% of the core width (x 46.1 um), so the first macro stands at x 53.1 um
+and the last ends at x 261.5 um. Each is placed R0, with its pins on its
+west edge facing a channel 7 um wide that holds the pin escape, the staging
+registers and the hold cells. The macro pitch is therefore 15.39 um. From
 west to east the row holds the four level-record SRAMs, under the estimator,
 and then the ten delay-line SRAMs with the two banks alternating, bank 0
 first. Soft blockages keep general logic out of the channel mouths.
@@ -560,7 +597,8 @@ and M6.
 -----------
 
 The regions follow the data flow from west to east. They set where each
-regional clock tree is grown and are not placement fences. The following
+regional clock tree is grown, and global placement holds them by the guides
+of section 9.3.1. The following
 table gives their first extents. The unit estimates add up to 52,300 cells,
 and their cell area is scaled to the 7,930 um2 of the outline.
 
@@ -586,9 +624,41 @@ first placement sets the final boundaries.
 In the placed strip of run r04 the core is 413.1 um long and the macro row runs
 from x 46.9 to x 255.4 um. Scaled to that length, the regions are A from 0 to
 37 um, B from 37 to 143 um in the band and over the macro row, C from 143 to
-380 um and D with the east units from 380 to 413 um. The regional gates of the
-trunk plan (section 10) move with them, to about x 19, 112, 261 and 396 um.
-These are estimates until the trunk is built from the sink centroids.
+380 um and D with the east units from 380 to 413 um.
+
+9.3.1 Region guides
+~~~~~~~~~~~~~~~~~~~
+
+Left to itself, the placer spread the flops of region A over 6 to 391 um and
+those of region B over 26 to 196 um (run r07, 5th to 95th percentile), so the
+trees below gates A and B spanned most of the strip. Global placement
+therefore holds regions A, B and D inside rectangles. Each cell takes the
+region of the flops nearest to it in the netlist, by a breadth-first search
+from the flops over nets of up to 64 pins, and the flops take the region of
+their clock net. The placer treats a region as a fence for all other cells
+and spreads a region over the box around its parts, so each region is one
+rectangle with no macro inside, as in the following table. Region C and the
+delay line, whose staging flops stand beside their SRAMs along the whole row,
+take the rest of the core. The guides are removed after global placement, so
+that repair and clock buffers may stand anywhere.
+
+=======  ========================  ========================================  ===========
+Region   Rectangle (um)            Content                                   Cell area
+                                                                             (um2)
+=======  ========================  ========================================  ===========
+A        x 2.7 to 46.1, full       ingress and gain unit, west of the        1,693
+         height                    macro row
+B        x 46.1 to 150, above the  estimator                                 2,163
+         macro row (y over 35.3)
+C        the rest                  restore, FFE, LMS and the delay line      8,574
+D        x 368 to 415.8, full      slicer, burst timer, mac_if, axi_regs     1,788
+         height                    and the clk_cfg logic
+=======  ========================  ========================================  ===========
+
+The macro row starts at 10.5% of the core width, so that region A has 43 um
+of width. The figures are from the placement trial t1 on the netlist of run
+r07, which placed at -7.6 ps of setup after detailed placement with no
+congestion report of its own.
 
 9.4 Pins
 --------
@@ -610,8 +680,8 @@ East   M6     mac_*, axi_*, cfg_sync, clk_mac, rst_mac_n,               192
               scan_out[15:0]
 =====  =====  ========================================================  ====
 
-The 289 west pins on M4 take about 0.23 um of edge each, one in every four to
-five M4 tracks (pitch 0.048 um). The clk_ln pin stands at the height of the
+The 289 west pins on M4 take about 0.286 um of edge each, one in every five
+to six M4 tracks (pitch 0.048 um). The clk_ln pin stands at the height of the
 clock trunk, y 50 um.
 
 9.5 Power grid
@@ -651,145 +721,153 @@ power grid stage to meet it.
 10.1 Structure
 --------------
 
-The clk_ln tree starts at the clk_ln pin on the west edge. The root mux, which
-selects clk_shift in shift mode, stands next to the pin. From it a trunk of
-BUFx16f SLVT buffers, one every 80 um, runs east along y 50 um. The trunk nets
-carry double width and double spacing. The trunk, the gate positions and the
-balance delays are built by the clock stage of the flow (flow/clock_tree.tcl).
+The clk_ln tree starts at the clk_ln pin on the west edge, at y 50 um. The
+root mux (an AO22x2 in SLVT, which selects clk_shift in shift mode) stands at
+the core's west edge beside the pin. From it a trunk of five BUFx16f SLVT buffers, 82.5 um
+apart, runs east along y 50 um. The trunk nets are routed on M6 with three
+free tracks on each side (0.192 um spacing), and every clock net is routed on
+M5 to M7. The clock stage of the flow (flow/clock_tree.tcl) builds the trunk,
+the gates, the trees and the balance delays.
 
-Each head of the tree stands at the centroid of its sinks and joins the trunk
-segment whose buffer lies west of it. The heads are the four regional gates,
-the clk_cfg gate and the tap of the ungated sinks. The tree builder grows one
-tree below each head from SLVT buffers, with clusters of up to 30 sinks within
-40 um. Heads that see the clock early get a chain of BUFx2 delay cells ahead
-of them, sized from the placed latency of each group, so that every group has
-the same mean latency.
+Each regional gate is an ICGx5 SLVT. Its sinks are cut into bands of equal
+width in x, no wider than 60 um, between the 1st and 99th percentile of their
+x. The gate keeps the westmost band, and a clone of the gate takes each other
+band. A clone has the gate's enable on ENA and test_mode on SE, so the clones
+of a gate count as one regional gate. Each gate or clone stands at the
+centroid of its band and joins the trunk segment whose buffer lies west of
+it, and the tree builder grows one tree below it from SLVT buffers, with
+clusters of up to 20 sinks within 25 um. The ungated sinks, which all stand
+in region D, hang on one tap buffer. Both clock pins of each SRAM hang on a
+BUFx16f leaf of their own, fed from the nearest leaf of region B.
 
-The placed strip puts the heads at the positions in the following table
-(runs r06 and r07). Every ungated sink stands in the east (the burst timer with the
-line time, the clk_ln side of mac_if, the reset pipeline and the clk_cfg
-phase flop), so the planned western tap has no sinks and is not built.
+Heads that see the clock early get a chain of BUFx2 delay cells (about 20 ps
+each) ahead of them, sized from the placed estimate so that each head's mean
+latency comes to its region's plan.
 
-========  ======  ======  =====
-Head      x (um)  y (um)  Sinks
-========  ======  ======  =====
-Gate A    126.5   50.5    2,043
-Gate B    93.1    37.4    2,398
-Gate C    253.2   41.4    8,300
-Gate D    370.7   41.4    569
-clk_cfg   401.6   67.0    177
-Ungated   394.9   46.4    1,164
-========  ======  ======  =====
+10.2 Trunk budget
+-----------------
 
-Region A's flops are not confined to the west end. The placer spreads the
-gain unit's histogram and search registers along the band, so gate A stands
-at x 126.5 um rather than at the planned x 19 um.
+The east end sets the insertion. The following table gives the budget that
+the plan must meet at the east end and the placed estimate of trial t1 (run
+r07's netlist, region guides, the structure above).
 
-Both clock pins of every macro (rclk and wclk) are kept off the tree builder,
-which would give them a tree of their own clocked well ahead of the flops.
-After the trees are built, each macro gets a BUFx16f leaf of its own beside
-its pins, fed from the net that feeds region B's nearest leaf buffer. The two
-pins load 50 fF, hence the strong leaf.
+============================================  ========  ==============
+Part                                          Budget    Estimate (t1)
+============================================  ========  ==============
+Root and trunk to the east heads (ps)         190       197.5
+East gate and tree to the latest sink (ps)    100       about 150
+============================================  ========  ==============
 
-In shift mode the same trunk and gates carry clk_shift, every gate is held
-open by its test enable, and the clk_mac mux takes the trunk's east end.
+The trunk misses its budget by about 8 ps and the east trees by about 50 ps.
+Each clone's CLK pin and stub load the trunk, so cutting the bands to at most
+600 sinks made the east heads 19 ps later (t1 variants), and the trees below
+1,000 to 3,000 sinks take 80 to 110 ps whatever their span. A 0.16 um M6
+trunk gave no gain in extraction, which takes a wide wire's resistance from
+the narrow wire's table. The plan is therefore set at what the structure
+gives, and its east end is expected to miss the insertion limit by a few ps
+(section 10.4).
 
-10.2 Planned latency
+10.3 Wire estimate
+------------------
+
+The clock stage estimates clock wires with the values that extraction gives.
+Long M6 wires of run r07 extract at 13.3 ohm/um (the platform's layer table
+gives 11.9), with about 0.19 fF/um in a dense neighbourhood. A trunk segment
+of 80 um on M6 with free tracks beside it, extracted alone, took 5.3 ps of
+wire and 20.4 ps of buffer, for a wire capacitance of about 0.08 fF/um. The
+trunk is therefore estimated at 13.3 ohm/um and 0.10 fF/um, and the trees at
+13.3 ohm/um and 0.19 fF/um. In run r07 the stage estimated with M5's values,
+which read each trunk segment 4 to 10 ps later than its extraction.
+
+10.4 Planned latency
 --------------------
 
-The planned latency is 310 ps from the clk_ln pin to every sink of the clk_ln
-tree, gated or not, in every region, and to every clk_cfg sink. The following
-table splits the plan into the root (pin and root mux), the trunk to the tap,
-the balancing delay before the head, the head and the tree below it. Delays
-are in ps at the slow corner.
+The planned latency of each region rises from west to east, within the skew
+limit, so that the west regions need less balance delay. The following
+table gives the plan and its split, from the placed estimate of trial t1.
+Delays are in ps at the slow corner, as means over each region's sinks, and
+each part is rounded so that the parts add up to the latency.
 
-==================  ====  =====  =======  ====  ====  =======
-Sinks               Root  Trunk  Balance  Head  Tree  Latency
-==================  ====  =====  =======  ====  ====  =======
-Region A            50    45     35       40    140   310
-Region B            50    45     35       40    140   310
-Region C            50    100    0        40    120   310
-Region D            50    150    0        40    70    310
-clk_cfg             50    150    0        40    70    310
-Ungated, east       50    150    0        40    70    310
-==================  ====  =====  =======  ====  ====  =======
+=========  ====  =====  =======  ====  ====  =======  ====
+Sinks      Root  Trunk  Balance  Gate  Tree  Latency  Plan
+=========  ====  =====  =======  ====  ====  =======  ====
+Region A   28    36     82       22    100   268      280
+Region B   28    67     75       22    91    283      285
+Region C   28    126    22       23    107   306      300
+Region D   28    170    0        28    86    312      320
+clk_cfg    28    171    0        29    65    293      305
+Ungated    28    169    0        26    94    317      325
+=========  ====  =====  =======  ====  ====  =======  ====
 
-The built tree of run r07 misses this plan. The following table gives its
-split, from the routed and extracted layout at the slow corner (own latency
-report, mean over each group's sinks, late arrivals with the 5% derate).
+The adc_data and vga registers sit in region A and the fec registers in
+region D. cfg_sync comes in on the east edge, and its register, the clk_cfg
+phase flop and the valid detector are ungated sinks in region D. The
+region means of trial t1 put region A about 32 ps before the mean over
+every clk_ln sink (about 300 ps) and region D about 12 ps after it, inside
+the 35 ps that the plan allows the port registers; sign-off judges each port
+register and holds it to 48 ps.
 
-==================  ====  =====  =======  ====  =====  =======
-Sinks               Root  Trunk  Balance  Head  Tree   Latency
-==================  ====  =====  =======  ====  =====  =======
-Region A            44    59     76       31    185    395
-Region B            44    59     111      35    150    399
-Region C            44    138    28       31    155    395
-Region D            44    172    44       31    91     382
-clk_cfg             44    172    70       31    72     389
-Ungated, east       44    172    49       20    88     373
-==================  ====  =====  =======  ====  =====  =======
+In trial t1 the latest sink came at about 355 ps and the earliest at about
+230 ps, so the plan misses the insertion limit of 350 ps by a few ps and the
+skew limit of 80 ps by about 45 ps. The spread comes from within the trees
+(about 60 ps from a tree's earliest to its latest sink), not from the
+region means, which lie within 50 ps of each other.
 
-The trunk takes 40 to 45 ps for each 80 um segment once extracted, against
-about 30 ps in the placed estimate that sized the balance delays. The trees
-of regions A, B and C take 150 to 185 ps because their sinks spread over 100
-to 240 um of the band. The group means stay within 26 ps of each other, but
-the clk_ln insertion is 447 ps and the skew over every sink is 111 ps.
+Paths that run east to west launch up to 45 ps after their capture, which
+costs setup and adds to hold. The gate enables start at the burst timer
+(ungated, 325 ps) and end at gate clock pins that see the edge at 146 ps
+(gate A) to 200 ps (the east heads), a lead of 125 to 180 ps, against a
+period of 964.5 ps. The clk_cfg registers (305 ps) against clk_ln registers
+of region A (280 ps) lose 25 ps of setup on the cfg to A paths and gain it on
+hold. The SRAM clock pins hang on region B's leaves, as do the staging
+registers, so the SRAM paths see no offset from the schedule.
 
-10.3 Limits
+In shift mode the same trunk and gates carry clk_shift, so every group keeps
+its offset: the east groups (D, clk_cfg and the ungated sinks) stand about 5
+to 25 ps after the mean over every sink. A path captured later than it is
+launched loses that offset from its hold margin, so the scan chains, which
+cross from region A to region D, and the shift-mode port budgets, which count
+from the mean arrival at the port registers, are repaired for hold with the
+shift constraints in a stage of their own (flow/shift_repair.tcl), at both
+corners.
+
+10.5 Limits
 -----------
 
 The built tree is judged by the figures in the following table, at the slow
 corner with propagated clocks on the routed and extracted layout. The latency
-of a region is the mean arrival over its sinks, and each row of the table in
-section 10.2 is judged as a region.
+of a region is the mean arrival over its sinks, gate clones included.
 
-=======================================  ========  ====================  ===========
-Figure                                   Plan      Limit                 Run r07
-=======================================  ========  ====================  ===========
-Latency of each region                   310 ps    within 25 ps of plan  373-399 ps
-Skew over every clk_ln sink              -         under 80 ps           111 ps
-Insertion of clk_ln (latest sink)        -         under 350 ps          447 ps
-Insertion of clk_cfg (latest sink)       310 ps    under 420 ps          393 ps
-Flops behind the four regional gates     -         at least 85%          89.6%
-=======================================  ========  ====================  ===========
+=======================================  ========  =====================
+Figure                                   Plan      Limit
+=======================================  ========  =====================
+Latency of each region                   10.4      within 25 ps of plan
+Skew over every clk_ln sink              -         under 80 ps
+Insertion of clk_ln (latest sink)        -         under 350 ps
+Insertion of clk_cfg (latest sink)       305 ps    under 420 ps
+Flops behind the four regional gates     -         at least 85%
+Port registers against the clk_ln mean   -         within 35 ps
+=======================================  ========  =====================
 
-All five figures come from the project's own latency report
-(scripts/clock_latency.tcl, make clock-latency).
+All six figures come from the project's own latency report
+(scripts/clock_latency.tcl, make clock-latency). Skew is taken over the
+clk_ln sinks of all regions together, the macro clock pins and the ungated
+sinks included.
 
-Skew is taken over the clk_ln sinks of all regions together, the macro clock
-pins and the ungated sinks included. The clk_cfg plan leaves 110 ps under its
-cap. Because clk_cfg is one gate
-away from the balanced clk_ln tree, the paths between clk_ln and clk_cfg see
-the same skew as paths within clk_ln.
-
-10.4 Gate enables
+10.6 Gate enables
 -----------------
 
 Each gate's enable comes straight from a burst timer flop as a timed path,
-with no retiming flop. The timer sets an enable one cycle before the region's
-first needed edge (section 7.3), and each gate is also held open while its
-region's reset stage is asserted. The timer flops are ungated sinks at the
-east end, clocked at 310 ps, and the gate's clock pin sees the edge earlier by
-its lead in the following table. The time left for wire and logic is the
-period less the setup uncertainty, the lead, about 65 ps of ICG enable setup
-and 20 ps of clock OCV, with the 5% derate, less 100 ps of clock-to-output.
-Figures are in ps at the slow corner.
-
-====  ======  ===========  ====  ====================
-Gate  x (um)  Enable wire  Lead  Left for wire
-                                 and logic
-====  ======  ===========  ====  ====================
-A     15      305 um       130   585
-B     90      230 um       180   538
-C     210     110 um       160   557
-D     318     under 10 um  110   604
-====  ======  ===========  ====  ====================
-
-A buffered M4 or M6 route of 305 um takes about 150 to 200 ps at the slow
-corner, so every enable meets setup with a wide margin. For hold, the enable
-launches from a flop that is clocked later than the gate, so the lead adds to
-the hold margin at every corner. The clk_cfg gate's enable comes from the phase
-flop beside it and is timed in the same way.
+with no retiming flop, and reaches every clone of the gate. The timer sets an
+enable one cycle before the region's first needed edge (section 7.3), and
+each gate is also held open while its region's reset stage is asserted. The
+time left for wire and logic is the period less the setup uncertainty, the
+lead of section 10.4, about 65 ps of ICG enable setup and 20 ps of clock OCV,
+with the 5% derate, less 100 ps of clock-to-output: about 520 ps for the
+gates of region A and more for the others. A buffered route across the strip
+takes 150 to 200 ps at the slow corner. For hold, the enable launches from a
+flop clocked later than every gate, so the lead adds to the hold margin at
+every corner. Sign-off times each clone's enable against its own clock pin.
 
 11 Budgets
 ==========
@@ -859,8 +937,9 @@ most pins, and a delay cell is added where they do not.
 
 The fakeregfile_128x64 Liberty view is typical only. Its timing carries the
 10% derate for a typical-only view, and every figure in this section that
-rests on it is an estimate. Both clock pins of each macro are on region B's
-tree at 310 ps, like the staging registers.
+rests on it is an estimate. Both clock pins of each macro hang on a BUFx16f
+leaf fed from region B's tree (planned at 285 ps, section 10.4), like the
+staging registers, and the leaf's delay is the 20 ps of skew budgeted below.
 
 The read path starts at rclk with 218 ps of clock-to-output, 240 ps with the
 derate. A staging register in the channel then leaves about 600 ps for the

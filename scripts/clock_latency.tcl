@@ -44,9 +44,9 @@ set tap_heads {
 # Port registers, by interface, and whether they capture an input or
 # launch an output.
 set port_groups {
-    adc       {in  {adc_data[*] adc_valid}}
+    adc       {in  {adc_data* adc_valid}}
     cfg_sync  {in  cfg_sync}
-    vga       {out {vga_code[*] vga_update}}
+    vga       {out {vga_code* vga_update}}
     fec       {out fec_*}
 }
 
@@ -228,39 +228,70 @@ dict for {label head} $heads {
 # --------------------------------------------------------------------------
 # Port registers
 # --------------------------------------------------------------------------
-# The mean arrival at each interface's registers, against the mean over
-# every clk_ln sink.
+# The registers next to each interface's pins: the flops that an input
+# port reaches, or that drive an output port, through port buffers only.
+# Their mean arrival is judged against the mean over every clk_ln sink.
+proc is_flop {inst} {
+    return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc port_registers {bterm direction} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$direction eq "in" && [$iterm isInputSignal]} {
+                    if {[is_flop $inst]} {
+                        lappend found $inst
+                    } elseif {[is_buffer $inst]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                    if {[is_flop $inst]} {
+                        lappend found $inst
+                    } elseif {[is_buffer $inst]} {
+                        lappend next [[$inst findITerm A] getNet]
+                    }
+                }
+            }
+        }
+        set nets {}
+        foreach net $next {
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    return $found
+}
+
 set port_latency {}
 dict for {name entry} $port_groups {
     lassign $entry direction patterns
-    set ports [get_ports $patterns]
-    if {![llength $ports]} {
-        fail "no ports for $name"
-        continue
-    }
-    if {$direction eq "in"} {
-        set pins [all_fanout -from $ports -endpoints_only -flat]
-    } else {
-        set pins [all_fanin -to $ports -startpoints_only -flat]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend registers {*}[port_registers $bterm $direction]
+                break
+            }
+        }
     }
     set sum 0.0
     set count 0
-    foreach pin $pins {
-        set inst [sta::pin_instance $pin]
-        if {$inst eq "NULL" || $inst eq ""} {
+    foreach inst [lsort -unique $registers] {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        if {$pin eq "" || $pin eq "NULL"} {
             continue
         }
-        set clock_pin ""
-        foreach candidate {CLK} {
-            set found [sta::find_pin "[get_full_name $inst]/$candidate"]
-            if {$found ne "" && $found ne "NULL"} {
-                set clock_pin $found
-            }
-        }
-        if {$clock_pin eq ""} {
-            continue
-        }
-        set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
     }
     if {!$count} {
