@@ -19,6 +19,22 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Flops of each unit in a colour of their own, west to east in data flow
+foreach {pattern colour} {
+    u_ingress*                       0
+    u_wander_restore.u_wander*       1
+    u_wander_restore.u_delay_line*   2
+    u_wander_restore.u_restore*      3
+    u_ffe*                           4
+    u_lms*                           5
+    u_slicer*                        6
+    u_burst_timer*                   7
+    u_mac_if*                        7
+    u_axi_regs*                      7
+} {
+    select -type Inst -name $pattern -highlight $colour
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
