@@ -144,12 +144,36 @@ reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to 
 # ==========================================================================
 # Power sources
 # ==========================================================================
-# One bump row along the north core edge, 80 um apart with VDD and VSS
-# alternating, each bump a point on the nearest M9 strap of its net. A copy
-# stacked under a single row sees this worst case.
+# The worst offset of the OLT chip's bump array against a copy (plan,
+# section 9.5): two rows, at y 39.0 and 79.0 um, with VDD bumps at x 60 um
+# plus multiples of 80 um in the lower row and 40 um from those in the upper.
+# Each bump lands on a pad 20 um across and feeds one point on every M9 strap
+# of its net beneath the pad, at the bump's y.
 
 [power]
-sources.VDD = [["M9", 39.5, 82.5], ["M9", 122.7, 82.5], ["M9", 199.5, 82.5],
-               ["M9", 282.7, 82.5], ["M9", 359.5, 82.5]]
-sources.VSS = [["M9", 4.3, 82.5], ["M9", 81.1, 82.5], ["M9", 157.9, 82.5],
-               ["M9", 241.1, 82.5], ["M9", 317.9, 82.5], ["M9", 401.1, 82.5]]
+sources.VDD = [
+    ["M9",  54.7, 39.0], ["M9",  60.7, 39.0], ["M9",  66.7, 39.0],
+    ["M9", 132.7, 39.0], ["M9", 138.7, 39.0], ["M9", 144.7, 39.0],
+    ["M9", 210.7, 39.0], ["M9", 216.7, 39.0], ["M9", 222.7, 39.0], ["M9", 228.7, 39.0],
+    ["M9", 294.7, 39.0], ["M9", 300.7, 39.0], ["M9", 306.7, 39.0],
+    ["M9", 372.7, 39.0], ["M9", 378.7, 39.0], ["M9", 384.7, 39.0],
+    ["M9",  12.7, 79.0], ["M9",  18.7, 79.0], ["M9",  24.7, 79.0],
+    ["M9",  90.7, 79.0], ["M9",  96.7, 79.0], ["M9", 102.7, 79.0], ["M9", 108.7, 79.0],
+    ["M9", 174.7, 79.0], ["M9", 180.7, 79.0], ["M9", 186.7, 79.0],
+    ["M9", 252.7, 79.0], ["M9", 258.7, 79.0], ["M9", 264.7, 79.0],
+    ["M9", 330.7, 79.0], ["M9", 336.7, 79.0], ["M9", 342.7, 79.0], ["M9", 348.7, 79.0],
+    ["M9", 414.7, 79.0]
+]
+sources.VSS = [
+    ["M9",  15.7, 39.0], ["M9",  21.7, 39.0], ["M9",  27.7, 39.0],
+    ["M9",  93.7, 39.0], ["M9",  99.7, 39.0], ["M9", 105.7, 39.0],
+    ["M9", 171.7, 39.0], ["M9", 177.7, 39.0], ["M9", 183.7, 39.0], ["M9", 189.7, 39.0],
+    ["M9", 255.7, 39.0], ["M9", 261.7, 39.0], ["M9", 267.7, 39.0],
+    ["M9", 333.7, 39.0], ["M9", 339.7, 39.0], ["M9", 345.7, 39.0],
+    ["M9", 411.7, 39.0],
+    ["M9",  51.7, 79.0], ["M9",  57.7, 79.0], ["M9",  63.7, 79.0], ["M9",  69.7, 79.0],
+    ["M9", 135.7, 79.0], ["M9", 141.7, 79.0], ["M9", 147.7, 79.0],
+    ["M9", 213.7, 79.0], ["M9", 219.7, 79.0], ["M9", 225.7, 79.0],
+    ["M9", 291.7, 79.0], ["M9", 297.7, 79.0], ["M9", 303.7, 79.0], ["M9", 309.7, 79.0],
+    ["M9", 375.7, 79.0], ["M9", 381.7, 79.0], ["M9", 387.7, 79.0]
+]
