@@ -687,33 +687,120 @@ clock trunk, y 50 um.
 9.5 Power grid
 --------------
 
-The power grid uses the layers in the following table. The block's power pins
-are its M9 straps, and signal routing stays on M1 to M7.
+The grid runs from the standard-cell rails on M1 and M2 to straps on M9,
+which are the block's power pins. Signal routing stays on M1 to M7, and M8
+and M9 carry power only. Each net has the straps in the following table
+(sizes in um, spacing between the VDD and VSS strap of a pair).
 
-=====  ==========  ====================================================
-Layer  Direction   Use
-=====  ==========  ====================================================
-M1     horizontal  standard-cell rails
-M2     horizontal  rails over the M1 rails
-M5     vertical    straps, also across the macros, joining their M4
-                   supply pins
-M6     horizontal  straps
-M7     -           vias between M6 and M8 only
-M8     horizontal  straps
-M9     vertical    straps and block power pins
-=====  ==========  ====================================================
+=====  ==========  =====  =======  =============  ==============================
+Layer  Direction   Width  Spacing  Pitch per net  Use
+=====  ==========  =====  =======  =============  ==============================
+M1     horizontal  0.018  \-       0.540          standard-cell rails
+M2     horizontal  0.018  \-       0.540          rails over the M1 rails
+M5     vertical    0.120  0.072    5.130, 15.390  straps feeding the rails, two
+                                                  pairs in every SRAM channel
+M5     vertical    0.120  0.072    2.160          across each SRAM, joining its
+                                                  M4 supply bars
+M6     horizontal  0.288  0.096    5.400          straps
+M7     vertical    0.544  0.288    1.664          straps between M6 and M8
+M8     horizontal  2.000  1.000    6.000          straps
+M9     vertical    2.000  1.000    6.000          straps and block power pins
+=====  ==========  =====  =======  =============  ==============================
 
-Power enters from the OLT chip's bumps, planned on a 40 um pitch with VDD and
-VSS alternating. The copies stack at the strip's height of 66.5 um, so a copy
-can lie under a single row of bumps. Sign-off takes that worst case as the
-power sources. The row runs along the north core edge, the edge farther from
-the macro row. On the 413 um core of run r04 it holds VDD bumps at x 40, 120,
-200, 280 and 360 um and VSS bumps at x 0, 80, 160, 240, 320 and 400 um. Each
-bump is one source point on the nearest M9 strap of its net, at y 82.5 um
-(VDD straps at x 7.5 + 6.4k um, VSS straps at x 4.3 + 6.4k um). The static
-drop limit of 3% per rail is measured from these sources and belongs to this
-level, with each macro counted at 1.8 mW. The strap pitches are set in the
-power grid stage to meet it.
+M8 and M9 take the widest strap that the deck allows (2.0 um) at the
+spacing that long M8 and M9 runs need (1.0 um), so each net has a third of
+either layer. M7 carried 2,713 um of signal wire in run r07, against
+147,000 um on M2, so its straps take 65% of the layer and are the main
+path from M8 down to M6. M6 keeps the straps of run r07, since it holds
+the long east-west buses.
+
+The M5 pitch is a third of the macro pitch (15.39 um), and a second set of
+straps at the macro pitch adds a pair, so every channel between SRAM halos
+(4.87 um wide) holds two VDD and VSS pairs, 1.28 um either side of its
+centre. In run r07 the free 5.4 um pitch left the only strap of a net at the
+edge of some channels, and the clock and hold buffers there stood up to
+4.3 um from it along rails of about 28 ohm/um. Both worst points of run r07 lay
+in such channels, at (153.3, 7.8) um for VDD and (134.0, 24.3) um for VSS,
+and the second pair takes up to 0.5% off the worst drop. The power grid
+stage finds the SRAMs by their master and fails if they are not evenly
+spaced.
+
+9.5.1 Bumps and sources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The OLT chip's bumps lie on a 40 um pitch in both directions, VDD and VSS
+alternating along a row and each row shifted by 40 um from the next. A
+bump of one net is therefore 80 um from the next of that net along a row,
+and 40 um east or west of it in the rows above and below. Each bump lands
+on a redistribution pad about 20 um across, whose vias reach every M9
+strap of its net beneath the pad. Sign-off feeds it as one point on each
+such strap (strap centre within 10 um of the bump centre), at the bump's y.
+
+The eight copies stack at the strip's height of 83.7 um, which is not a
+multiple of 40 um, so a copy can lie at any offset to the array. With its
+lowest row at y0, a copy has rows at y0 and y0 + 40 um, and a third at
+y0 + 80 um when y0 is 3.7 um or less. Two rows is the worst count, with y0
+between 3.7 and 40 um, and the x offset x0 of the array (the x of a VDD
+bump in the lower row) repeats every 80 um.
+
+Two effects set the worst offset. Rows near y 40 and 80 um lie farthest from
+the SRAM row, which draws 102.3 mW of the 170.6 mW. In the solver, a feed
+point between two M8 straps of its own net reaches one of them through a
+chain of M9 nodes up to 2 um long, and a shift of 0.1 um can change which
+one. That adds up to 0.8% of drop, so for each net the drop jumps between
+values of y0 only 0.1 um apart. The cases of the following table were
+analysed on the grid of this section with the estimate of section 9.5.2.
+
+=============  ============  ==========  ==========
+y0 (um)        x0 (um)       VDD drop    VSS drop
+=============  ============  ==========  ==========
+3.7            0             1.57%       1.53%
+36.2 to 37.4   0             1.83-2.56%  1.99-2.03%
+38.6           0             2.11%       2.01%
+38.8, 38.9     0             \-          2.01%
+39.0 to 39.9   0             2.07-2.12%  2.11-2.85%
+39.0           10 to 50      \-          2.80-2.91%
+39.0           60            2.20%       2.91%
+39.0           70            \-          2.89%
+=============  ============  ==========  ==========
+
+The worst case found has rows at y 39.0 and 79.0 um, with VDD bumps at x
+60 um plus multiples of 80 um in the lower row, and its 68 feed points
+are sign-off's power sources. The x offset moves the drop by about 0.1%.
+The limit of 3% per rail is measured from these sources, with each SRAM
+counted at its view's power plus 1.8 mW, and belongs to this level. Where
+a top level adds its own drop, the limit is shared between the levels.
+
+9.5.2 Drop estimate
+~~~~~~~~~~~~~~~~~~~
+
+The grid was sized on the routed database of run r07. Its VDD and VSS
+wiring was removed, the grid rebuilt by the power grid stage, and the
+drop solved with OpenROAD's analyze_power_grid, sign-off's resistance of
+each layer and cut, and the instance powers of sign-off's r07 power report.
+On the r07 grid with the r07 sources this gives sign-off's figures exactly
+(12.16% and 18.76%). The signal wires of run r07 overlap the new straps in
+that database, which does not change the drop. The following table gives
+the main steps, with bump rows at y 40 and 80 um and x0 of 0.
+
+==============================================  ==========  ==========
+Grid                                            VDD drop    VSS drop
+==============================================  ==========  ==========
+Run r07 (one bump row, r07 sources)             12.16%      18.76%
+Run r07                                         5.08%       4.70%
+M8 and M9 2.0 um, M7 every 2.56 um              2.67%       3.41%
+M5 pitch of a third of the macro pitch          2.56%       3.24%
+M7 every 1.92 um                                2.39%       3.04%
+M7 every 1.664 um                               2.31%       2.96%
+Second M5 pair in every channel (this grid)     2.04%       2.48%
+==============================================  ==========  ==========
+
+Sign-off's own power and ir checks, run on the same database with the
+worst case of section 9.5.1 as its sources, give 2.20% on VDD and 2.90% on
+VSS (170.6 mW), equal to the estimate. That leaves 0.7 mV of margin on
+VSS. The SRAMs draw their typical view's power plus 1.8 mW, so these drops
+are estimates, and the figure that counts comes from the flow's next run,
+with its own placement and routing on this grid.
 
 10 Clock trunk plan
 ===================
