@@ -748,7 +748,7 @@ the SRAM row, which draws 102.3 mW of the 170.6 mW. In the solver, a feed
 point between two M8 straps of its own net reaches one of them through a
 chain of M9 nodes up to 2 um long, and a shift of 0.1 um can change which
 one. That adds up to 0.8% of drop, so for each net the drop jumps between
-values of y0 only 0.1 um apart. The same effect set run r07 apart: each
+values of y0 only 0.1 um apart. The same effect explains run r07, where each
 VSS point (y 82.5 um) reached the grid through 3.6 um of 1.6 um M9 and
 carried up to 53 mA, while each VDD point sat over a VDD M8 strap, which
 accounts for most of the 46 mV by which VSS dropped more than VDD. The
