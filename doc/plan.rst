@@ -815,10 +815,12 @@ with its own placement and routing on this grid.
 The clk_ln tree starts at the clk_ln pin on the west edge, at y 50 um. The
 root mux (an AO22x2 in SLVT, which selects clk_shift in shift mode) stands at
 the core's west edge beside the pin. From it a trunk of five BUFx16f SLVT buffers, 82.5 um
-apart, runs east along y 50 um. The trunk nets are routed on M6 with three
-free tracks on each side (0.192 um spacing), and every clock net is routed on
-M5 to M7. The clock stage of the flow (flow/clock_tree.tcl) builds the trunk,
-the gates, the trees and the balance delays.
+apart, runs east along y 50 um. The trunk nets carry double spacing, and
+clock nets are routed on M4 to M7. The first attempt of run r08 routed the
+trunk on M6 with three free tracks on each side and every clock net on M5 to
+M7, and the global router stopped on it (GRT-0228, an edge used 20 times over
+its capacity). The clock stage of the flow (flow/clock_tree.tcl) builds the
+trunk, the gates, the trees and the balance delays.
 
 Each regional gate is an ICGx5 SLVT. Its sinks are cut into bands of equal
 width in x, no wider than 60 um, between the 1st and 99th percentile of their
@@ -839,70 +841,82 @@ latency comes to its region's plan.
 -----------------
 
 The east end sets the insertion. The following table gives the budget that
-the plan must meet at the east end and the placed estimate of trial t1 (run
-r07's netlist, region guides, the structure above).
+the plan must meet at the east end and the placed estimate of the clock stage
+of run r08.
 
 ============================================  ========  ==============
 Part                                          Budget    Estimate (t1)
 ============================================  ========  ==============
-Root and trunk to the east heads (ps)         190       197.5
-East gate and tree to the latest sink (ps)    100       about 150
+Root and trunk to the east heads (ps)         190       228
+East gate and tree to the latest sink (ps)    100       about 140
 ============================================  ========  ==============
 
-The trunk misses its budget by about 8 ps and the east trees by about 50 ps.
-Each clone's CLK pin and stub load the trunk, so cutting the bands to at most
-600 sinks made the east heads 19 ps later (t1 variants), and the trees below
-1,000 to 3,000 sinks take 80 to 110 ps whatever their span. A 0.16 um M6
-trunk gave no gain in extraction, which takes a wide wire's resistance from
-the narrow wire's table. The plan is therefore set at what the structure
-gives, and its east end is expected to miss the insertion limit by a few ps
-(section 10.4).
+The trunk misses its budget by about 40 ps and the east trees by about 40
+ps. In the trials on run r07's netlist (t1), a trunk of three BUFx24 stages
+137.5 um apart put the east heads at 245 ps, five BUFx24 stages at 267 ps
+and five BUFx16f stages at 250 ps (all with M5's wire values). A tap buffer
+ahead of each segment's heads, which takes their pins off the trunk, made
+them 4 ps later. Each clone's CLK pin and stub load the trunk, so cutting
+the bands to at most 600 sinks made the east heads 19 ps later, and the
+trees below 1,000 to 3,000 sinks take 80 to 110 ps whatever their span. A
+0.16 um M6 trunk gave no gain in extraction, which takes a wide wire's
+resistance from the narrow wire's table. The plan is therefore set at what
+the structure gives, and its east end is expected to miss the insertion
+limit (section 10.4).
 
 10.3 Wire estimate
 ------------------
 
 The clock stage estimates clock wires with the values that extraction gives.
 Long M6 wires of run r07 extract at 13.3 ohm/um (the platform's layer table
-gives 11.9), with about 0.19 fF/um in a dense neighbourhood. A trunk segment
-of 80 um on M6 with free tracks beside it, extracted alone, took 5.3 ps of
-wire and 20.4 ps of buffer, for a wire capacitance of about 0.08 fF/um. The
-trunk is therefore estimated at 13.3 ohm/um and 0.10 fF/um, and the trees at
-13.3 ohm/um and 0.19 fF/um. In run r07 the stage estimated with M5's values,
-which read each trunk segment 4 to 10 ps later than its extraction.
+gives 11.9), with about 0.19 fF/um in a dense neighbourhood, and the trees
+are estimated at these values. On run r07's routed strip, the platform's M6
+values (11.9 ohm/um, 0.176 fF/um) gave each trunk segment within 2 ps of its
+extraction (34.0 ps against 34.7 ps for the first segment), where M5's values
+read 4 to 10 ps late. The trunk is therefore estimated at 13.3 ohm/um and
+0.157 fF/um, which gives the same product of resistance and capacitance. A
+trunk segment of 80 um on M6 with free tracks beside it, extracted alone,
+took 5.3 ps of wire and 20.4 ps of buffer.
 
 10.4 Planned latency
 --------------------
 
 The planned latency of each region rises from west to east, within the skew
 limit, so that the west regions need less balance delay. The following
-table gives the plan and its split, from the placed estimate of trial t1.
+table gives the plan and its split, from the placed estimate of the clock
+stage of run r08.
 Delays are in ps at the slow corner, as means over each region's sinks, and
 each part is rounded so that the parts add up to the latency.
 
 =========  ====  =====  =======  ====  ====  =======  ====
 Sinks      Root  Trunk  Balance  Gate  Tree  Latency  Plan
 =========  ====  =====  =======  ====  ====  =======  ====
-Region A   28    36     82       22    100   268      280
-Region B   28    67     75       22    91    283      285
-Region C   28    126    22       23    107   306      300
-Region D   28    170    0        28    86    312      320
-clk_cfg    28    171    0        29    65    293      305
-Ungated    28    169    0        26    94    317      325
+Region A   30    39     84       22    102   277      280
+Region B   30    73     69       22    87    281      285
+Region C   30    152    13       23    99    317      300
+Region D   30    198    0        28    86    342      320
+clk_cfg    30    200    0        29    63    322      305
+Ungated    30    198    0        26    93    347      325
 =========  ====  =====  =======  ====  ====  =======  ====
+
+The balance delays follow the trunk taps of each head, and region C's part
+is the mean over its four heads. Regions C, D and the ungated sinks come out
+17 to 22 ps over their plans at the clock stage, because their heads need
+no balance delay and the trunk reaches them later than in trial t1.
 
 The adc_data and vga registers sit in region A and the fec registers in
 region D. cfg_sync comes in on the east edge, and its register, the clk_cfg
-phase flop and the valid detector are ungated sinks in region D. The
-region means of trial t1 put region A about 32 ps before the mean over
-every clk_ln sink (about 300 ps) and region D about 12 ps after it, inside
-the 35 ps that the plan allows the port registers; sign-off judges each port
-register and holds it to 48 ps.
+phase flop and the valid detector are ungated sinks in region D. The clock
+stage of run r08 puts region A about 30 ps before the mean over every clk_ln
+sink (about 310 ps) and region D about 30 ps after it, inside the 35 ps that
+the plan allows the port registers; sign-off judges each port register and
+holds it to 48 ps.
 
-In trial t1 the latest sink came at about 355 ps and the earliest at about
-230 ps, so the plan misses the insertion limit of 350 ps by a few ps and the
-skew limit of 80 ps by about 45 ps. The spread comes from within the trees
-(about 60 ps from a tree's earliest to its latest sink), not from the
-region means, which lie within 50 ps of each other.
+At the clock stage of run r08 the latest sink came at about 370 ps and the
+earliest at about 244 ps, so the plan misses the insertion limit of 350 ps
+by about 20 ps and the skew limit of 80 ps by about 45 ps. The region means
+lie within 70 ps of each other, and each tree spreads its sinks over about
+60 ps.
 
 Paths that run east to west launch up to 45 ps after their capture, which
 costs setup and adds to hold. The gate enables start at the burst timer

@@ -41,9 +41,9 @@ set gate_nets {
     cfg  clk_cfg
 }
 
-# Clock wires run on M5 to M7, and are estimated with the resistance and
-# capacitance that extraction gave long M6 wires in run r07 (13.3 ohm/um and
-# about 0.19 fF/um, against 11.9 and 0.176 in the platform's layer table).
+# Clock wires are estimated with the resistance and capacitance that
+# extraction gave long M6 wires in run r07 (13.3 ohm/um and about 0.19
+# fF/um, against 11.9 and 0.176 in the platform's layer table).
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # --------------------------------------------------------------------------
@@ -339,11 +339,12 @@ dict for {label head} $heads {
 [$mac_mux findITerm B1] connect $previous
 utl::info FLW 73 [format "trunk of %d buffers, pitch %.1f um" $trunk_segments [expr {double($pitch) / $dbu}]]
 
-# The trunk runs on M6 with three free tracks on each side, which takes
-# most coupling off it. A double width breaks the rule that no M4 or M5
-# wire is an even multiple of the minimum width, and extraction gives a
-# wider M6 wire the resistance of a narrow one.
-create_ndr -name clock_trunk -spacing {M2:M5 *2 M6 0.192 M7 *2}
+# Double spacing keeps neighbours off the trunk. A double width breaks the
+# rule that no M4 or M5 wire is an even multiple of the minimum width, and
+# extraction gives a wider M6 wire the resistance of a narrow one. Three
+# free M6 tracks on each side, with clock wires on M5 to M7 only, stopped
+# the global router (GRT-0228) in run r08.
+create_ndr -name clock_trunk -spacing {*2}
 foreach segment $trunk_nets {
     assign_ndr -ndr clock_trunk -net [[lindex $segment 1] getName]
 }

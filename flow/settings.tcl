@@ -66,14 +66,15 @@ set east_pin_patterns   {fec_* axi_* mac_* clk_mac rst_mac_n cfg_sync scan_out*}
 # --------------------------------------------------------------------------
 set min_routing_layer   M2
 set max_routing_layer   M7
-set min_clock_layer     M5
+set min_clock_layer     M4
 
-# Clock wire estimate in kohm/um and fF/um, from long M6 wires extracted in
-# run r07 and from an extracted trunk segment on M6 with free tracks beside
-# it; doc/plan.rst section 10 gives the calibration.
+# Clock wire estimate in kohm/um and fF/um: trees at the values that long M6
+# wires of run r07 extracted to, and the trunk at the value that makes each
+# extracted trunk segment of run r07 read within 2 ps; doc/plan.rst section
+# 10 gives the calibration.
 set clock_wire_resistance  1.33e-2
 set clock_wire_capacitance 0.190
-set trunk_wire_capacitance 0.100
+set trunk_wire_capacitance 0.157
 set place_density       0.62
 set tap_distance        25
 
