@@ -153,12 +153,26 @@ $root_mux swapMaster [$db findMaster $root_master]
 set root_net [[$root_mux findITerm Y] getNet]
 set mac_mux  [$block findInst u_clock_reset.u_mac_mux.u_clock_ao]
 
-# The root mux stands beside the clk_ln pin, wherever the placer put it.
-set clock_pin [lindex [[$block findBTerm clk_ln] getBPins] 0]
-set pin_box   [$clock_pin getBBox]
-set root_x    [expr {[$pin_box xMax] + [um 1.0]}]
-set root_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# The root mux stands beside the clk_ln pin, and the buffers between the
+# clk_shift pin and the mux beside theirs, wherever the placer put them.
+proc pin_point {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    return [list [expr {[$box xMax] + [um 1.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+lassign [pin_point clk_ln] root_x root_y
 place_at $root_mux $root_x $root_y
+
+lassign [pin_point clk_shift] shift_x shift_y
+set shift_net [[$root_mux findITerm B1] getNet]
+while {[set driver [net_driver $shift_net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        break
+    }
+    place_at $inst $shift_x $shift_y
+    set shift_net [[$inst findITerm A] getNet]
+}
 
 set gates     {}
 set ungated   {}
