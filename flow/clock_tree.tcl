@@ -163,6 +163,13 @@ proc pin_point {port} {
 lassign [pin_point clk_ln] root_x root_y
 place_at $root_mux $root_x $root_y
 
+# The mux's select inverter goes with it: test_mode is held by case
+# analysis, so no repair stage would buffer a long net out of it.
+set select_driver [net_driver [[$root_mux findITerm A2] getNet]]
+if {$select_driver ne "NULL"} {
+    place_at [$select_driver getInst] $root_x [expr {$root_y + [um 0.27]}]
+}
+
 lassign [pin_point clk_shift] shift_x shift_y
 set shift_net [[$root_mux findITerm B1] getNet]
 while {[set driver [net_driver $shift_net]] ne "NULL"} {
