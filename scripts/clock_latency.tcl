@@ -187,17 +187,20 @@ proc driver_inst {net} {
     return "NULL"
 }
 
-proc mean_arrival {sinks} {
-    set sum 0.0
-    set count 0
+# Mean, earliest and latest arrival over a head's sinks.
+proc sink_arrivals {sinks} {
+    set values {}
     foreach iterm $sinks {
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {$pin ne "NULL" && $pin ne ""} {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            incr count
+            lappend values [get_property $pin arrival_max_rise]
         }
     }
-    return [expr {$count ? $sum / $count : 0.0}]
+    if {![llength $values]} {
+        return {0.0 0.0 0.0}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 set split {}
@@ -220,29 +223,30 @@ dict for {label head} $heads {
     set at_trunk [arrival $source Y]
     set at_in    [arrival $inst $input]
     set at_out   [arrival $inst $pin]
-    set mean     [mean_arrival [dict get $head_sinks $label]]
+    lassign [sink_arrivals [dict get $head_sinks $label]] mean low high
     dict set split $label [list $at_root [expr {$at_trunk - $at_root}] [expr {$at_in - $at_trunk}] \
-        [expr {$at_out - $at_in}] [expr {$mean - $at_out}] $mean [$source getName]]
+        [expr {$at_out - $at_in}] [expr {$mean - $at_out}] $mean $low $high [$source getName]]
 }
 
 # --------------------------------------------------------------------------
 # Port registers
 # --------------------------------------------------------------------------
 # The registers next to each interface's pins: the flops that an input
-# port reaches, or that drive an output port, through port buffers only.
-# Their mean arrival is judged against the mean over every clk_ln sink.
+# port reaches, or that drive an output port, through buffers and
+# inverters only (port and hold buffers, and the inverter behind a flop's
+# QN). Their mean arrival is judged against the mean over every clk_ln sink.
 proc is_flop {inst} {
     return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
 proc is_buffer {inst} {
-    return [regexp {^BUF} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 proc port_registers {bterm direction} {
     set found {}
     set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -347,11 +351,12 @@ dict for {group figures} $latency {
 }
 line ""
 
-line "Split of the mean latency of each head (ps)"
-line [format "  %-6s %7s %7s %8s %7s %7s %7s  %s" head root trunk balance gate tree mean "trunk tap"]
+line "Split of the mean latency of each head, and its earliest and latest sink (ps)"
+line [format "  %-6s %7s %7s %8s %7s %7s %7s %7s %7s  %s" head root trunk balance gate tree mean min max "trunk tap"]
 dict for {label figures} $split {
-    lassign $figures root trunk balance gate tree mean tap
-    line [format "  %-6s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f  %s" $label $root $trunk $balance $gate $tree $mean $tap]
+    lassign $figures root trunk balance gate tree mean low high tap
+    line [format "  %-6s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s" \
+        $label $root $trunk $balance $gate $tree $mean $low $high $tap]
 }
 line ""
 
