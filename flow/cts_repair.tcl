@@ -38,7 +38,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# repair_design leaves nets held by case analysis alone, and the clock stage
+# moved test_mode loads (the root mux's select inverter, the gate clones'
+# SE pins), so the test_mode tree is repaired with its case analysis lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 

@@ -54,7 +54,9 @@ report_tns
 # stayed up to 46 ps short after detailed routing. A 20 ps margin reopened
 # 8,067 endpoints and stalled the incremental router.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 15
 detailed_placement
