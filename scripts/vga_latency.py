@@ -503,6 +503,15 @@ def main():
             observed = simulate(root, binary, period_ns, run, build_dir)
             if observed.verdict != "pass":
                 problems.append(f"{run}: bench did not pass ({observed.verdict})")
+
+            # The bench runs phases of its own after the vectors end, with
+            # bursts that the vectors do not describe, so their pulses are
+            # left out of the measurement and counted.
+            beyond = [pulse for pulse in observed.pulses if pulse[0] >= vectors.cycles]
+            if beyond:
+                observed.pulses = [pulse for pulse in observed.pulses if pulse[0] < vectors.cycles]
+                print(f"run {run}: {len(beyond)} vga_update pulses after the vectors end at cycle "
+                      f"{vectors.cycles} come from the bench's own phases and are not measured")
             rows += match(run, bursts, arms, observed, problems)
             print(f"run {run}: {len(bursts)} bursts, {len(observed.pulses)} vga_update pulses, "
                   f"{time.time() - started:.1f} s")
