@@ -29,34 +29,35 @@ Signal layers          M1 to M7
 Top supply layers      M8 straps, M9 straps and power pins
 =====================  ====================================
 
-Figures in these notes come from run r07 (runs/r07_grid_and_tree_fixes.rst)
-and from ``make views`` on its routed database, unless a row names another
-source. The power grid and the clock trunk are being redesigned, and the
-figures that will change with that run are marked "(r07)".
+Figures in these notes come from run r08 (runs/r08_regions_clones_grid.rst),
+from its sign-off and from ``make views`` on its routed database, unless a
+row names another source. Figures that change from run to run are marked
+"(r08)". Run r08 is not signed off, and section 12 lists what the chip must
+allow for.
 
 2 Hand-off views
 ================
 
 ``make views`` builds every view from the routed database
-(build/flow/results/6_final.odb) and the constraints into build/views/. The
-files are listed in the following table, with their sizes from run r07.
+(results/6_final.odb of the run) and the constraints into build/views/. The
+files are listed in the following table, with their sizes from run r08.
 
 =========================  ===================================================  =========
 File                       Content                                              Size
 =========================  ===================================================  =========
-bwr.gds                    routed layout, streamed by the flow                  157.0 MB
+bwr.gds                    routed layout, streamed by the flow                  161.2 MB
 bwr.lef                    abstract: outline, pins, obstructions, M9 supply     0.16 MB
                            pins
 bwr_func_SS.lib            timing abstract, functional mode, SS 0.63 V 100 C    0.55 MB
 bwr_func_TT.lib            the same at TT                                       0.55 MB
 bwr_func_FF.lib            the same at FF                                       0.55 MB
-bwr.v                      netlist of the routed block, without fill and taps   14.1 MB
-bwr_SS.spef                parasitics (OpenRCX with the platform's rules)       160.8 MB
-bwr_TT.spef                the same                                             160.8 MB
-bwr_FF.spef                the same                                             160.8 MB
+bwr.v                      netlist of the routed block, without fill and taps   13.7 MB
+bwr_SS.spef                parasitics (OpenRCX with the platform's rules)       165.4 MB
+bwr_TT.spef                the same                                             165.4 MB
+bwr_FF.spef                the same                                             165.4 MB
 bwr_func.sdc               functional mode constraints for the top              5.5 kB
-bwr_shift.sdc              scan shift mode constraints for the top              3.6 kB
-clock_latency.rpt          built clock latency against the trunk plan           1.7 kB
+bwr_shift.sdc              scan shift mode constraints for the top              3.7 kB
+clock_latency.rpt          built clock latency against the trunk plan           3.0 kB
 abstract_compare.rpt       port slack of the abstract against the layout        4.1 kB
 =========================  ===================================================  =========
 
@@ -122,15 +123,22 @@ function of every port.
 4.1 Supply pins
 ---------------
 
-The block's power pins are its M9 straps, 1.6 um wide and upright, from y
-0.531 to 83.169 um. The following table gives their positions.
+The block's power pins are its M9 straps, 2.0 um wide and upright, from y
+0.531 to 83.169 um, with 1.0 um between the VSS and VDD strap of a pair. The
+following table gives their positions (r08).
 
 =====  ======  ======================  ==============
 Net    Straps  Centres (um)            Pitch (um)
 =====  ======  ======================  ==============
-VSS    66      x = 4.3 + 6.4 k         6.4
-VDD    65      x = 7.5 + 6.4 k         6.4
+VSS    69      x = 3.7 + 6.0 k         6.0
+VDD    69      x = 6.7 + 6.0 k         6.0
 =====  ======  ======================  ==============
+
+Below the pins the grid has M8 straps of the same size across the strip,
+M7 straps 0.544 um wide every 1.664 um, M6 straps every 5.4 um and M5 straps
+at a third of the SRAM pitch, with two VDD and VSS pairs in every channel
+between SRAM halos. M8 and M9 carry no signal wires. The block
+specification (section 9.5) gives the grid in full.
 
 The straps stop 0.531 um inside the north and south edges, so the straps of
 abutted copies do not touch, and each copy takes its supply from bumps on
@@ -139,45 +147,66 @@ its own straps. The rest of M9 over the block is obstructed.
 4.2 Bump plan
 -------------
 
-Power is planned to enter from the chip's bumps, with VDD and VSS
-alternating. Because a copy is 83.7 um high, it can lie under a single row of
-bumps. Run r07 was signed off for that case, with one row along the north
-core edge (y 82.5 um), each bump a point on the nearest M9 strap of its net.
-The sources are listed in the following table.
+Power enters from the chip's bumps, which lie on a 40 um pitch in both
+directions, with VDD and VSS alternating along a row and each row shifted by
+40 um from the next. Each bump lands on a redistribution pad about 20 um
+across, whose vias reach every M9 strap of its net with a centre within 10 um
+of the bump centre. Because a copy is 83.7 um high, at most offsets it lies
+under two rows. The block is signed off for the worst offset found in the
+block specification (section 9.5.1), with rows at y 39.0 and 79.0 um, and
+each bump is fed as one point on every strap of its net under its pad. The
+bump centres are listed in the following table, which gives 34 feed points
+for each net.
 
-=====  ====================================================
-Net    Sources, x (um)
-=====  ====================================================
-VDD    39.5, 122.7, 199.5, 282.7, 359.5
-VSS    4.3, 81.1, 157.9, 241.1, 317.9, 401.1
-=====  ====================================================
+==========  =====  =======================================
+Row y (um)  Net    Bump centres, x (um)
+==========  =====  =======================================
+39.0        VDD    60, 140, 220, 300, 380
+39.0        VSS    20, 100, 180, 260, 340, 420
+79.0        VDD    20, 100, 180, 260, 340, 420
+79.0        VSS    60, 140, 220, 300, 380
+==========  =====  =======================================
 
-The static drop from these sources is 12.2% on VDD and 18.8% on VSS (r07),
-against a limit of 3% per rail. The grid is being redesigned for
-two bump rows on a 40 um pitch with 20 um pads, and the chip's bumps must
-land on the block's straps at least that densely. The limit of 3% belongs to
-the block. If the chip puts any grid between a bump and the straps, its drop
-adds to the block's, and the two must share the 3%.
+A bump at x 420 um lies beyond the east edge, and its pad reaches the
+easternmost strap of its net. The static drop from these sources is listed
+in the following table (r08), against a limit of 3% of 0.7 V per rail.
+
+=====  ======  =======  ==========================================
+Net    Drop    Drop     Worst point
+       (%)     (mV)
+=====  ======  =======  ==========================================
+VDD    2.17    15.2     SRAM g_bank[0].g_slice[2], (180.4, 17.5) um
+VSS    2.72    19.1     SRAM g_bank[0].g_slice[1], (149.6, 17.1) um
+=====  ======  =======  ==========================================
+
+Both rails meet the limit, VSS with 1.9 mV to spare. The chip's bumps must
+land on the block's straps at least as densely as this plan. Other offsets
+of the array gave lower drops in the specification's estimate, but they were
+sampled, not searched. The limit of 3% belongs to the block. If the chip puts
+any grid between a bump and the straps, its drop adds to the block's, and
+the two must share the 3%, which leaves the chip 0.28% on VSS.
 
 4.3 Power at the workload
 -------------------------
 
-The power of the sustained workload run (5,396 ns on the final netlist, TT,
-extracted parasitics) is listed in the following table (r07).
+The power of the sustained workload run (5,389 ns on the final netlist, TT,
+extracted parasitics) is listed in the following table (r08).
 
 =========================  ==========
 Part                       mW
 =========================  ==========
-SRAM macros                102.3
-Sequential cells           26.5
-Combinational cells        24.1
-Clock network              17.7
-Total                      170.6
+SRAM macros                102.35
+Sequential cells           26.91
+Combinational cells        24.34
+Clock network              17.06
+Total                      170.67
 =========================  ==========
 
-Leakage is 1.9 mW of the total. The SRAM figure comes from the typical-only
+Leakage is 1.92 mW of the total. The SRAM figure comes from the typical-only
 fakeregfile_128x64 view and is an estimate. The static drop analysis counts
-each macro at 1.8 mW, which is the specification's figure for the SRAMs.
+each macro at its view's power plus 1.8 mW, which is the specification's
+figure for the SRAMs. The activity comes from a run without cell delays, so
+glitch power is left out.
 
 5 Clocks
 ========
@@ -193,8 +222,8 @@ latency report.
 Clock      Pin    Frequency    Period     Insertion   Insertion
                                (ps)       limit (ps)  (ps)
 =========  =====  ===========  =========  ==========  ==============
-clk_ln     west   1036.8 MHz   964.5      350         446.5 (r07)
-clk_cfg    \-     518.4 MHz    1929.0     420         393.4 (r07)
+clk_ln     west   1036.8 MHz   964.5      350         361.5 (r08)
+clk_cfg    \-     518.4 MHz    1929.0     420         330.1 (r08)
 clk_mac    east   311.04 MHz   3215.0     \-          \-
 clk_shift  west   100 MHz      10000      \-          \-
 =========  =====  ===========  =========  ==========  ==============
@@ -202,12 +231,12 @@ clk_shift  west   100 MHz      10000      \-          \-
 The insertion limits are the same in every port slice, so the interfaces that
 the copies share with the chip hold their budgets when the chip delivers
 clk_ln to every copy's pin and to the control processor's divider with
-matched arrival. The clk_ln limit is missed by 96.5 ps in run r07, and the
-redesigned trunk is meant to close it. Until then the chip must take the
-built insertion from the Liberty views rather than from the limit.
+matched arrival. The clk_ln limit is missed by 11.5 ps in run r08 (96.5 ps in
+run r07), so the chip must take the built insertion from the Liberty views
+rather than from the limit.
 
-clk_ln enters at the west pin and passes the root mux, which selects
-clk_shift in shift mode, before the trunk. clk_cfg has no pin. It is made
+clk_ln enters at the west pin and passes the root mux beside the pin, which
+selects clk_shift in shift mode, before the trunk (section 10). clk_cfg has no pin. It is made
 inside the block by a clock gate on the clk_ln tree that passes every second
 clk_ln edge, in the phase set by cfg_sync (section 6). clk_mac is
 asynchronous and crosses into the block only through the MAC port's FIFOs
@@ -218,14 +247,17 @@ and the reset synchronizers.
 
 Each Liberty view carries the clock tree of clk_ln and clk_mac as
 min_clock_tree_path and max_clock_tree_path arcs on the clock pin, without
-derates. The following table gives the rising-edge values (r07).
+derates. The following table gives the rising-edge values (r08).
 
 =========  ==========  ==========  ==========
 Arc        SS (ps)     TT (ps)     FF (ps)
 =========  ==========  ==========  ==========
-clk_ln     316 to 420  250 to 334  213 to 298
-clk_mac    95 to 109   71 to 82    59 to 68
+clk_ln     227 to 341  173 to 282  144 to 253
+clk_mac    95 to 109   72 to 83    59 to 69
 =========  ==========  ==========  ==========
+
+The latest value at SS lies 20 ps below the latency report's 361.5 ps,
+which counts the 5% derate.
 
 The registers behind the clk_cfg gate are timed on clk_ln in the abstract,
 with the gate's insertion, because a Liberty cell cannot hold a clock made
@@ -264,27 +296,45 @@ chip may use, and it counts from the mean clock arrival at the port
 registers. The block's SDC takes that arrival at a reference register, one
 whose arrival is the mean. bwr_func.sdc writes the same budgets against the
 clock pin, so they include that register's late arrival at SS for setup and
-its early arrival at FF for hold. The following table gives both (r07 for
+its early arrival at FF for hold. The following table gives both (r08 for
 the pin values).
 
 ====================  ===  =========  ===========  ============  ============
 Ports                 Dir  Clock      Outside      At the pin,   At the pin,
                                       budget (ps)  max (ps)      min (ps)
 ====================  ===  =========  ===========  ============  ============
-adc_data, adc_valid,  in   clk_ln     385          779.0         225.1
+adc_data, adc_valid,  in   clk_ln     385          691.8         180.6
 cfg_sync
-vga_code, vga_update  out  clk_ln     435          41.0          -225.1
-fec_*                 out  clk_ln     385          -9.0          -225.1
-axi_* inputs          in   clk_cfg    1000         1389.7        225.4
-axi_* outputs         out  clk_cfg    1000         610.3         -225.4
-mac_* inputs          in   clk_mac    1600         1723.2        62.0
-mac_* outputs         out  clk_mac    1600         1476.8        -62.0
+vga_code, vga_update  out  clk_ln     435          128.2         -180.6
+fec_*                 out  clk_ln     385          78.2          -180.6
+axi_* inputs          in   clk_cfg    1000         1328.9        206.4
+axi_* outputs         out  clk_cfg    1000         671.1         -206.4
+mac_* inputs          in   clk_mac    1600         1722.1        61.9
+mac_* outputs         out  clk_mac    1600         1477.9        -61.9
 ====================  ===  =========  ===========  ============  ============
 
 The minimum budgets are 0 ps. Inputs are driven by BUFx4_ASAP7_75t_R, and
 outputs drive 10 fF. A longer wire on the chip needs a repeater near the
 pin. In the functional mode the scan ports carry the ADC and FEC budgets,
 and in shift mode every port has 3.0 ns both ways on clk_shift.
+
+Sign-off takes the mean clock arrival at each clock's port registers and
+judges the largest offset from it, which must stay within 5% of the period. The
+following table gives both (r08).
+
+=========  =====  ===========  ===========  ===========  ==========  ======
+Clock      Regs   Mean SS      Mean TT      Mean FF      Offset SS   Limit
+                  (ps)         (ps)         (ps)         (ps)        (ps)
+=========  =====  ===========  ===========  ===========  ==========  ======
+clk_ln     456    283.6        226.5        196.8        43.3        48.2
+clk_cfg    85     303.8        251.1        224.8        2.3         96.5
+clk_mac    63     111.9        83.0         67.7         2.5         160.8
+=========  =====  ===========  ===========  ===========  ==========  ======
+
+The clk_ln port registers meet this limit but not the 35 ps of the block
+specification (section 10.5), which the latency report measures from the
+mean over every clk_ln sink (section 10). Their own arrivals are timed in the
+block's sign-off, so the budgets of the table above hold as they stand.
 
 In bwr_func.sdc clk_cfg is a virtual clock with the block's phase. The AXI
 inputs have a multicycle of 2 (setup, end) and 1 (hold, end), and the AXI
@@ -331,15 +381,15 @@ flag.
 The block has a functional mode and a scan shift mode. In shift mode
 test_mode and scan_en are 1, the clk_ln root selects clk_shift, the clk_mac
 mux takes the clk_ln tree's east end and every clock gate is held open. The
-chains are listed in the following table (r07).
+chains are listed in the following table (r08).
 
 =======================  ==========================================
 Figure                   Value
 =======================  ==========================================
 Chains                   16, scan_in[i] on the west edge to
                          scan_out[i] on the east edge
-Length                   924 or 925 flops
-Lockup latches           26 (DLLx1), where a chain changes clock tree
+Length                   925 or 926 flops, 14,813 in all
+Lockup latches           31 (DLLx1), where a chain changes clock tree
 Output polarity          inverted (SDFHx1 has QN only)
 Shift clock              clk_shift, 100 MHz
 =======================  ==========================================
@@ -356,48 +406,89 @@ The exit is the same in reverse order. Stop clk_shift, set test_mode to 0 and
 start clk_ln and clk_mac. Then apply rst_ln_n and rst_mac_n as in section 8
 and raise cfg_sync.
 
-10 Clock trunk plan and latency report
-======================================
+10 Clock trunk and latency report
+=================================
 
-The trunk runs from the clk_ln pin east along the strip, with four regional
-gates: A (ingress and gain), B (estimator and delay line), C (restore, FFE
-and LMS) and D (slicer and outputs). The plan gives every region and every
-clk_cfg sink 310 ps from the clk_ln pin at the slow corner, and each region's
-built latency must lie within 25 ps of it (block specification, section
-10). The heads of run r07 stand as in the following table (r07).
+10.1 Trunk
+----------
 
-========  ======  ======  =====
-Head      x (um)  y (um)  Sinks
-========  ======  ======  =====
-Gate A    126.5   50.5    2,043
-Gate B    93.1    37.4    2,398
-Gate C    253.2   41.4    8,300
-Gate D    370.7   41.4    569
-clk_cfg   401.6   67.0    177
-Ungated   394.9   46.4    1,164
-========  ======  ======  =====
+The clk_ln tree starts at the root mux, an SLVT AO22x2 that stands at the
+core's west edge beside the clk_ln pin. From it a trunk of five BUFx16f SLVT
+buffers, 82.5 um apart, runs east along y 50 um on nets with double spacing.
+Every region's sinks are cut into bands no wider than 60 um, and each band
+has its own ICGx5 SLVT gate. The first band keeps the regional gate and the
+others take clones, which share its enable and count as one regional gate.
+Each gate or clone stands at the centroid of its band, joins the trunk
+segment west of it and drives one tree of SLVT buffers. The ungated sinks,
+all in region D, hang on one tap buffer, and the SRAM clock pins hang on
+leaves of region B. Heads that see the clock early are delayed by a chain of
+BUFx2 cells so that each region comes to its plan. The block specification
+(section 10) gives the plan.
+
+The heads of run r08 stand as in the following table (r08).
+
+=========  ======  ======  =====  ===================
+Head       x (um)  y (um)  Sinks  Trunk tap
+=========  ======  ======  =====  ===================
+Gate A     23.2    43.1    2,048  clk_trunk_buffer_0
+Gate B     73.6    50.8    1,223  clk_trunk_buffer_0
+Clone B1   123.7   48.6    792    clk_trunk_buffer_1
+Clone B2   180.1   29.7    221    clk_trunk_buffer_2
+Clone B3   237.6   22.3    137    clk_trunk_buffer_2
+Gate C     173.1   42.8    1,697  clk_trunk_buffer_2
+Clone C1   225.5   44.8    1,878  clk_trunk_buffer_2
+Clone C2   282.2   42.3    2,380  clk_trunk_buffer_3
+Clone C3   335.7   42.1    2,350  clk_trunk_buffer_4
+Gate D     384.7   33.0    577    clk_trunk_buffer_4
+clk_cfg    404.1   70.1    176    clk_trunk_buffer_4
+Ungated    397.1   46.9    1,167  clk_trunk_buffer_4
+=========  ======  ======  =====  ===================
+
+10.2 Latency report
+-------------------
 
 clock_latency.rpt is the latency report of the routed block, made by
 ``make views`` with the project's latency script at the slow corner on the
-extracted layout. Its region means are listed in the following table
-(r07).
+extracted layout, with the 5% derate. The plan rises from west to east, and
+each region's mean must lie within 25 ps of its plan. The region means are
+listed in the following table (r08).
 
-=======  =====  ==========  ========  =======
-Region   Plan   Built mean  Latest    Within
-         (ps)   (ps)        (ps)      25 ps
-=======  =====  ==========  ========  =======
-A        310    395.0       430.9     no
-B        310    398.7       446.5     no
-C        310    395.2       417.6     no
-D        310    382.2       387.7     no
-clk_cfg  310    389.1       393.4     no
-Ungated  310    373.1       377.2     no
-=======  =====  ==========  ========  =======
+=======  =====  =====  ==========  ========  =======
+Region   Sinks  Plan   Built mean  Latest    Within
+                (ps)   (ps)        (ps)      25 ps
+=======  =====  =====  ==========  ========  =======
+A        2,056  280    267.4       272.5     yes
+B        2,422  285    280.4       334.4     yes
+C        8,347  300    316.0       361.5     yes
+D        580    320    345.8       351.1     no
+clk_cfg  185    305    328.1       330.1     yes
+Ungated  1,174  325    350.9       359.9     no
+=======  =====  =====  ==========  ========  =======
 
-The skew over every clk_ln sink is 111.2 ps against 80 ps, and 89.6% of the
-flops stand behind the regional gates (limit 85%). The trunk is being
-redesigned with cloned regional gates, and the gate positions, latencies and
-skew will change with that run.
+The report splits each head's mean into parts. The root mux takes 27.9 ps
+and the trunk 23.0 ps to the first stage and 182.3 ps to the last. Each gate
+takes 21 to 29 ps and each tree 65 to 110 ps. The east heads need no balance
+delay, so the trunk sets their latency, and clone C3 holds the latest sink
+(361.5 ps). The figures judged by the specification are listed in the
+following table (r08).
+
+========================================  ========  ===========  ======
+Figure                                    Built     Limit        Met
+========================================  ========  ===========  ======
+clk_ln insertion (latest sink)            361.5 ps  350 ps       no
+clk_ln skew over every sink               126.5 ps  80 ps        no
+clk_cfg insertion (latest sink)           330.1 ps  420 ps       yes
+Flops behind the regional gates           89.6%     85%          yes
+adc port registers from the clk_ln mean   -39.1 ps  35 ps        no
+cfg_sync port register                    +42.7 ps  35 ps        no
+vga port registers                        -40.7 ps  35 ps        no
+fec port registers                        +39.4 ps  35 ps        no
+========================================  ========  ===========  ======
+
+The clk_ln mean over every sink is 307.2 ps. The report ends with CLOCK
+LATENCY FAIL. Run r07's trunk gave 446.5 ps of insertion and 111.2 ps of
+skew. The new trunk took 85 ps off the insertion, while the skew grew by
+15.3 ps.
 
 11 Accuracy of the abstract
 ===========================
@@ -407,30 +498,71 @@ interface, at each corner twice. The first is on the full routed block with
 its own SDC, and the second on the Liberty view in a one-cell top with the
 same budgets, drivers, loads and derates. The following table gives the
 range of the difference, abstract slack less layout slack, over those paths
-(r07).
+(r08).
 
 ======  ================  ================
 Corner  Setup (ps)        Hold (ps)
 ======  ================  ================
-SS      -24.9 to +36.7    -24.6 to +51.6
-TT      -17.2 to +26.6    -18.4 to +39.2
-FF      -14.5 to +21.5    -15.4 to +30.2
+SS      -27.0 to +39.3    -22.3 to +44.8
+TT      -17.8 to +28.5    -18.9 to +33.6
+FF      -14.7 to +22.5    -17.2 to +26.7
 ======  ================  ================
 
 A positive difference means that the abstract shows more slack than the
 layout. write_timing_model sets the SDC's derates aside while it times the
 block, so the arcs leave out the block's 5% derate on its own paths and
 clock tree. The ADC, cfg_sync and MAC inputs and every output hold path come
-out optimistic by about that much, and the AXI inputs and the output setup
-paths pessimistic by up to 25 ps. The largest differences are at the slow
-corner, where the clock tree is longest. adc_data[268], which misses hold by 1.0 ps
-at FF on the layout, shows +13.8 ps on the abstract. Port paths must
-therefore be signed off flat at the chip, with bwr.v and each copy's SPEF
-(read_spef -path), or with the largest hold difference of the table as a
+out optimistic, by 7 to 45 ps, and the AXI inputs and the output setup paths
+pessimistic by up to 27 ps. The largest differences are at the slow corner,
+where the clock tree is longest. fec_soft[143] holds with 164.1 ps at SS on
+the layout and shows 208.9 ps on the abstract, and axi_wdata[0] holds with
+15.4 ps at FF on the layout but shows -1.8 ps. Port paths must therefore be
+signed off flat at the chip, with bwr.v and each copy's SPEF (read_spef
+-path), or with the largest hold difference of the table (44.8 ps) as a
 margin.
 
 12 Open items
 =============
+
+Run r08 is not signed off. Its sign-off ends with SIGNOFF FAIL, with the
+slack and electrical checks open on the misses in the following table.
+
+====================  =====  ====  ========  =========  ========================
+Check                 Mode   Cor.  Worst     Endpoints  Where
+====================  =====  ====  ========  =========  ========================
+Setup                 func   SS    -35.4 ps  14         ing_data into the
+                                                        wander record sums
+Hold                  shift  FF    -41.3 ps  85         AXI inputs, such as
+                                                        axi_awaddr[10]
+Hold                  func   FF    -1.8 ps   1          one scan path (SI pin)
+Slew (limit 320 ps)   both   SS    358.4 ps  7 pins     _112995_/Y, delay line
+                                                        out_data
+====================  =====  ====  ========  =========  ========================
+
+Shift-mode hold also misses at SS (-8.6 ps, 49 endpoints) and TT (-27.8 ps,
+68 endpoints) on the same AXI inputs. The block's latency report misses on
+the clk_ln insertion, the skew, the port registers and regions D and
+ungated, which lie 25.8 and 25.9 ps over their plans (section 10.2). The ir
+and rtl checks fail only on their pending rows, which sign-off asks to
+remove because nothing under them fails. The drop itself meets its limit
+(section 4.2).
+
+Until these are closed, the chip must allow for the following:
+
+- clk_ln timing at SS. The block does not meet 964.5 ps at the slow corner,
+  where 14 internal paths need up to 35.4 ps more, and the chip must not
+  count on SS closure of this block.
+- clk_ln insertion. The built insertion (361.5 ps with derate, 341 ps in the
+  SS Liberty view) is over the 350 ps limit, so the control processor's
+  divider and the chip's clk_ln balancing must match the built value rather
+  than the limit.
+- AXI inputs in shift mode. Their hold misses by up to 41.3 ps at FF under
+  the 3.0 ns budget, so the tester or the chip must hold them that much
+  longer after each clk_shift edge.
+- Port timing from the abstract. The abstract is up to 44.8 ps optimistic on
+  hold (section 11), so port paths are signed off flat or with that margin.
+- Supply drop. VSS leaves 0.28% of the 3% limit, and any chip grid between
+  the bumps and the straps must fit in it (section 4.2).
 
 The following are not delivered or not checked:
 
@@ -438,6 +570,5 @@ The following are not delivered or not checked:
 - the figures that rest on the typical-only SRAM view are estimates,
 - the timing abstract leaves out the block's derates (section 11), and the
   shift mode has none,
-- the clk_ln insertion, the skew, the region latencies and the static drop
-  miss their limits in run r07, and the redesign will change them,
-- the design is not signed off (README).
+- the bump offsets other than those of the block specification (section
+  9.5.1) were not analysed.
