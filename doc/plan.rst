@@ -681,8 +681,8 @@ East   M6     mac_*, axi_*, cfg_sync, clk_mac, rst_mac_n,               192
 =====  =====  ========================================================  ====
 
 The 289 west pins on M4 take about 0.286 um of edge each, one in every five
-to six M4 tracks (pitch 0.048 um). The clk_ln pin stands at the height of the
-clock trunk, y 50 um.
+to six M4 tracks (pitch 0.048 um). The clk_ln pin stands at y 43.2 um, and
+the root mux beside it feeds the trunk at y 50 um.
 
 9.5 Power grid
 --------------
@@ -804,7 +804,9 @@ worst case of section 9.5.1 as its sources, give 2.20% on VDD and 2.90% on
 VSS (170.6 mW), equal to the estimate. That leaves 0.7 mV of margin on
 VSS. The SRAMs draw their typical view's power plus 1.8 mW, so these drops
 are estimates, and the figure that counts comes from the flow's next run,
-with its own placement and routing on this grid.
+with its own placement and routing on this grid. Run r08, the first on this
+grid, gave 2.17% on VDD and 2.72% on VSS in sign-off's ir check, worst over
+the delay-line SRAMs.
 
 10 Clock trunk plan
 ===================
@@ -812,7 +814,7 @@ with its own placement and routing on this grid.
 10.1 Structure
 --------------
 
-The clk_ln tree starts at the clk_ln pin on the west edge, at y 50 um. The
+The clk_ln tree starts at the clk_ln pin on the west edge (y 43.2 um). The
 root mux (an AO22x2 in SLVT, which selects clk_shift in shift mode) stands at
 the core's west edge beside the pin. From it a trunk of five BUFx16f SLVT buffers, 82.5 um
 apart, runs east along y 50 um. The trunk nets carry double spacing, and
@@ -955,7 +957,10 @@ Port registers against the clk_ln mean   -         within 35 ps
 =======================================  ========  =====================
 
 All six figures come from the project's own latency report
-(scripts/clock_latency.tcl, make clock-latency). Skew is taken over the
+(scripts/clock_latency.tcl, make clock-latency). In run r08 the clk_cfg
+insertion (330.1 ps) and the gated share (89.6%) pass. The clk_ln insertion
+(361.5 ps), the skew (126.5 ps), regions D and the ungated sinks (25.8 and
+25.9 ps over plan) and the port registers (39 to 43 ps from the mean) miss. Skew is taken over the
 clk_ln sinks of all regions together, the macro clock pins and the ungated
 sinks included.
 
