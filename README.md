@@ -8,81 +8,87 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![routed strip, run r07](runs/img/r07_final.png)
+![placed and routed strip of run r08, each unit's flops coloured from ingress in the west to the east units](runs/img/r08_overview.png)
 
-The design is routed to a GDS and has had two whole sign-off runs (r06 and
-r07). It is **not signed off**. Figures below come from run r07, made by the
-flow at commit ddcdd8c (sign-off figures recorded in runs/signoff.csv), unless
-a row names another source.
+The design is routed to a GDS, and release 1.0 is recorded in
+runs/release-1.0.rst. It is **not signed off**: the sign-off run of run r08
+ends SIGNOFF FAIL with setup, hold and slew open, and the own clock latency
+report fails. Figures below come from run r08, made by the flow at commit
+455da43 and judged by `signoff run --record` (runs/signoff.csv), unless a row
+names another source.
+
+## Targets and results
+
+The targets of the requirements and the locked limits, against run r08:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 48 samples per cycle | 48 (bench workload run) | r08 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r08 sign-off |
+| Line and branch coverage | 90% | 98.8% and 96.7% | r08 sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r08 sign-off |
+| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,037 placed standard cells at FFE_TAPS = 2 | r08 sign-off |
+| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r08 sign-off |
+| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r08 sign-off |
+| Setup slack, both modes, SS/TT/FF | 0 ps | -35.4 ps (func SS, 14 endpoints); shift +308 ps | r08 sign-off |
+| Hold slack, both modes, SS/TT/FF | 0 ps | -41.3 ps (shift FF, 85 AXI inputs), -1.8 ps (func FF, 1 scan path) | r08 sign-off |
+| Slew, capacitance | Liberty's | 7 pins over 320 ps, worst 358.4 ps | r08 sign-off |
+| Starting utilization | 54% | 54.0% floorplan, 59.0% routed | r08 sign-off |
+| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r08 sign-off |
+| SLVT share | at most 25% | 1.6% | r08, make cell-mix |
+| VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
+| No control output unknown after reset | none | none | make fourstate |
+| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r08, make scan-shift |
+| clk_ln insertion | 350 ps | 361.5 ps | r08, make clock-latency |
+| clk_cfg insertion | 420 ps | 330.1 ps | r08, make clock-latency |
+| clk_ln skew, every sink | 80 ps | 126.5 ps | r08, make clock-latency |
+| Region latency against the trunk plan | within 25 ps of plan | -12.6 to +25.9 ps (D +25.8, ungated +25.9) | r08, make clock-latency |
+| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 39.1 to 42.7 ps; sign-off 44.7 ps passes | r08 |
+| Flops behind regional gates | at least 85% | 89.6% | r08, make clock-latency |
+| Clock-pin slew at TT | 60 ps | 43.1 ps | r08 sign-off |
+| Static IR drop | 3% per rail | 2.17% VDD, 2.72% VSS | r08 sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations | r08 |
+| DRC | no rule beyond a stock block's | none | r08 sign-off |
+| LVS | clean | passes | r08 sign-off |
+| Equivalence with synthesis | proved | proved | r08 sign-off |
+| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r08 sign-off |
+| Power (TT, workload) | - | 170.7 mW, of which 102.3 mW in the SRAM views | r08 sign-off |
+
+## What is closed and what is open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst,
+doc/design_review.rst, doc/integration.rst), the reference model, the RTL of
+every unit at full size, the self-checking bench, the constraints of both
+modes, a flow from RTL to GDS (synthesis that keeps register names,
+floorplan, macro row, power grid, region-guided placement, scan stitching,
+the project's own clock trunk with gate clones, repair at both corners and
+in shift mode, global and detailed routing, fillers, GDS) and the hand-off
+views (`make views`). In run r08, 24 sign-off checks pass; rtl and ir pass
+every item of their own and failed only on their pending rows, which are now
+removed. antenna is not applicable (the kit has no antenna rules).
+
+Open, each listed in signoff/pending with its figure and cause:
+- Setup on 14 region A to region B paths (-35.4 ps), whose capture clock
+  comes 37 ps before their launch clock.
+- Hold on 85 shift-mode AXI input paths (-41.3 ps) and one scan path
+  (-1.8 ps). The shift-mode repair runs before global routing only.
+- Seven pins over the slew limit, worst 358.4 ps.
+- The own clock latency report: clk_ln insertion 361.5 ps, skew 126.5 ps, two
+  regions just over their plan window and the port registers 39 to 43 ps from
+  the mean. Three trunk designs (runs r06, r07 and r08) have missed it; each
+  region tree spreads its sinks over 40 to 70 ps.
+- The design is twice the first instance estimate; the specification
+  (section 9.1.1) corrects the planned size to the first synthesis.
 
 ## RTL freeze
 
 The RTL is frozen at commit b014eb0: rtl/ and macros/ are unchanged since
-commit bb87dfa, and runs r06 and r07 call for no RTL change (their misses lie in the
-clock tree, the power grid and the flow). Coverage stands at 98.8% of lines
-and 96.7% of branches (limit 90%). The frozen outline is a die of 418.5 x
-83.7 um around a core of 413.10 x 82.62 um (5:1, 54% starting utilization).
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
-
-## Targets and results
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 48 samples per cycle | 48 (bench workload run) | r07 sign-off |
-| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r07 sign-off |
-| Line and branch coverage | 90% | 98.8% and 96.7% | r07 sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 15 of 20 | r07 sign-off |
-| Placed instances | about 50,000 | 117,513 standard cells at FFE_TAPS = 2 | r07 sign-off |
-| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,957 | r07 sign-off |
-| Setup slack, both modes, SS/TT/FF | 0 ps | +52.8 ps (func SS), +182 ps (shift SS) | r07 sign-off |
-| Hold slack, both modes, SS/TT/FF | 0 ps | -16.6 ps (shift FF, 57 port paths), -1.0 ps (func FF, 1 port path) | r07 sign-off |
-| Slew, capacitance | Liberty's | 4 pins over 320 ps, worst 328.6 ps | r07 sign-off |
-| Starting utilization | 54% | 54.0% floorplan, 59.1% routed | r07 sign-off |
-| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r07 sign-off |
-| SLVT share | at most 25% | 0.8% | r07, make cell-mix |
-| VGA code latency | at most 12 cycles | 12 in 29 bursts | make vga-latency |
-| No control output unknown after reset | none | none | make fourstate |
-| Scan chains | 16 of at most 1,000 | 16 of 924 and 925, every chain shifts | r07, make scan-shift |
-| clk_ln insertion | 350 ps | 446.5 ps | r07, make clock-latency |
-| clk_cfg insertion | 420 ps | 393.4 ps | r07, make clock-latency |
-| clk_ln skew, every sink | 80 ps | 111.2 ps | r07, make clock-latency |
-| Region latency against the trunk plan | within 25 ps of 310 ps | 373 to 399 ps | r07, make clock-latency |
-| Flops behind regional gates | at least 85% | 89.6% | r07, make clock-latency |
-| Clock-pin slew at TT | 60 ps | 56.6 ps | r07 sign-off |
-| Regional gate enables (DR-7) | 0 ps | setup +221.5 ps, hold +122.1 ps | r06, sign-off parasitics |
-| Static IR drop | 3% per rail | 12.2% VDD, 18.8% VSS | r07 sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations | r07 |
-| DRC | no rule beyond a stock block's | none | r07 sign-off |
-| LVS | clean | passes (metal traced to cell pins) | r07 sign-off |
-| Equivalence with synthesis | proved | proved | r07 sign-off |
-| Equivalence with the RTL | proved | 1,995 registers and 4 outputs differ, 1,760 unmatched | r07 sign-off |
-| Power (TT, workload) | - | 170.6 mW, of which 102.3 mW in the SRAM views | r07 sign-off |
-
-## What is closed and what is open
-
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst,
-doc/integration.rst), the reference model, the RTL of every unit at full size,
-the self-checking bench, the constraints of both modes, and a flow from RTL to
-GDS: synthesis, floorplan, macro row, power grid, placement, scan stitching,
-the project's own clock trunk, repair at both corners, global and detailed
-routing, fillers and GDS. In run r07, 21 sign-off checks pass: lock, design,
-bench, coverage, mutants, gatesim, equiv, structure, crossings, size,
-placement, macros, grid, routing, power, lvs, corners, parasitics,
-constrained, exceptions and goals. drc, clocks and sdc pass every item, and
-failed only on pending rows left from r06, which are now removed. antenna is
-not applicable (the kit has no antenna rules).
-
-Open, each listed in signoff/pending with its figure:
-- Clock trunk: clk_ln insertion 446.5 ps, skew 111.2 ps and every group
-  63 to 89 ps above the 310 ps plan (make clock-latency). The trunk's
-  segments and the spread region trees cost more than planned.
-- Static IR drop from a single bump row: 12.2% and 18.8% against 3%.
-- Equivalence with the RTL, where synthesis left arrays as unnamed flops,
-  so 1,760 RTL registers have no partner. The same netlist passes all 24
-  gate-level bench runs and is proved equal to the synthesised netlist.
-- Hold on 58 port paths (up to 16.6 ps) and 4 pins over the slew limit.
-- The design is twice the planned instance count (run r01 says where).
+commit bb87dfa, and runs r06 to r08 call for no RTL change (their misses lie
+in the clock tree, the power grid and the flow). The frozen outline is a die
+of 418.5 x 83.7 um around a core of 413.10 x 82.62 um (5:1, 54% starting
+utilization), and the floorplan stage keeps its 306 rows. After the freeze
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Surviving mutants
 
@@ -126,14 +132,17 @@ slew at the typical corner.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing report and picture |
 | `make route` | scan stitching, clock trunk, repair, global and detailed routing, fillers |
 | `make gds` | the GDS of the routed database |
+| `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency report |
+| `make route-images` | pictures of the routed strip, its clock nets and the congestion map |
 | `make own-checks` | scan shift, four-state, clock latency, cell mix and VGA latency checks |
 | `make check-floorplan` | floorplan and scan targets on a placed database |
 | `make fourstate` | four-state reset check in Icarus |
 | `make signoff` | the flow to GDS, the whole sign-off run and every own check; fails if any of them fails |
 
-In shift mode the functional ports carry the scan budget (3 ns), which
-signoff/bwr.toml states, since the locked limits give them budgets in the
-functional mode only.
+A flow build folder other than build/flow is given as `FLOW_BUILD=...`, and
+sign-off then takes `-D flow=...`. In shift mode the functional ports carry
+the scan budget (3 ns), which signoff/bwr.toml states, since the locked
+limits give them budgets in the functional mode only.
 
 ## Layout of the repository
 
@@ -146,7 +155,7 @@ functional mode only.
 | tb/ | testbench and the four-state check |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis settings and the Tcl stages |
-| scripts/ | floorplan check, scan shift simulation, clock latency report, cell mix, VGA latency |
+| scripts/ | floorplan check, scan shift simulation, clock latency report, hold buffer report, cell mix, VGA latency, IR map, abstract comparison |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, review, integration notes |
 | runs/ | run table and records |
