@@ -10,8 +10,8 @@ level records. The block is one flat level, `bwr`.
 
 ![placed and routed strip of run r08, each unit's flops coloured from ingress in the west to the east units](runs/img/r08_overview.png)
 
-The design is routed to a GDS, and release 1.0 is recorded in
-runs/release-1.0.rst. It is **not signed off**: the sign-off run of run r08
+The design is routed to a GDS, and release 1.0 is commit fa98adf, recorded
+in runs/release-1.0.rst. It is **not signed off**: the sign-off run of run r08
 ends SIGNOFF FAIL with setup, hold and slew open, and the own clock latency
 report fails. Figures below come from run r08, made by the flow at commit
 455da43 and judged by `signoff run --record` (runs/signoff.csv), unless a row
