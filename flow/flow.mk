@@ -66,11 +66,12 @@ synth: $(FLOW_RESULTS)/1_synth.v
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
-# $(call stage,OUTPUT,SCRIPT,INPUT[,THREADS]): each stage reads its input
-# from results/ and writes results/OUTPUT.odb. The thread count is fixed
-# for each stage, since results repeat exactly only at a fixed count.
+# $(call stage,OUTPUT,SCRIPT,INPUT[,THREADS[,FILES]]): each stage reads its
+# input from results/ and writes results/OUTPUT.odb; FILES are further
+# scripts and constraints that it reads. The thread count is fixed for each
+# stage, since results repeat exactly only at a fixed count.
 define stage
-$(FLOW_RESULTS)/$(1).odb: $(call hashes,$(2) $(COMMON_TCL) $(FLOW_RESULTS)/$(3))
+$(FLOW_RESULTS)/$(1).odb: $(call hashes,$(2) $(5) $(COMMON_TCL) $(FLOW_RESULTS)/$(3))
 	@mkdir -p $(FLOW_LOGS)
 	FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) $(OPENROAD) -exit -no_init -threads $(or $(4),$(FLOW_THREADS)) \
 	    $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
@@ -92,7 +93,22 @@ $(eval $(call stage,4_3_repair,flow/cts_repair.tcl,4_2_cts.odb,$(ROUTE_THREADS))
 $(eval $(call stage,4_4_shift,flow/shift_repair.tcl,4_3_repair.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_1_grt,flow/global_route.tcl,4_4_shift.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_2_route,flow/detail_route.tcl,5_1_grt.odb,$(ROUTE_THREADS)))
-$(eval $(call stage,6_final,flow/finish.tcl,5_2_route.odb,$(ROUTE_THREADS)))
+$(eval $(call stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route.odb,$(ROUTE_THREADS),flow/eco.tcl flow/extract.tcl constraints/bwr_shift.sdc $(FLOW_RESULTS)/5_2_route.spef))
+$(eval $(call stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift.odb,$(ROUTE_THREADS),flow/eco.tcl flow/extract.tcl $(FLOW_RESULTS)/5_3_eco_shift.spef))
+$(eval $(call stage,6_final,flow/finish.tcl,5_4_eco_func.odb,$(ROUTE_THREADS)))
+
+# $(call extraction,STAGE): results/STAGE.spef, extracted in a session of
+# its own, since extraction drops the detailed router's patches.
+define extraction
+$(FLOW_RESULTS)/$(1).spef: $(call hashes,flow/extract.tcl flow/settings.tcl $(FLOW_RESULTS)/$(1).odb)
+	@mkdir -p $(FLOW_LOGS)
+	EXTRACT_STAGE=$(1) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) \
+	    flow/extract.tcl > $(FLOW_LOGS)/$(1)_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1)_extract.log; exit 1)
+	@test -f $$@
+endef
+
+$(eval $(call extraction,5_2_route))
+$(eval $(call extraction,5_3_eco_shift))
 
 floorplan: $(FLOW_RESULTS)/2_6_scan.odb
 
