@@ -14,7 +14,7 @@ source flow/common.tcl
 # Margins over the extracted figures. The nets that the ECO changes are
 # timed on their global routes until the next extraction, so the margins
 # cover that estimate; sign-off's extraction of the result judges them.
-set eco_setup_margin 15
+set eco_setup_margin 30
 set eco_hold_margin  10
 set eco_slew_margin  10
 
@@ -144,6 +144,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
 global_route -start_incremental
+
+# Nets that the repair changes are estimated from their Steiner trees with
+# the platform's wire values; the others keep their extracted parasitics.
+# With no source named, changed nets took wire-load models, which gave
+# nothing for the wire: the first functional ECO of run r09 read +15 ps of
+# setup and extraction found -32.9 ps. With the global-route source, the
+# repair stopped at a net whose guides reach one of its two pins (RSZ-0074).
+est::set_parasitics_src placement
 
 if {$eco_mode eq "func"} {
     repair_design -slew_margin $eco_slew_margin
