@@ -97,6 +97,15 @@ if {$eco_mode eq "shift"} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+
+# Signal wires of changed nets, calibrated on extraction. The platform's
+# values (0.0323 kohm and 0.173 fF per um) read 98.3 fF of wire on the 11
+# longest nets of the worst path after the first functional ECO of run
+# r09, where extraction found 139.1 fF (1.42 times), and that path +99 ps
+# where extraction found -10.2 ps. Routed wire is 1.17 times the placed
+# Steiner length (625,869 against 534,345 um in run r08), which scales the
+# resistance.
+set_wire_rc -signal -resistance [expr {3.23151e-2 * 1.17}] -capacitance [expr {1.73323e-1 * 1.42}]
 unset_dont_use [get_lib_cells SDFH*]
 
 # --------------------------------------------------------------------------
@@ -149,8 +158,10 @@ global_route -start_incremental
 # the platform's wire values; the others keep their extracted parasitics.
 # With no source named, changed nets took wire-load models, which gave
 # nothing for the wire: the first functional ECO of run r09 read +15 ps of
-# setup and extraction found -32.9 ps. With the global-route source, the
-# repair stopped at a net whose guides reach one of its two pins (RSZ-0074).
+# setup and extraction found -32.9 ps; with the platform's wire values it
+# read +30.6 ps and extraction found -10.2 ps. With the global-route source,
+# the repair stopped at a net whose guides reach one of its two pins
+# (RSZ-0074).
 est::set_parasitics_src placement
 
 if {$eco_mode eq "func"} {

@@ -109,6 +109,7 @@ endef
 
 $(eval $(call extraction,5_2_route))
 $(eval $(call extraction,5_3_eco_shift))
+$(eval $(call extraction,5_4_eco_func))
 
 floorplan: $(FLOW_RESULTS)/2_6_scan.odb
 
