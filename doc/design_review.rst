@@ -154,10 +154,12 @@ RV-4    Region A at 276 ps and the rest at 335 ps     medium    The plan rises f
         meets the skew limit but puts the ADC                   ps, around a mean of about 300 ps, and the    report, sign-off
         registers 61 ps from the mean over all                  own report judges each interface's registers  clocks
         sinks, over sign-off's 48 ps.                           against the mean (section 10.4).
-RV-5    The schedule offsets each east group from     medium    Section 10.4 gives the offsets, and hold is   run r08, sign-off
+RV-5    The schedule offsets each east group from     medium    Section 10.4 gives the offsets, and hold is   run r09, sign-off
         the clk_shift mean in shift mode, which the             repaired with the shift constraints at both   slack in shift mode
-        shift-mode port budgets and the scan paths              corners in flow/shift_repair.tcl.
-        see as hold loss.
+        shift-mode port budgets and the scan paths              corners, in flow/shift_repair.tcl and again
+        see as hold loss.                                       on the extracted routing in
+                                                                flow/eco_shift.tcl, which also times the
+                                                                registers behind the gates (run r09).
 RV-6    The plan itself misses two limits: trial t1   high      Not fixed in run r08. One flat target of      run r08, own latency
         gives a latest sink at 355 ps (limit 350)               about 305 ps, tap buffers that take the       report
         and 125 ps from the earliest to the latest              clone pins off the trunk and tree skew
@@ -171,10 +173,11 @@ RV-8    The port-register offset is judged on region  medium    The own report t
         means, so one register deep in a tree can               interface's registers, and sign-off's clocks  clocks
         sit 60 ps from the mean.                                check judges every port register against 48
                                                                 ps.
-RV-9    Section 10.4 said a later capture clock adds  medium    Text corrected. The shift-mode stage repairs  run r08, sign-off
+RV-9    Section 10.4 said a later capture clock adds  medium    Text corrected. The shift-mode stages repair  run r09, sign-off
         hold margin in shift mode; it costs margin,             hold on every shift-mode path, scan paths     slack in shift mode
-        and the 16 scan chains cross from region A              included, at both corners.
-        to region D.
+        and the 16 scan chains cross from region A              included, at both corners. Run r08's stage
+        to region D.                                            left the gated registers untimed (run r09
+                                                                record, try t1).
 RV-10   The stage budget of section 11.1 has no term  medium    No RTL change: the placed strip repairs the   run r08, sign-off
         for the scheduled offset, so an east-to-west            few such paths, and sign-off times every one  slack
         path at the 650 ps RTL limit keeps 46.7 ps              (trial t1: -7.6 ps before the clock stage's

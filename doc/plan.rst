@@ -936,7 +936,11 @@ launched loses that offset from its hold margin, so the scan chains, which
 cross from region A to region D, and the shift-mode port budgets, which count
 from the mean arrival at the port registers, are repaired for hold with the
 shift constraints in a stage of their own (flow/shift_repair.tcl), at both
-corners.
+corners, and again on the extracted routing (flow/eco_shift.tcl). Only the
+second times the registers behind the regional gates: with test_mode holding
+the gates' SE pins at 1, OpenSTA passes no clock edge through the kit's ICG
+views, whose clock arcs carry a when condition, so the ECO reads a copy of
+the views without it (run r09).
 
 10.5 Limits
 -----------

@@ -1,16 +1,16 @@
 name,figure,value
 bwr,bench_cycles,5590
 bwr,bench_samples_per_cycle,48
-bwr,cell_area_um2,16032.6
+bwr,cell_area_um2,16065.5
 bwr,core_area_um2,34130.3
 bwr,die_area_um2,35028.4
 bwr,excepted_endpoints,414
 bwr,exceptions,19
-bwr,hold_slack_ns,-0.041317
+bwr,hold_slack_ns,0.002765
 bwr,max_delays_ns,0.9645
 bwr,period_ns,0.9645
-bwr,power_mw,170.667
-bwr,setup_slack_ns,-0.035354
+bwr,power_mw,170.685
+bwr,setup_slack_ns,0.002914
 bwr,synth_cells,100905
 bwr,timed_endpoints,61922
-bwr,wire_length_um,625869
+bwr,wire_length_um,626685

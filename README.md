@@ -8,51 +8,53 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r08, each unit's flops coloured from ingress in the west to the east units](runs/img/r08_overview.png)
+![placed and routed strip of run r09, each unit's flops coloured from ingress in the west to the east units](runs/img/r09_overview.png)
 
-The design is routed to a GDS, and release 1.0 is commit fa98adf, recorded
-in runs/release-1.0.rst. It is **not signed off**: the sign-off run of run r08
-ends SIGNOFF FAIL with setup, hold and slew open, and the own clock latency
-report fails. Figures below come from run r08, made by the flow at commit
-455da43 and judged by `signoff run --record` (runs/signoff.csv), unless a row
-names another source.
+The design is routed to a GDS and **signed off**: the sign-off run of run r09
+ends SIGNOFF PASS in both modes at SS, TT and FF. The project's own clock
+latency report still fails (clk_ln insertion and skew, section "What is
+closed and what is open"), and is listed in signoff/pending. Release 1.1 is
+the commit recorded in runs/release-1.1.rst; release 1.0 (commit fa98adf)
+came from run r08, which was not signed off. Figures below come from run
+r09, made by the flow at commit 0f1907a and judged by `signoff run --record`
+(runs/signoff.csv), unless a row names another source.
 
 ## Targets and results
 
-The targets of the requirements and the locked limits, against run r08:
+The targets of the requirements and the locked limits, against run r09:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 samples per cycle | 48 (bench workload run) | r08 sign-off |
-| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r08 sign-off |
-| Line and branch coverage | 90% | 98.8% and 96.7% | r08 sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r08 sign-off |
-| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,037 placed standard cells at FFE_TAPS = 2 | r08 sign-off |
-| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r08 sign-off |
-| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r08 sign-off |
-| Setup slack, both modes, SS/TT/FF | 0 ps | -35.4 ps (func SS, 14 endpoints); shift +308 ps | r08 sign-off |
-| Hold slack, both modes, SS/TT/FF | 0 ps | -41.3 ps (shift FF, 85 AXI inputs), -1.8 ps (func FF, 1 scan path) | r08 sign-off |
-| Slew, capacitance | Liberty's | 7 pins over 320 ps, worst 358.4 ps | r08 sign-off |
-| Starting utilization | 54% | 54.0% floorplan, 59.0% routed | r08 sign-off |
-| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r08 sign-off |
-| SLVT share | at most 25% | 1.6% | r08, make cell-mix |
+| Throughput | 48 samples per cycle | 48 (bench workload run) | r09 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r09 sign-off |
+| Line and branch coverage | 90% | 98.8% and 96.7% | r09 sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r09 sign-off |
+| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,433 placed standard cells at FFE_TAPS = 2 | r09 sign-off, make cell-mix |
+| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r09 sign-off |
+| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r09 sign-off |
+| Setup slack, both modes, SS/TT/FF | 0 ps | +2.9 ps (func SS); shift +4,809 ps | r09 sign-off |
+| Hold slack, both modes, SS/TT/FF | 0 ps | +2.8 ps (func and shift FF, an SRAM write-data input) | r09 sign-off |
+| Slew, capacitance | Liberty's | 0 pins over; worst slew 294.5 ps (320), worst load 19.5 fF (23.04) | r09 sign-off |
+| Starting utilization | 54% | 54.0% floorplan, 58.6% routed | r09, make cell-mix |
+| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r09 sign-off |
+| SLVT share | at most 25% | 1.6% | r09, make cell-mix |
 | VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
 | No control output unknown after reset | none | none | make fourstate |
-| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r08, make scan-shift |
-| clk_ln insertion | 350 ps | 361.5 ps | r08, make clock-latency |
-| clk_cfg insertion | 420 ps | 330.1 ps | r08, make clock-latency |
-| clk_ln skew, every sink | 80 ps | 126.5 ps | r08, make clock-latency |
-| Region latency against the trunk plan | within 25 ps of plan | -12.6 to +25.9 ps (D +25.8, ungated +25.9) | r08, make clock-latency |
-| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 39.1 to 42.7 ps; sign-off 44.7 ps passes | r08 |
-| Flops behind regional gates | at least 85% | 89.6% | r08, make clock-latency |
-| Clock-pin slew at TT | 60 ps | 43.1 ps | r08 sign-off |
-| Static IR drop | 3% per rail | 2.17% VDD, 2.72% VSS | r08 sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations | r08 |
-| DRC | no rule beyond a stock block's | none | r08 sign-off |
-| LVS | clean | passes | r08 sign-off |
-| Equivalence with synthesis | proved | proved | r08 sign-off |
-| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r08 sign-off |
-| Power (TT, workload) | - | 170.7 mW, of which 102.3 mW in the SRAM views | r08 sign-off |
+| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r09, make scan-shift |
+| clk_ln insertion | 350 ps | 361.5 ps (miss) | r09, make clock-latency |
+| clk_cfg insertion | 420 ps | 331.4 ps | r09, make clock-latency |
+| clk_ln skew, every sink | 80 ps | 126.5 ps (miss) | r09, make clock-latency |
+| Region latency against the trunk plan | within 25 ps of plan | -12.5 to +26.1 ps (D +26.1, ungated +25.9: miss) | r09, make clock-latency |
+| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 39.1 to 42.7 ps (plan missed); sign-off 44.8 ps passes | r09 |
+| Flops behind regional gates | at least 85% | 89.6% | r09, make clock-latency |
+| Clock-pin slew at TT | 60 ps | 43.1 ps | r09 sign-off |
+| Static IR drop | 3% per rail | 2.17% VDD, 2.72% VSS | r09 sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too | r09 |
+| DRC | no rule beyond a stock block's | none | r09 sign-off |
+| LVS | clean | passes | r09 sign-off |
+| Equivalence with synthesis | proved | proved | r09 sign-off |
+| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r09 sign-off |
+| Power (TT, workload) | - | 170.7 mW, of which 102.3 mW in the SRAM views | r09 sign-off |
 
 ## What is closed and what is open
 
@@ -62,28 +64,34 @@ every unit at full size, the self-checking bench, the constraints of both
 modes, a flow from RTL to GDS (synthesis that keeps register names,
 floorplan, macro row, power grid, region-guided placement, scan stitching,
 the project's own clock trunk with gate clones, repair at both corners and
-in shift mode, global and detailed routing, fillers, GDS) and the hand-off
-views (`make views`). In run r08, 24 sign-off checks pass; rtl and ir pass
-every item of their own and failed only on their pending rows, which are now
-removed. antenna is not applicable (the kit has no antenna rules).
+in shift mode, global and detailed routing, post-route ECO stages on the
+extracted layout in both modes, fillers, GDS) and the hand-off views (`make
+views`). In run r09 every sign-off check passes or is not applicable
+(SIGNOFF PASS): setup +2.9 ps and hold +2.8 ps over both modes and the SS,
+TT and FF corners, no slew or load over Liberty's limits, static drop 2.17%
+and 2.72%, DRC, LVS, equivalence with synthesis and the RTL, and the clock
+checks. antenna is not applicable (the kit has no antenna rules). The own
+scan-shift, four-state, cell-mix and VGA-latency checks pass.
 
-Open, each listed in signoff/pending with its figure and cause:
-- Setup on 14 region A to region B paths (-35.4 ps), whose capture clock
-  comes 37 ps before their launch clock.
-- Hold on 85 shift-mode AXI input paths (-41.3 ps) and one scan path
-  (-1.8 ps). The shift-mode repair runs before global routing only.
-- Seven pins over the slew limit, worst 358.4 ps.
-- The own clock latency report: clk_ln insertion 361.5 ps, skew 126.5 ps, two
-  regions just over their plan window and the port registers 39 to 43 ps from
-  the mean. Three trunk designs (runs r06, r07 and r08) have missed it; each
-  region tree spreads its sinks over 40 to 70 ps.
+Open, listed in signoff/pending with its figures and cause:
+- The own clock latency report: clk_ln insertion 361.5 ps (limit 350), skew
+  126.5 ps over every sink (limit 80), regions D and ungated 26.1 and 25.9 ps
+  over their plans (window 25), and the port registers 39 to 43 ps from the
+  mean (plan 35; sign-off's 48 ps check passes at 44.8 ps). Three trunk
+  designs (runs r06, r07 and r08, whose tree run r09 keeps) have missed it;
+  each region tree spreads its sinks over 40 to 70 ps.
+- Setup and hold close with under 3 ps to spare. The flow's stages before
+  routing time the ICG cells with a when condition that hides the gated
+  registers in shift mode, and the signal wires with the platform's values,
+  which read setup about 45 ps better than extraction; the ECO stages close
+  that gap on this layout (runs/r09_post_route_eco.rst).
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
 ## RTL freeze
 
 The RTL is frozen at commit b014eb0: rtl/ and macros/ are unchanged since
-commit bb87dfa, and runs r06 to r08 call for no RTL change (their misses lie
+commit bb87dfa, and runs r06 to r09 call for no RTL change (their misses lie
 in the clock tree, the power grid and the flow). The frozen outline is a die
 of 418.5 x 83.7 um around a core of 413.10 x 82.62 um (5:1, 54% starting
 utilization), and the floorplan stage keeps its 306 rows. After the freeze
@@ -130,7 +138,7 @@ slew at the typical corner.
 | `make bench` | the bench through signoff |
 | `make cases` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing report and picture |
-| `make route` | scan stitching, clock trunk, repair, global and detailed routing, fillers |
+| `make route` | scan stitching, clock trunk, repair, global and detailed routing, the post-route ECO stages (shift-mode hold, then functional slew, setup and hold on the extracted layout), fillers |
 | `make gds` | the GDS of the routed database |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency report |
 | `make route-images` | pictures of the routed strip, its clock nets and the congestion map |
