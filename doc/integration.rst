@@ -31,30 +31,31 @@ Top supply layers      M8 straps, M9 straps and power pins
 
 Figures in these notes come from run r08 (runs/r08_regions_clones_grid.rst),
 from its sign-off and from ``make views`` on its routed database, unless a
-row names another source. Figures that change from run to run are marked
-"(r08)". Run r08 is not signed off, and section 12 lists what the chip must
-allow for.
+row names another source; those marked "(r09)" come from run r09
+(runs/r09_post_route_eco.rst), which is run r08 with two post-route ECO
+stages, and from ``make views`` on its database. Run r09 is signed off, and
+section 12 lists what the chip must allow for.
 
 2 Hand-off views
 ================
 
 ``make views`` builds every view from the routed database
 (results/6_final.odb of the run) and the constraints into build/views/. The
-files are listed in the following table, with their sizes from run r08.
+files are listed in the following table, with their sizes from run r09.
 
 =========================  ===================================================  =========
 File                       Content                                              Size
 =========================  ===================================================  =========
-bwr.gds                    routed layout, streamed by the flow                  161.2 MB
+bwr.gds                    routed layout, streamed by the flow                  161.5 MB
 bwr.lef                    abstract: outline, pins, obstructions, M9 supply     0.16 MB
                            pins
 bwr_func_SS.lib            timing abstract, functional mode, SS 0.63 V 100 C    0.55 MB
 bwr_func_TT.lib            the same at TT                                       0.55 MB
 bwr_func_FF.lib            the same at FF                                       0.55 MB
 bwr.v                      netlist of the routed block, without fill and taps   13.7 MB
-bwr_SS.spef                parasitics (OpenRCX with the platform's rules)       165.4 MB
-bwr_TT.spef                the same                                             165.4 MB
-bwr_FF.spef                the same                                             165.4 MB
+bwr_SS.spef                parasitics (OpenRCX with the platform's rules)       166.0 MB
+bwr_TT.spef                the same                                             166.0 MB
+bwr_FF.spef                the same                                             166.0 MB
 bwr_func.sdc               functional mode constraints for the top              5.5 kB
 bwr_shift.sdc              scan shift mode constraints for the top              3.7 kB
 clock_latency.rpt          built clock latency against the trunk plan           3.0 kB
@@ -498,14 +499,14 @@ interface, at each corner twice. The first is on the full routed block with
 its own SDC, and the second on the Liberty view in a one-cell top with the
 same budgets, drivers, loads and derates. The following table gives the
 range of the difference, abstract slack less layout slack, over those paths
-(r08).
+(r09).
 
 ======  ================  ================
 Corner  Setup (ps)        Hold (ps)
 ======  ================  ================
-SS      -27.0 to +39.3    -22.3 to +44.8
-TT      -17.8 to +28.5    -18.9 to +33.6
-FF      -14.7 to +22.5    -17.2 to +26.7
+SS      -27.0 to +39.3    -17.0 to +44.8
+TT      -17.7 to +28.4    -15.3 to +33.4
+FF      -12.6 to +22.6    -14.2 to +26.7
 ======  ================  ================
 
 A positive difference means that the abstract shows more slack than the
@@ -516,7 +517,8 @@ out optimistic, by 7 to 45 ps, and the AXI inputs and the output setup paths
 pessimistic by up to 27 ps. The largest differences are at the slow corner,
 where the clock tree is longest. fec_soft[143] holds with 164.1 ps at SS on
 the layout and shows 208.9 ps on the abstract, and axi_wdata[0] holds with
-15.4 ps at FF on the layout but shows -1.8 ps. Port paths must therefore be
+74.2 ps at FF on the layout (after the shift-mode hold buffers of run r09)
+and shows 60.0 ps. Port paths must therefore be
 signed off flat at the chip, with bwr.v and each copy's SPEF (read_spef
 -path), or with the largest hold difference of the table (44.8 ps) as a
 margin.
@@ -524,43 +526,28 @@ margin.
 12 Open items
 =============
 
-Run r08 is not signed off. Its sign-off ends with SIGNOFF FAIL, with the
-slack and electrical checks open on the misses in the following table.
+Run r09 is signed off: its sign-off ends with SIGNOFF PASS, with setup
++2.9 ps (func, SS) and hold +2.8 ps (func and shift, FF) as the worst
+slacks, no pin over Liberty's slew or load limits, and static drop of 2.17%
+and 2.72%. Run r09 is run r08 with two post-route ECO stages: the floorplan,
+pins, clock tree, port registers and grid are run r08's, so the figures of
+the earlier sections that are marked (r08) hold for r09 unless a row names
+r09. The block's own latency report still misses on the clk_ln insertion,
+the skew, the port registers and regions D and ungated, which lie 26.1 and
+25.9 ps over their plans (section 10.2).
 
-====================  =====  ====  ========  =========  ========================
-Check                 Mode   Cor.  Worst     Endpoints  Where
-====================  =====  ====  ========  =========  ========================
-Setup                 func   SS    -35.4 ps  14         ing_data into the
-                                                        wander record sums
-Hold                  shift  FF    -41.3 ps  85         AXI inputs, such as
-                                                        axi_awaddr[10]
-Hold                  func   FF    -1.8 ps   1          one scan path (SI pin)
-Slew (limit 320 ps)   both   SS    358.4 ps  7 pins     _112995_/Y, delay line
-                                                        out_data
-====================  =====  ====  ========  =========  ========================
+The chip must allow for the following:
 
-Shift-mode hold also misses at SS (-8.6 ps, 49 endpoints) and TT (-27.8 ps,
-68 endpoints) on the same AXI inputs. The block's latency report misses on
-the clk_ln insertion, the skew, the port registers and regions D and
-ungated, which lie 25.8 and 25.9 ps over their plans (section 10.2). The ir
-and rtl checks fail only on their pending rows, which sign-off asks to
-remove because nothing under them fails. The drop itself meets its limit
-(section 4.2).
-
-Until these are closed, the chip must allow for the following:
-
-- clk_ln timing at SS. The block does not meet 964.5 ps at the slow corner,
-  where 14 internal paths need up to 35.4 ps more, and the chip must not
-  count on SS closure of this block.
-- clk_ln insertion. The built insertion (361.5 ps with derate, 341 ps in the
-  SS Liberty view) is over the 350 ps limit, so the control processor's
-  divider and the chip's clk_ln balancing must match the built value rather
-  than the limit.
-- AXI inputs in shift mode. Their hold misses by up to 41.3 ps at FF under
-  the 3.0 ns budget, so the tester or the chip must hold them that much
-  longer after each clk_shift edge.
-- Port timing from the abstract. The abstract is up to 44.8 ps optimistic on
-  hold (section 11), so port paths are signed off flat or with that margin.
+- clk_ln insertion. The built insertion (361.5 ps with derate, 341 ps in run
+  r08's SS Liberty view, section 5) is over the 350 ps limit, so the control
+  processor's divider and the chip's clk_ln balancing must match the built
+  value rather than the limit.
+- Small setup and hold margins. The block closes with under 3 ps at the
+  slow corner for setup and the fast corner for hold, so the chip's own
+  margins must not count on more.
+- Port timing from the abstract. The abstract is up to 44.8 ps
+  optimistic on hold (section 11), so port paths are signed off flat or with
+  that margin.
 - Supply drop. VSS leaves 0.28% of the 3% limit, and any chip grid between
   the bumps and the straps must fit in it (section 4.2).
 

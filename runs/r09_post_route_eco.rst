@@ -9,9 +9,9 @@ r09 Post-route ECO stages
 Run r09 is run r08 with two ECO stages added after detailed routing, at
 flow commit 0f1907a. Every stage up to detailed routing (5_2_route) is run
 r08's: their inputs are unchanged, so the build folder build/flow_r09 began
-as a copy of run r08's with the same stage keys, and only the new stages and
-the final stage ran. `signoff run signoff/bwr.toml -D flow=build/flow_r09
---record` judged the result in both modes at SS, TT and FF.
+as a copy of run r08's, whose stage key files were renamed to the new folder
+and kept their dates, and only the new stages and the final stage ran. `signoff run signoff/bwr.toml -D flow=build/flow_r09
+--record` judged the result in both modes at SS, TT and FF: SIGNOFF PASS.
 
 New stages (flow/eco.tcl, with flow/eco_shift.tcl and flow/eco_func.tcl):
 
@@ -132,11 +132,20 @@ which nothing failed any more:
       fail pending/*: nothing fails under the pending row bwr:slack: remove the row
     SIGNOFF FAIL bwr (not signed off): 26 passed; failed: slack, electrical
 
-With both rows removed, the second run gave:
+With both rows removed, the second run, on the same database, gave:
 
 ::
 
-    SIGNOFF-SECOND-RUN
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    SIGNOFF PASS bwr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run r09 is signed off.
 
 The worst items, from report.json:
 

@@ -87,6 +87,9 @@ Open, listed in signoff/pending with its figures and cause:
   that gap on this layout (runs/r09_post_route_eco.rst).
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
+- Run r09 reused run r08's stages up to detailed routing from its build
+  folder, since their inputs are unchanged; the whole flow was not run again
+  from a clean checkout for it.
 
 ## RTL freeze
 
