@@ -14,7 +14,7 @@ The design is routed to a GDS and **signed off**: the sign-off run of run r09
 ends SIGNOFF PASS in both modes at SS, TT and FF. The project's own clock
 latency report still fails (clk_ln insertion and skew, section "What is
 closed and what is open"), and is listed in signoff/pending. Release 1.1 is
-the commit recorded in runs/release-1.1.rst; release 1.0 (commit fa98adf)
+commit 23673af (tag v1.1), recorded in runs/release-1.1.rst; release 1.0 (commit fa98adf)
 came from run r08, which was not signed off. Figures below come from run
 r09, made by the flow at commit 0f1907a and judged by `signoff run --record`
 (runs/signoff.csv), unless a row names another source.
