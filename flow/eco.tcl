@@ -223,10 +223,84 @@ connect_supplies
 # --------------------------------------------------------------------------
 # Detailed routing of the changed nets
 # --------------------------------------------------------------------------
-detailed_route \
-    -output_drc $reports_dir/${eco_output}_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# The router can stop on a pin that has no access point left (DRT-1231),
+# on a cell that the ECO kept: the clean-checkout run r10 stopped so in
+# its shift-mode ECO, at u_ffe.current[0][9]$_DFF_P_/SI. The router writes
+# nothing to the database before it ends, so the wires of every other net
+# on that pin's cell are removed as well and the routing starts again; a
+# second stop on the same pin also frees the clock net of that cell and the
+# nets of the cells beside it. Any other error, a third stop on one pin, or
+# a sixth stop in all ends the stage.
+proc eco_find_inst {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    utl::error FLW 63 "ECO: no cell $name for a pin without access point"
+}
+
+proc eco_free_nets {insts with_clock} {
+    set freed 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {!$with_clock && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr freed
+            }
+        }
+    }
+    return $freed
+}
+
+set eco_route_stops [dict create]
+for {set eco_attempt 1} {1} {incr eco_attempt} {
+    utl::teeStringBegin
+    set eco_failed [catch {
+        detailed_route \
+            -output_drc $reports_dir/${eco_output}_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    } eco_error]
+    set eco_log [utl::teeStringEnd]
+    if {!$eco_failed} {
+        break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $eco_log -> eco_pin]} {
+        error $eco_error
+    }
+    dict incr eco_route_stops $eco_pin
+    set eco_pin_stops [dict get $eco_route_stops $eco_pin]
+    if {$eco_attempt >= 6 || $eco_pin_stops >= 3} {
+        utl::error FLW 64 "ECO: routing stopped $eco_attempt times, $eco_pin_stops at $eco_pin"
+    }
+    set inst [eco_find_inst [string range $eco_pin 0 [expr {[string last / $eco_pin] - 1}]]]
+    set insts [list $inst]
+    if {$eco_pin_stops == 2} {
+        set box [$inst getBBox]
+        set margin [[ord::get_db_block] micronsToDbu 1.0]
+        foreach other [[ord::get_db_block] getInsts] {
+            set obox [$other getBBox]
+            if {[$obox xMax] >= [$box xMin] - $margin && [$obox xMin] <= [$box xMax] + $margin
+                && [$obox yMax] >= [$box yMin] - $margin && [$obox yMin] <= [$box yMax] + $margin
+                && $other ne $inst} {
+                lappend insts $other
+            }
+        }
+    }
+    set freed [eco_free_nets $insts [expr {$eco_pin_stops == 2}]]
+    puts "ECO: routing stop $eco_attempt at $eco_pin: wires of $freed nets on [llength $insts] cells removed, routing again"
+}
 connect_supplies
 save_stage $eco_output
 
