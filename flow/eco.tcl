@@ -227,10 +227,11 @@ connect_supplies
 # on a cell that the ECO kept: the clean-checkout run r10 stopped so in
 # its shift-mode ECO, at u_ffe.current[0][9]$_DFF_P_/SI. The router writes
 # nothing to the database before it ends, so the wires of every other net
-# on that pin's cell are removed as well and the routing starts again; a
-# second stop on the same pin also frees the clock net of that cell and the
-# nets of the cells beside it. Any other error, a third stop on one pin, or
-# a sixth stop in all ends the stage.
+# on each named pin's cell are removed as well and the routing starts
+# again; a second stop on the same pin also frees the clock net of that
+# cell and the nets of the cells within 1 um. A stop can name several pins
+# (one for each routing thread that met one), and each is freed. Any other
+# error, a third stop on one pin, or a sixth stop in all ends the stage.
 proc eco_find_inst {name} {
     set block [ord::get_db_block]
     foreach candidate [list $name [string map {\\ {}} $name]] {
@@ -276,30 +277,42 @@ for {set eco_attempt 1} {1} {incr eco_attempt} {
     if {!$eco_failed} {
         break
     }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $eco_log -> eco_pin]} {
-        error $eco_error
-    }
-    dict incr eco_route_stops $eco_pin
-    set eco_pin_stops [dict get $eco_route_stops $eco_pin]
-    if {$eco_attempt >= 6 || $eco_pin_stops >= 3} {
-        utl::error FLW 64 "ECO: routing stopped $eco_attempt times, $eco_pin_stops at $eco_pin"
-    }
-    set inst [eco_find_inst [string range $eco_pin 0 [expr {[string last / $eco_pin] - 1}]]]
-    set insts [list $inst]
-    if {$eco_pin_stops == 2} {
-        set box [$inst getBBox]
-        set margin [[ord::get_db_block] micronsToDbu 1.0]
-        foreach other [[ord::get_db_block] getInsts] {
-            set obox [$other getBBox]
-            if {[$obox xMax] >= [$box xMin] - $margin && [$obox xMin] <= [$box xMax] + $margin
-                && [$obox yMax] >= [$box yMin] - $margin && [$obox yMin] <= [$box yMax] + $margin
-                && $other ne $inst} {
-                lappend insts $other
-            }
+    set eco_pins {}
+    foreach {-> eco_pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $eco_log] {
+        if {$eco_pin ni $eco_pins} {
+            lappend eco_pins $eco_pin
         }
     }
-    set freed [eco_free_nets $insts [expr {$eco_pin_stops == 2}]]
-    puts "ECO: routing stop $eco_attempt at $eco_pin: wires of $freed nets on [llength $insts] cells removed, routing again"
+    if {$eco_pins eq {}} {
+        error $eco_error
+    }
+    set block [ord::get_db_block]
+    set margin [$block micronsToDbu 1.0]
+    set freed 0
+    set cells 0
+    foreach eco_pin $eco_pins {
+        dict incr eco_route_stops $eco_pin
+        set eco_pin_stops [dict get $eco_route_stops $eco_pin]
+        if {$eco_attempt >= 6 || $eco_pin_stops >= 3} {
+            utl::error FLW 64 "ECO: routing stopped $eco_attempt times, $eco_pin_stops at $eco_pin"
+        }
+        set inst [eco_find_inst [string range $eco_pin 0 [expr {[string last / $eco_pin] - 1}]]]
+        set insts [list $inst]
+        if {$eco_pin_stops == 2} {
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set obox [$other getBBox]
+                if {[$obox xMax] >= [$box xMin] - $margin && [$obox xMin] <= [$box xMax] + $margin
+                    && [$obox yMax] >= [$box yMin] - $margin && [$obox yMin] <= [$box yMax] + $margin
+                    && $other ne $inst} {
+                    lappend insts $other
+                }
+            }
+        }
+        incr freed [eco_free_nets $insts [expr {$eco_pin_stops == 2}]]
+        incr cells [llength $insts]
+    }
+    puts "ECO: routing stop $eco_attempt at [join $eco_pins {, }]: wires of $freed nets on $cells cells removed, routing again"
 }
 connect_supplies
 save_stage $eco_output
