@@ -223,97 +223,16 @@ connect_supplies
 # --------------------------------------------------------------------------
 # Detailed routing of the changed nets
 # --------------------------------------------------------------------------
-# The router can stop on a pin that has no access point left (DRT-1231),
-# on a cell that the ECO kept: the clean-checkout run r10 stopped so in
-# its shift-mode ECO, at u_ffe.current[0][9]$_DFF_P_/SI. The router writes
-# nothing to the database before it ends, so the wires of every other net
-# on each named pin's cell are removed as well and the routing starts
-# again; a second stop on the same pin also frees the clock net of that
-# cell and the nets of the cells within 1 um. A stop can name several pins
-# (one for each routing thread that met one), and each is freed. Any other
-# error, a third stop on one pin, or a sixth stop in all ends the stage.
-proc eco_find_inst {name} {
-    set block [ord::get_db_block]
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    utl::error FLW 63 "ECO: no cell $name for a pin without access point"
-}
-
-proc eco_free_nets {insts with_clock} {
-    set freed 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            if {!$with_clock && [$net getSigType] eq "CLOCK"} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr freed
-            }
-        }
-    }
-    return $freed
-}
-
-set eco_route_stops [dict create]
-for {set eco_attempt 1} {1} {incr eco_attempt} {
-    utl::teeStringBegin
-    set eco_failed [catch {
-        detailed_route \
-            -output_drc $reports_dir/${eco_output}_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose 1
-    } eco_error]
-    set eco_log [utl::teeStringEnd]
-    if {!$eco_failed} {
-        break
-    }
-    set eco_pins {}
-    foreach {-> eco_pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $eco_log] {
-        if {$eco_pin ni $eco_pins} {
-            lappend eco_pins $eco_pin
-        }
-    }
-    if {$eco_pins eq {}} {
-        error $eco_error
-    }
-    set block [ord::get_db_block]
-    set margin [$block micronsToDbu 1.0]
-    set freed 0
-    set cells 0
-    foreach eco_pin $eco_pins {
-        dict incr eco_route_stops $eco_pin
-        set eco_pin_stops [dict get $eco_route_stops $eco_pin]
-        if {$eco_attempt >= 6 || $eco_pin_stops >= 3} {
-            utl::error FLW 64 "ECO: routing stopped $eco_attempt times, $eco_pin_stops at $eco_pin"
-        }
-        set inst [eco_find_inst [string range $eco_pin 0 [expr {[string last / $eco_pin] - 1}]]]
-        set insts [list $inst]
-        if {$eco_pin_stops == 2} {
-            set box [$inst getBBox]
-            foreach other [$block getInsts] {
-                set obox [$other getBBox]
-                if {[$obox xMax] >= [$box xMin] - $margin && [$obox xMin] <= [$box xMax] + $margin
-                    && [$obox yMax] >= [$box yMin] - $margin && [$obox yMin] <= [$box yMax] + $margin
-                    && $other ne $inst} {
-                    lappend insts $other
-                }
-            }
-        }
-        incr freed [eco_free_nets $insts [expr {$eco_pin_stops == 2}]]
-        incr cells [llength $insts]
-    }
-    puts "ECO: routing stop $eco_attempt at [join $eco_pins {, }]: wires of $freed nets on $cells cells removed, routing again"
-}
+# Run r10 stopped here on a pin without access point (DRT-1231) in the
+# third pass. Routing again in the same session, after freeing the nets
+# around the pin, does not serve: each new routing began with more markers
+# (785, 1,211, 1,596, 1,985 after the first pass) and the fourth ended with
+# DRT-0206 (checkConnectivity). A retry needs a new session from a saved
+# database.
+detailed_route \
+    -output_drc $reports_dir/${eco_output}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
 connect_supplies
 save_stage $eco_output
 
