@@ -259,3 +259,7 @@ Still open
   next full run; the ECO stages close the difference on this layout.
 - Not run: an own clock-slew measurement (the SDC sets no clock-path slew
   limit), a DRC of two abutted copies and a top-level use of the LEF.
+- Added after run r10: the whole flow from a clean checkout on another
+  machine of this kind gave other stage results than run r08's from the
+  clock stage on, so this run's figures do not repeat there
+  (runs/r10_clean_rebuild.rst).

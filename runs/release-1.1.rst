@@ -79,3 +79,14 @@ are signed off flat at the chip or with that margin. The SRAM view is
 typical only, and every figure that rests on it is an estimate.
 doc/integration.rst gives the abutment, clock entry, budgets, resets, scan,
 power and the trunk plan.
+
+4 Correction after run r10
+==========================
+
+Section 1 says that `make signoff` in a clean checkout rebuilds the same
+stages. Run r10 (runs/r10_clean_rebuild.rst) ran the whole flow from a
+clean checkout of commit 46c84f7 on a new machine of the same kind, and its
+stages up to detailed routing, whose inputs are unchanged since run r08,
+gave other results than run r08's (5,140 hold buffers at the clock stage
+against 5,599). The views of this release come from run r09's database and
+are not rebuilt exactly by a clean checkout on another machine.

@@ -17,7 +17,10 @@ closed and what is open"), and is listed in signoff/pending. Release 1.1 is
 commit 23673af (tag v1.1), recorded in runs/release-1.1.rst; release 1.0 (commit fa98adf)
 came from run r08, which was not signed off. Figures below come from run
 r09, made by the flow at commit 0f1907a and judged by `signoff run --record`
-(runs/signoff.csv), unless a row names another source.
+(runs/signoff.csv), unless a row names another source. Run r09 began from
+run r08's build folder; the whole flow run again from a clean checkout (run
+r10) gave a different layout and stopped in its shift-mode ECO stage, so a
+clean-checkout SIGNOFF PASS is still open.
 
 ## Targets and results
 
@@ -87,9 +90,21 @@ Open, listed in signoff/pending with its figures and cause:
   that gap on this layout (runs/r09_post_route_eco.rst).
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
-- Run r09 reused run r08's stages up to detailed routing from its build
-  folder, since their inputs are unchanged; the whole flow was not run again
-  from a clean checkout for it.
+- `make signoff` from a clean checkout has not given SIGNOFF PASS. Run r09
+  reused run r08's stages up to detailed routing from its build folder.
+  Run r10 (runs/r10_clean_rebuild.rst) ran the whole flow from a clean
+  checkout of commit 46c84f7 on a new machine of the same kind: its stages
+  up to detailed routing, whose inputs are those of run r08, gave other
+  results (5,140 hold buffers at the clock stage against 5,599, shift-mode
+  hold -40.6 ps on 192 endpoints at the ECO input against -42.5 ps on 85),
+  so run r09's figures do not repeat across machines. Its shift-mode ECO
+  stage then stopped in detailed routing on pins without an access point
+  (DRT-1231). Routing again in the same session after freeing the nets
+  around the pin (commit e9c7272) stopped twice more on other pins and then
+  broke the router's connectivity check (DRT-0206), so commit a9fd039 took
+  it back out; a retry from a saved database in a new session was not
+  written. Run r10 has no sign-off, and the sign-off figures above remain
+  run r09's.
 
 ## RTL freeze
 
