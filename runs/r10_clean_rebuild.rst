@@ -159,7 +159,9 @@ r10 replaces a figure of run r09. Open from this run:
 Pictures
 ========
 
-The placed strip and the congestion map of global routing:
+The placed strip and the congestion map of global routing. Demand is
+highest over the SRAM row and along its north edge, where the logic meets
+the row's pins; global routing had no overflow.
 
 .. image:: img/r10_place.png
 
