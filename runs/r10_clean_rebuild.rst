@@ -160,8 +160,8 @@ Pictures
 ========
 
 The placed strip and the congestion map of global routing. Demand is
-highest over the SRAM row and along its north edge, where the logic meets
-the row's pins; global routing had no overflow.
+highest over the SRAM row and along its north edge; global routing had no
+overflow.
 
 .. image:: img/r10_place.png
 
