@@ -6,4 +6,10 @@
 set eco_mode   func
 set eco_input  5_3_eco_shift
 set eco_output 5_4_eco_func
-source flow/eco.tcl
+# flow/eco_stage.sh runs this script for the repair (eco.tcl), then once
+# for each routing attempt (eco_route.tcl, with ECO_ROUTE_ATTEMPT set).
+if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
+    source flow/eco_route.tcl
+} else {
+    source flow/eco.tcl
+}

@@ -93,8 +93,20 @@ $(eval $(call stage,4_3_repair,flow/cts_repair.tcl,4_2_cts.odb,$(ROUTE_THREADS))
 $(eval $(call stage,4_4_shift,flow/shift_repair.tcl,4_3_repair.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_1_grt,flow/global_route.tcl,4_4_shift.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_2_route,flow/detail_route.tcl,5_1_grt.odb,$(ROUTE_THREADS)))
-$(eval $(call stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route.odb,$(ROUTE_THREADS),flow/eco.tcl flow/extract.tcl constraints/bwr_shift.sdc $(FLOW_RESULTS)/5_2_route.spef))
-$(eval $(call stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift.odb,$(ROUTE_THREADS),flow/eco.tcl flow/extract.tcl $(FLOW_RESULTS)/5_3_eco_shift.spef))
+
+# $(call eco_stage,OUTPUT,SCRIPT,INPUT[,FILES]): a post-route ECO stage,
+# repaired in one session and routed in others (flow/eco_stage.sh), so that
+# a routing stop on a pin without access point is tried again from the
+# saved database in a clean session.
+ECO_FILES := flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_stage.sh flow/extract.tcl
+define eco_stage
+$(FLOW_RESULTS)/$(1).odb: $(call hashes,$(2) $(ECO_FILES) $(4) $(COMMON_TCL) $(FLOW_RESULTS)/$(3))
+	FLOW_BUILD=$(FLOW_BUILD) OPENROAD=$(OPENROAD) bash flow/eco_stage.sh $(1) $(2) $(ROUTE_THREADS)
+	@test -f $$@
+endef
+
+$(eval $(call eco_stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route.odb,constraints/bwr_shift.sdc $(FLOW_RESULTS)/5_2_route.spef))
+$(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift.spef))
 $(eval $(call stage,6_final,flow/finish.tcl,5_4_eco_func.odb,$(ROUTE_THREADS)))
 
 # $(call extraction,STAGE): results/STAGE.spef, extracted in a session of
