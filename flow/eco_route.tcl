@@ -8,14 +8,26 @@
 #
 # A pin without access point (DRT-1231) stops the router. The error comes
 # when a wire end of the pin's net lies on the pin's shape inside a
-# worker's box while none of the pin's access points does, so it depends on
-# the layout of the wires around the pin. flow/eco_stage.sh then starts a
-# new attempt from the same saved database; the file
-# reports/OUTPUT_route_pins.txt names every pin at which an earlier attempt
-# stopped. Before routing, this session removes the wires of the signal
-# nets on those pins' cells (the clock pin's net stays), and attempts after
-# the first order each worker's nets with the router's seeded shuffle
-# (-or_seed, -or_k), so that the wires near those pins are laid anew.
+# worker's box while none of the pin's access points does. On run r10's
+# layout, the shift-mode ECO stopped so in every one of six attempts that
+# kept the wires of the nets that the repair did not touch, each time in
+# the third pass and at another pin (an SI pin of u_ffe in run r10 and in
+# the first attempt of run r11, an SE pin of u_ingress in the second), also
+# after the wires on the named cells had been removed. The SE pin's net is
+# one that the shift-mode repair does not touch, so kept wires meet the
+# error; why a kept wire ends where the session's access points are not
+# was not found.
+#
+# So a stage routes either incrementally (only the nets that the repair
+# touched are without wires), or in full: every signal net loses its wire
+# and is routed again from its global-route guides, and only the clock
+# nets keep theirs, so that the tree's delays stay as extracted. The stage
+# script sets eco_route_first, the way of the first attempt. When an
+# attempt stops on DRT-1231, flow/eco_stage.sh starts another from the same
+# saved database, and reports/OUTPUT_route_pins.txt names every pin at which
+# an earlier attempt stopped: each later attempt routes in full, also
+# removes the wires of the named pins' own nets (clock nets too), and
+# shuffles each worker's net order (-or_seed, -or_k).
 
 source flow/common.tcl
 source flow/eco_timing.tcl
@@ -51,8 +63,20 @@ if {$eco_attempt > 1} {
     }
 }
 
+if {![info exists eco_route_first] || $eco_route_first ni {incremental full}} {
+    utl::error FLW 75 "eco_route_first must be incremental or full"
+}
+set route_full [expr {$eco_attempt > 1 || $eco_route_first eq "full"}]
+
 set block [ord::get_db_block]
 set freed [dict create]
+if {$route_full} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+            dict set freed [$net getName] $net
+        }
+    }
+}
 foreach pin $eco_stop_pins {
     # The router prints INSTANCE/TERMINAL, with the instance's database name.
     set slash [string last / $pin]
@@ -60,15 +84,11 @@ foreach pin $eco_stop_pins {
     if {$slash < 1 || $inst eq "NULL"} {
         utl::error FLW 73 "attempt $eco_attempt: no instance for pin $pin"
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-            || [[$iterm getMTerm] getSigType] eq "CLOCK"
-            || [[$iterm getMTerm] getName] eq "CLK"} {
-            continue
-        }
-        dict set freed [$net getName] $net
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 76 "attempt $eco_attempt: pin $pin has no net"
     }
+    dict set freed [[$iterm getNet] getName] [$iterm getNet]
 }
 set removed 0
 dict for {name net} $freed {
@@ -78,8 +98,8 @@ dict for {name net} $freed {
         incr removed
     }
 }
-puts "ECO route attempt $eco_attempt: [llength $eco_stop_pins] earlier stop pins,\
-[dict size $freed] nets on their cells, $removed wires removed"
+puts "ECO route attempt $eco_attempt: [expr {$route_full ? "full" : "incremental"}],\
+[llength $eco_stop_pins] earlier stop pins, $removed wires removed"
 
 # Every signal net that has no wire must have global-route guides.
 set unguided 0
