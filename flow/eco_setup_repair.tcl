@@ -29,6 +29,12 @@ source flow/eco_timing.tcl
 
 set eco_setup_rounds 4
 
+# Load margin (%) under each driver's Liberty limit. Run r11's first
+# sign-off of this stage failed on one pin at the fast corner, _109322_/Y
+# at 23.38 fF (limit 23.04), which the repair, run without a load margin,
+# had left under its limit before the routing in full.
+set eco_cap_margin 10
+
 eco_read_views
 read_db $results_dir/$eco_input.odb
 read_spef -corner slow $results_dir/$eco_input.spef
@@ -100,7 +106,7 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
-    repair_design -slew_margin $eco_slew_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
     eco_restore_parasitics $round
     set wns [sta::worst_slack -max]
@@ -115,13 +121,13 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 # In run r11, repair_design found one slew miss in each round and left it:
 # hold17903/A read 321.3 ps at SS (limit 320), behind the INVx1 _113103_
 # and 28 um of wire into an SRAM write-data input, and sign-off failed on
-# it. Every pin over the limit less the slew margin, on the restored
-# parasitics, gets its driver replaced by the next stronger cell of the
-# same family, at most three times.
+# it. Every pin over the limit less the slew margin, or over its load
+# limit, on the restored parasitics, gets its driver replaced by the next
+# stronger cell of the same family, at most three times.
 set eco_slew_limit 320.0
 proc eco_slew_pins {} {
     set file $::reports_dir/${::eco_output}_slew.rpt
-    report_check_types -max_slew -violators > $file
+    report_check_types -max_slew -max_capacitance -violators > $file
     set pins {}
     set fh [open $file]
     while {[gets $fh line] >= 0} {
@@ -147,7 +153,7 @@ proc eco_stronger_master {name} {
 set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
     set pins [eco_slew_pins]
-    puts "ECO slew pass $pass: [llength $pins] pins over [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] ps"
+    puts "ECO slew pass $pass: [llength $pins] pins over [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] ps or their load limit"
     if {[llength $pins] == 0} {
         break
     }
