@@ -93,18 +93,22 @@ Open, listed in signoff/pending with its figures and cause:
 - `make signoff` from a clean checkout has not given SIGNOFF PASS. Run r09
   reused run r08's stages up to detailed routing from its build folder.
   Run r10 (runs/r10_clean_rebuild.rst) ran the whole flow from a clean
-  checkout of commit 46c84f7 on a new machine of the same kind: its stages
-  up to detailed routing, whose inputs are those of run r08, gave other
-  results (5,140 hold buffers at the clock stage against 5,599, shift-mode
-  hold -40.6 ps on 192 endpoints at the ECO input against -42.5 ps on 85),
-  so run r09's figures do not repeat across machines. Its shift-mode ECO
-  stage then stopped in detailed routing on pins without an access point
-  (DRT-1231). Routing again in the same session after freeing the nets
-  around the pin (commit e9c7272) stopped twice more on other pins and then
-  broke the router's connectivity check (DRT-0206), so commit a9fd039 took
-  it back out; a retry from a saved database in a new session was not
-  written. Run r10 has no sign-off, and the sign-off figures above remain
-  run r09's.
+  checkout of commit 46c84f7 with an empty build folder: its stages up to
+  detailed routing gave other results than run r08's (5,140 hold buffers at
+  the clock stage against 5,599), and its shift-mode ECO stopped in
+  detailed routing on pins without an access point (DRT-1231). Run r11
+  (runs/r11_clean_checkout_signoff.rst) takes run r10's layout on through
+  ECO stages that repair in one session and route in others
+  (flow/eco_stage.sh): the shift-mode stage routes every signal net again
+  from its guides, since routing with the kept wires stopped in each of its
+  six attempts, and a third stage (5_5_eco_setup) repairs setup on
+  extracted parasitics, since the functional stage's repair read +30.4 ps
+  where extraction read -134.6 ps. Its try t4 (commit cd47849) passed every
+  sign-off check but one pin over its load limit at the fast corner
+  (_109322_/Y 23.38 fF, limit 23.04); setup +26.9 ps, hold +6.8 ps, no pin
+  over the slew limit, IR 2.17% and 2.77%. Try t5 (commit 5473f64), with a
+  load margin in the repair, had not ended when this was written. The
+  sign-off figures above remain run r09's.
 
 ## RTL freeze
 
@@ -152,11 +156,11 @@ slew at the typical corner.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vector check, bench, coverage and mutants through signoff, synthesis to global placement, `signoff run --early`, floorplan check |
+| `make ci` | the test command: vector check, the ECO stage driver against a stand-in router (tests/eco_stage_test.sh), bench, coverage and mutants through signoff, synthesis to global placement, `signoff run --early`, floorplan check |
 | `make bench` | the bench through signoff |
 | `make cases` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing report and picture |
-| `make route` | scan stitching, clock trunk, repair, global and detailed routing, the post-route ECO stages (shift-mode hold, then functional slew, setup and hold on the extracted layout), fillers |
+| `make route` | scan stitching, clock trunk, repair, global and detailed routing, three post-route ECO stages on the extracted layout (shift-mode hold, routed again in full; functional slew, setup and hold; functional slew, setup and hold on restored extracted parasitics), each repaired in one session and routed in others with a retry after a router stop on a pin without access point (flow/eco_stage.sh), fillers |
 | `make gds` | the GDS of the routed database |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency report |
 | `make route-images` | pictures of the routed strip, its clock nets and the congestion map |
