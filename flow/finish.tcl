@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
-load_stage 5_5_eco_setup
+load_stage 5_6_eco_vt
 
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires above them.

@@ -108,7 +108,8 @@ endef
 $(eval $(call eco_stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route.odb,constraints/bwr_shift.sdc $(FLOW_RESULTS)/5_2_route.spef))
 $(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift.spef))
 $(eval $(call eco_stage,5_5_eco_setup,flow/eco_setup.tcl,5_4_eco_func.odb,flow/eco_setup_repair.tcl flow/spef_keep.py $(FLOW_RESULTS)/5_4_eco_func.spef))
-$(eval $(call stage,6_final,flow/finish.tcl,5_5_eco_setup.odb,$(ROUTE_THREADS)))
+$(eval $(call stage,5_6_eco_vt,flow/eco_vt.tcl,5_5_eco_setup.odb,$(ROUTE_THREADS),flow/eco_timing.tcl $(FLOW_RESULTS)/5_5_eco_setup.spef))
+$(eval $(call stage,6_final,flow/finish.tcl,5_6_eco_vt.odb,$(ROUTE_THREADS)))
 
 # $(call extraction,STAGE): results/STAGE.spef, extracted in a session of
 # its own, since extraction drops the detailed router's patches.
