@@ -26,7 +26,7 @@ r07  ddcdd8c  GDS        2      +52.8   0.0         -16.6    0         0    117,
 r08  455da43  GDS        2      -35.4   -276.1      -41.3    0         0    111,037            16,033
 r09  0f1907a  ECO, GDS   2      +2.9    0.0         +2.8     0         0    111,433            16,066
 r10  46c84f7  ECO stop   2      \-      \-          \-       0         \-   \-                 \-
-r11  cd47849  ECO, GDS   2      +26.9   0.0         +6.8     0         0    110,950            16,030
+r11  4da55f5  ECO, GDS   2      +22.3   0.0         +6.7     0         0    110,951            16,030
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -37,5 +37,5 @@ routing, then the post-route ECO stages), r10_clean_rebuild.rst (the whole
 flow from a clean checkout; its stages differ from run r08's and its
 shift-mode ECO stopped in detailed routing, so it has no sign-off figures),
 r11_clean_checkout_signoff.rst (run r10's layout through ECO stages that
-route in sessions of their own; the row gives try t4, which sign-off failed
-on one pin over its load limit at the fast corner).
+route in sessions of their own, and two more ECO stages; the row gives
+try t6, which is signed off).

@@ -8,56 +8,58 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r09, each unit's flops coloured from ingress in the west to the east units](runs/img/r09_overview.png)
+![placed and routed strip of run r11, each unit's flops coloured from ingress in the west to the east units](runs/img/r11_overview.png)
 
-The design is routed to a GDS and **signed off**: the sign-off run of run r09
-ends SIGNOFF PASS in both modes at SS, TT and FF. The project's own clock
-latency report still fails (clk_ln insertion and skew, section "What is
-closed and what is open"), and is listed in signoff/pending. Release 1.1 is
-commit 23673af (tag v1.1), recorded in runs/release-1.1.rst; release 1.0 (commit fa98adf)
-came from run r08, which was not signed off. Figures below come from run
-r09, made by the flow at commit 0f1907a and judged by `signoff run --record`
-(runs/signoff.csv), unless a row names another source. Run r09 began from
-run r08's build folder; the whole flow run again from a clean checkout (run
-r10) gave a different layout and stopped in its shift-mode ECO stage, so a
-clean-checkout SIGNOFF PASS is still open.
+The design is routed to a GDS and **signed off**: run r11, made by the flow at
+commit 4da55f5 from a clean checkout, ends SIGNOFF PASS in both modes at SS,
+TT and FF (`signoff run --record`, figures in runs/signoff.csv). `make signoff` in a clean clone of commit cfcbbf9 (that commit adds the record figures and pictures to 4da55f5; build/ linked to the same build folder, so no stage ran again) gave SIGNOFF PASS bwr: 29 passed, with the record comparison (17 of 17 figures) passing, and then failed only on the own clock latency report, which signoff/pending lists.
+Its stages up to detailed routing are those that run r10 built from an
+empty build folder in a clean checkout of commit 46c84f7; no file that they
+read has changed since, so `make` reused them by their content keys and ran
+the post-route ECO stages, the finish, the GDS and sign-off. The project's
+own clock latency report still fails (clk_ln insertion and skew, section
+"What is closed and what is open"), and is listed in signoff/pending.
+Release 1.1 is commit 23673af (tag v1.1, run r09), recorded in
+runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
+was not signed off. Figures below come from run r11 unless a row names
+another source.
 
 ## Targets and results
 
-The targets of the requirements and the locked limits, against run r09:
+The targets of the requirements and the locked limits, against run r11:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 samples per cycle | 48 (bench workload run) | r09 sign-off |
-| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r09 sign-off |
-| Line and branch coverage | 90% | 98.8% and 96.7% | r09 sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r09 sign-off |
-| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,433 placed standard cells at FFE_TAPS = 2 | r09 sign-off, make cell-mix |
-| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r09 sign-off |
-| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r09 sign-off |
-| Setup slack, both modes, SS/TT/FF | 0 ps | +2.9 ps (func SS); shift +4,809 ps | r09 sign-off |
-| Hold slack, both modes, SS/TT/FF | 0 ps | +2.8 ps (func and shift FF, an SRAM write-data input) | r09 sign-off |
-| Slew, capacitance | Liberty's | 0 pins over; worst slew 294.5 ps (320), worst load 19.5 fF (23.04) | r09 sign-off |
-| Starting utilization | 54% | 54.0% floorplan, 58.6% routed | r09, make cell-mix |
-| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r09 sign-off |
-| SLVT share | at most 25% | 1.6% | r09, make cell-mix |
+| Throughput | 48 samples per cycle | 48 (bench workload run) | r11 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r11 sign-off |
+| Line and branch coverage | 90% | 98.8% and 96.7% | r11 sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r11 sign-off |
+| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 110,951 placed standard cells at FFE_TAPS = 2 | r11 sign-off, make cell-mix |
+| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r11 sign-off |
+| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r11 sign-off |
+| Setup slack, both modes, SS/TT/FF | 0 ps | +22.3 ps (func SS); shift +4,818 ps | r11 sign-off |
+| Hold slack, both modes, SS/TT/FF | 0 ps | +6.7 ps (shift FF, an AXI address input); func +10.1 ps (FF) | r11 sign-off |
+| Slew, capacitance | Liberty's | 0 pins over; worst slew 295.4 ps (320), worst load 20.0 fF (23.04) | r11 sign-off |
+| Starting utilization | 54% | 54.0% floorplan, 58.5% routed | r11, make cell-mix |
+| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r11 sign-off |
+| SLVT share | at most 25% | 1.5% | r11, make cell-mix |
 | VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
 | No control output unknown after reset | none | none | make fourstate |
-| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r09, make scan-shift |
-| clk_ln insertion | 350 ps | 361.5 ps (miss) | r09, make clock-latency |
-| clk_cfg insertion | 420 ps | 331.4 ps | r09, make clock-latency |
-| clk_ln skew, every sink | 80 ps | 126.5 ps (miss) | r09, make clock-latency |
-| Region latency against the trunk plan | within 25 ps of plan | -12.5 to +26.1 ps (D +26.1, ungated +25.9: miss) | r09, make clock-latency |
-| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 39.1 to 42.7 ps (plan missed); sign-off 44.8 ps passes | r09 |
-| Flops behind regional gates | at least 85% | 89.6% | r09, make clock-latency |
-| Clock-pin slew at TT | 60 ps | 43.1 ps | r09 sign-off |
-| Static IR drop | 3% per rail | 2.17% VDD, 2.72% VSS | r09 sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too | r09 |
-| DRC | no rule beyond a stock block's | none | r09 sign-off |
-| LVS | clean | passes | r09 sign-off |
-| Equivalence with synthesis | proved | proved | r09 sign-off |
-| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r09 sign-off |
-| Power (TT, workload) | - | 170.7 mW, of which 102.3 mW in the SRAM views | r09 sign-off |
+| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r11, make scan-shift |
+| clk_ln insertion | 350 ps | 365.3 ps (miss) | r11, make clock-latency |
+| clk_cfg insertion | 420 ps | 333.9 ps | r11, make clock-latency |
+| clk_ln skew, every sink | 80 ps | 130.9 ps (miss) | r11, make clock-latency |
+| Region latency against the trunk plan | within 25 ps of plan | -13.1 to +31.0 ps (D +31.0, cfg +26.4, ungated +30.2: miss) | r11, make clock-latency |
+| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 40.6 to 43.1 ps (plan missed); sign-off 46.0 ps passes | r11 |
+| Flops behind regional gates | at least 85% | 89.6% | r11, make clock-latency |
+| Clock-pin slew at TT | 60 ps | 48.4 ps | r11 sign-off |
+| Static IR drop | 3% per rail | 2.17% VDD, 2.77% VSS | r11 sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too; 0 of 112,084 signal nets open | r11 |
+| DRC | no rule beyond a stock block's | none | r11 sign-off |
+| LVS | clean | passes | r11 sign-off |
+| Equivalence with synthesis | proved | proved | r11 sign-off |
+| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r11 sign-off |
+| Power (TT, workload) | - | 170.5 mW | r11 sign-off |
 
 ## What is closed and what is open
 
@@ -67,48 +69,60 @@ every unit at full size, the self-checking bench, the constraints of both
 modes, a flow from RTL to GDS (synthesis that keeps register names,
 floorplan, macro row, power grid, region-guided placement, scan stitching,
 the project's own clock trunk with gate clones, repair at both corners and
-in shift mode, global and detailed routing, post-route ECO stages on the
-extracted layout in both modes, fillers, GDS) and the hand-off views (`make
-views`). In run r09 every sign-off check passes or is not applicable
-(SIGNOFF PASS): setup +2.9 ps and hold +2.8 ps over both modes and the SS,
-TT and FF corners, no slew or load over Liberty's limits, static drop 2.17%
-and 2.72%, DRC, LVS, equivalence with synthesis and the RTL, and the clock
-checks. antenna is not applicable (the kit has no antenna rules). The own
-scan-shift, four-state, cell-mix and VGA-latency checks pass.
+in shift mode, global and detailed routing, four post-route ECO stages on
+the extracted layout, fillers, GDS) and the hand-off views (`make views`,
+written for run r09's layout and not yet again for run r11's). In run r11
+every sign-off check passes or is not applicable (SIGNOFF PASS, 28
+checks): setup +22.3 ps and hold +6.7 ps over both modes and the SS, TT and
+FF corners, no slew or load over Liberty's limits, static drop 2.17% and
+2.77%, DRC, LVS, equivalence with synthesis and the RTL, and the clock
+checks. antenna is not applicable (the kit has no antenna rules).
+The own scan-shift (16 chains, every flop held), four-state, cell-mix
+(SLVT 1.5%, utilization 58.5%) and VGA-latency (12 cycles) checks pass
+(`make signoff` at commit cfcbbf9).
+
+The post-route ECO stages (runs/r11_clean_checkout_signoff.rst) each repair
+in one session and route in others (flow/eco_stage.sh), so that a router
+stop on a pin without an access point (DRT-1231) is tried again from the
+saved database in a clean session:
+- 5_3_eco_shift: shift-mode hold at both corners; every signal net is
+  routed again from its guides, since routing with the kept wires stopped
+  in all six attempts on this layout (five times on DRT-1231, once on the
+  router's connectivity check after retries in one session).
+- 5_4_eco_func: functional slew, setup and hold, routed incrementally.
+- 5_5_eco_setup: functional repair in rounds that give the resized cells'
+  nets their extracted parasitics back (the Steiner estimate of those nets
+  read +30.4 ps where extraction read -134.6 ps), a 10% load margin, and
+  routing in full.
+- 5_6_eco_vt: SLVT swaps of the drivers of any pin that the routing in full
+  left over a slew or load limit, without routing (one driver in run r11).
 
 Open, listed in signoff/pending with its figures and cause:
-- The own clock latency report: clk_ln insertion 361.5 ps (limit 350), skew
-  126.5 ps over every sink (limit 80), regions D and ungated 26.1 and 25.9 ps
-  over their plans (window 25), and the port registers 39 to 43 ps from the
-  mean (plan 35; sign-off's 48 ps check passes at 44.8 ps). Three trunk
-  designs (runs r06, r07 and r08, whose tree run r09 keeps) have missed it;
-  each region tree spreads its sinks over 40 to 70 ps.
-- Setup and hold close with under 3 ps to spare. The flow's stages before
-  routing time the ICG cells with a when condition that hides the gated
-  registers in shift mode, and the signal wires with the platform's values,
-  which read setup about 45 ps better than extraction; the ECO stages close
-  that gap on this layout (runs/r09_post_route_eco.rst).
+- The own clock latency report: clk_ln insertion 365.3 ps (limit 350), skew
+  130.9 ps over every sink (limit 80), regions D, cfg and ungated 31.0, 26.4
+  and 30.2 ps over their plans (window 25), and the port registers 40.6 to
+  43.1 ps from the mean (plan 35; sign-off's 48 ps check passes at 46.0
+  ps). Three trunk designs (runs r06, r07 and r08, whose tree runs r09 and
+  r11 keep) have missed it; each region tree spreads its sinks over 40 to 70
+  ps.
+
+Open, not in signoff/pending:
+- Hold closes with 6.7 ps to spare (an AXI address input in shift mode at
+  FF). The flow's stages before routing time the ICG cells with a when
+  condition that hides the gated registers in shift mode, and the signal
+  wires with the platform's values, which read setup about 45 ps better
+  than extraction; the ECO stages close that gap on this layout.
+- The stages do not repeat across machines: run r10 rebuilt the stages up
+  to detailed routing with run r08's inputs and got other results (5,140
+  hold buffers at the clock stage against 5,599). Where they part was not
+  found. A rebuild from an empty build folder on another machine may need
+  other ECO work than run r11's.
+- The detailed router stops on pins without an access point when it keeps
+  the wires of untouched nets (DRT-1231: six routings on this layout
+  stopped so, at four different pins); why was not found. The stages route in full
+  where it stopped, which costs about 45 minutes a stage.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
-- `make signoff` from a clean checkout has not given SIGNOFF PASS. Run r09
-  reused run r08's stages up to detailed routing from its build folder.
-  Run r10 (runs/r10_clean_rebuild.rst) ran the whole flow from a clean
-  checkout of commit 46c84f7 with an empty build folder: its stages up to
-  detailed routing gave other results than run r08's (5,140 hold buffers at
-  the clock stage against 5,599), and its shift-mode ECO stopped in
-  detailed routing on pins without an access point (DRT-1231). Run r11
-  (runs/r11_clean_checkout_signoff.rst) takes run r10's layout on through
-  ECO stages that repair in one session and route in others
-  (flow/eco_stage.sh): the shift-mode stage routes every signal net again
-  from its guides, since routing with the kept wires stopped in each of its
-  six attempts, and a third stage (5_5_eco_setup) repairs setup on
-  extracted parasitics, since the functional stage's repair read +30.4 ps
-  where extraction read -134.6 ps. Its try t4 (commit cd47849) passed every
-  sign-off check but one pin over its load limit at the fast corner
-  (_109322_/Y 23.38 fF, limit 23.04); setup +26.9 ps, hold +6.8 ps, no pin
-  over the slew limit, IR 2.17% and 2.77%. Try t5 (commit 5473f64), with a
-  load margin in the repair, had not ended when this was written. The
-  sign-off figures above remain run r09's.
 
 ## RTL freeze
 
