@@ -7,7 +7,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/bwr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases cases-check eco-stage-test bench function early signoff fourstate constraint-matches \
+.PHONY: all ci cases cases-check eco-stage-test scan-rules-test bench function early signoff fourstate constraint-matches \
         own-checks clock-latency cell-mix vga-latency scan-shift scan-shift-negative
 
 all: place
@@ -42,13 +42,17 @@ early: $(FLOW_RESULTS)/3_1_global_place.odb
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: cases-check eco-stage-test function early constraint-matches
+ci: cases-check eco-stage-test scan-rules-test function early constraint-matches
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_RESULTS)/3_1_global_place.odb
 
 # The ECO stage driver against a stand-in router: a routing stop on a pin
 # without access point is tried again; every other ending fails the stage.
 eco-stage-test:
 	bash tests/eco_stage_test.sh
+
+# The scan chain-end rule of the stitch stage on good and bad chain orders.
+scan-rules-test:
+	tclsh tests/scan_rules_test.tcl
 
 # A constraint whose object matches nothing is only a warning in the tools,
 # so the stage logs are searched for it.

@@ -72,7 +72,11 @@ set_output_delay {*}$at_mac -max 1600.0 $mac_outputs
 set_output_delay {*}$at_mac -min 0.0    $mac_outputs
 
 # The scan pins carry no functional data; they take the ADC and FEC
-# budgets so that no port is left unconstrained.
+# budgets so that no port is left unconstrained. scan_in[k] feeds only the
+# SI pins of chain k's first flop and lockup, and scan_out[k] is launched by
+# chain k's last flop, which the stitch stage keeps on the clk_ln tree
+# (flow/scan_rules.tcl; the stage stops otherwise), so both are timed on
+# the clock that launches or captures them.
 set_input_delay  {*}$at_ln  -max 385.0  $scan_inputs
 set_input_delay  {*}$at_ln  -min 0.0    $scan_inputs
 set_output_delay {*}$at_ln  -max 385.0  $scan_outputs

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
+source flow/scan_rules.tcl
 load_stage 3_3_place
 
 set block      [ord::get_db_block]
@@ -63,7 +64,63 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
         }
         lappend ordered [list $inst $tree $x $y]
     }
+    # Where no clk_ln flop of the band lies east of its first clk_cfg or
+    # clk_mac flop, the eastmost clk_ln flop still moves to the chain's end,
+    # so that scan_out is launched from the clk_ln tree.
+    if {$cut ne "" && [lsearch -integer -index 1 $ordered 3] < 0} {
+        set last -1
+        set index 0
+        foreach flop $ordered {
+            if {[lindex $flop 1] == 0
+                && ($last < 0 || [lindex $flop 2] > [lindex $ordered $last 2])} {
+                set last $index
+            }
+            incr index
+        }
+        if {$last >= 0} {
+            lset ordered $last 1 3
+            utl::info FLW 63 "chain $k: no clk_ln flop east of x [expr {double($cut) / [$block getDbUnitsPerMicron]}] um, [[lindex $ordered $last 0] getName] moves to the end"
+        }
+    }
     lappend chains [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+}
+
+# Every chain ends on a flop of the clk_ln tree (flow/scan_rules.tcl).
+# SCAN_BREAK_CHAIN=k moves chain k's first clk_cfg or clk_mac flop to its
+# end, so that the rule is seen to fail on the real database.
+set ln_nets {}
+dict for {net rank} $scan_tree_rank {
+    if {$rank == 0} {
+        lappend ln_nets $net
+    }
+}
+if {[info exists ::env(SCAN_BREAK_CHAIN)]} {
+    set k $::env(SCAN_BREAK_CHAIN)
+    set chain [lindex $chains $k]
+    set first [lsearch -integer -index 1 $chain 1]
+    if {$first < 0} {
+        set first [lsearch -integer -index 1 $chain 2]
+    }
+    if {$first >= 0} {
+        set flop [lindex $chain $first]
+        lset chains $k [concat [lreplace $chain $first $first] [list $flop]]
+    }
+}
+set named {}
+foreach chain $chains {
+    set pairs {}
+    foreach flop $chain {
+        set inst [lindex $flop 0]
+        lappend pairs [list [$inst getName] [[[$inst findITerm CLK] getNet] getName]]
+    }
+    lappend named $pairs
+}
+set errors [scan_chain_errors $named $ln_nets]
+foreach line $errors {
+    puts "scan rule: $line"
+}
+if {[llength $errors]} {
+    utl::error FLW 64 "[llength $errors] scan chains break the chain-end rule"
 }
 
 # --------------------------------------------------------------------------
