@@ -14,7 +14,9 @@ bars allow nothing open.
 1 Content
 =========
 
-The release is the commit that adds these notes. Its database, GDS and views
+The release is commit fa98adf, the commit that added these notes; releases are
+named by commit, since the repository is handed over as its main branch
+without tags. Its database, GDS and views
 come from run r08 (runs/r08_regions_clones_grid.rst), made by `make gds` at
 commit 455da43, whose flow files the release commit holds unchanged. The
 run was made in the working checkout with a build folder of its own

@@ -14,7 +14,9 @@ own clock latency report fails and stays open (section 2).
 1 Content
 =========
 
-The release is the commit that adds these notes. Its database, GDS and views
+The release is commit 23673af, the commit that added these notes; releases are
+named by commit, since the repository is handed over as its main branch
+without tags. Its database, GDS and views
 come from run r09 (runs/r09_post_route_eco.rst), made by `make gds` with the
 flow files of commit 0f1907a, which the release commit holds unchanged. Run
 r09's stages up to detailed routing are run r08's, whose inputs are

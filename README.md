@@ -19,7 +19,7 @@ read has changed since, so `make` reused them by their content keys and ran
 the post-route ECO stages, the finish, the GDS and sign-off. The project's
 own clock latency report still fails (clk_ln insertion and skew, section
 "What is closed and what is open"), and is listed in signoff/pending.
-Release 1.1 is commit 23673af (tag v1.1, run r09), recorded in
+Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
 was not signed off. Figures below come from run r11 unless a row names
 another source.
