@@ -31,6 +31,69 @@ lappend lib_files $platform_dir/lib/NLDM/$sram_master.lib
 # and gates (placed by their own steps), and DFFHQx4, which has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# --------------------------------------------------------------------------
+# Clock gate views
+# --------------------------------------------------------------------------
+# The ICG cells' CLK to GCLK arcs hold a when condition, ENA or SE. With SE
+# held at 1 by case analysis, as in shift mode, OpenSTA then passes no
+# clock edge through the gate, and the registers behind every gate go
+# untimed: run r08's shift-mode repair saw 6 ps of hold to mend where
+# sign-off, which times them, found 41 ps on 85 endpoints. Every stage reads
+# copies of the slow and fast sequential views, made here in the build
+# folder, whose ICG timing arcs have no when condition. A view in which no
+# such condition is found stops the stage.
+proc gate_library {source target} {
+    set in [open $source]
+    set text [read $in]
+    close $in
+    set out [open $target.tmp w]
+    set depth 0
+    set timing_depth -1
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {$timing_depth < 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            set timing_depth $depth
+        }
+        if {$timing_depth >= 0
+            && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+            incr dropped
+            continue
+        }
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$timing_depth >= 0 && $depth <= $timing_depth} {
+            set timing_depth -1
+        }
+        puts $out $line
+    }
+    close $out
+    if {$dropped == 0} {
+        file delete $target.tmp
+        utl::error FLW 60 "$source: no ICG timing arc with a when condition"
+    }
+    file rename -force $target.tmp $target
+    puts "views: $target drops $dropped ICG arc conditions"
+}
+
+# lib_files then names the gate views in place of the sequential views; the
+# fast corner's view lies beside each, with _FF_ for _SS_ in its name.
+proc use_gate_views {} {
+    file mkdir $::build_dir/lib
+    set files {}
+    foreach lib $::lib_files {
+        if {[string match *_SEQ_* [file tail $lib]]
+            && [file dirname $lib] ne "$::build_dir/lib"} {
+            set target $::build_dir/lib/[file tail $lib]
+            gate_library $lib $target
+            gate_library [string map {_SS_ _FF_} $lib] [string map {_SS_ _FF_} $target]
+            lappend files $target
+        } else {
+            lappend files $lib
+        }
+    }
+    set ::lib_files $files
+}
+use_gate_views
+
 proc read_libraries {} {
     foreach lib $::lib_files {
         read_liberty $lib
@@ -53,6 +116,12 @@ proc read_constraints {{sdc constraints/bwr_func.sdc}} {
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
 
+    # Wires are estimated at the values calibrated on extraction (settings.tcl),
+    # in every stage, so that the stages before routing see what the routed
+    # and extracted layout gives.
+    set_wire_rc -signal -resistance $::signal_wire_resistance -capacitance $::signal_wire_capacitance
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+
     # The platform gives M8 and M9 no resistance, which stops the power
     # grid analysis; these are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
@@ -67,8 +136,44 @@ proc load_stage {name} {
         -clock $::min_clock_layer-$::max_routing_layer
 }
 
+# Each stage writes its database, and then a content hash of its result in
+# a stable form (DEF, whose text does not depend on the session) and its
+# main figures to its log, so that two builds of the same inputs show the
+# first stage whose result differs (scripts/stage_hashes.sh lists them).
 proc save_stage {name} {
     write_db $::results_dir/$name.odb
+    stage_hash $name
+}
+
+proc stage_hash {name} {
+    set def $::build_dir/$name.hash.def
+    write_def $def
+    set digest [lindex [exec sha256sum $def] 0]
+    file delete $def
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE"} {
+            incr cells
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set area [expr {$area / double($dbu * $dbu)}]
+    set setup "-"
+    set hold "-"
+    # Slack at the loaded corners, where the stage has constraints; a stage
+    # without clocks prints a dash.
+    if {![catch {sta::worst_slack_cmd max} value] && abs($value) < 1e-6} {
+        set setup [format %.2f [expr {$value * 1e12}]]
+    }
+    if {![catch {sta::worst_slack_cmd min} value] && abs($value) < 1e-6} {
+        set hold [format %.2f [expr {$value * 1e12}]]
+    }
+    puts [format "STAGE HASH %s def-sha256 %s cells %d area %.1f nets %d setup %s hold %s" \
+        $name $digest $cells $area [llength [$block getNets]] $setup $hold]
 }
 
 # --------------------------------------------------------------------------

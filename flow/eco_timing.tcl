@@ -12,67 +12,12 @@ set eco_hold_margin  10
 set eco_slew_margin  10
 
 # --------------------------------------------------------------------------
-# Clock gate views
-# --------------------------------------------------------------------------
-# The ICG cells' CLK to GCLK arcs hold a when condition, ENA or SE. With SE
-# held at 1 by case analysis, as in shift mode, OpenSTA then passes no
-# clock edge through the gate, and the registers behind every gate go
-# untimed: run r08's shift-mode repair saw 6 ps of hold to mend where
-# sign-off, which times them, found 41 ps on 85 endpoints. The ECO reads a
-# copy of the sequential views, made here in the build folder, whose ICG
-# timing arcs have no when condition. A view in which no such condition is
-# found stops the stage.
-proc eco_gate_library {source target} {
-    set in [open $source]
-    set text [read $in]
-    close $in
-    set out [open $target w]
-    set depth 0
-    set timing_depth -1
-    set dropped 0
-    foreach line [split $text "\n"] {
-        if {$timing_depth < 0 && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
-            set timing_depth $depth
-        }
-        if {$timing_depth >= 0
-            && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
-            incr dropped
-            continue
-        }
-        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-        if {$timing_depth >= 0 && $depth <= $timing_depth} {
-            set timing_depth -1
-        }
-        puts $out $line
-    }
-    close $out
-    if {$dropped == 0} {
-        utl::error FLW 60 "$source: no ICG timing arc with a when condition"
-    }
-    puts "ECO: $target drops $dropped ICG arc conditions"
-}
-
-# --------------------------------------------------------------------------
 # Slow and fast corners
 # --------------------------------------------------------------------------
 # Reads the slow and fast views, with the gate views in place of the
 # platform's sequential views.
 proc eco_read_views {} {
-    global lib_files
-    file mkdir $::build_dir/lib
-    set gate_lib_files {}
-    foreach lib $lib_files {
-        if {[string match *_SEQ_* [file tail $lib]]} {
-            set target $::build_dir/lib/[file tail $lib]
-            eco_gate_library $lib $target
-            lappend gate_lib_files $target
-            set target [string map {_SS_ _FF_} $target]
-            eco_gate_library [string map {_SS_ _FF_} $lib] $target
-        } else {
-            lappend gate_lib_files $lib
-        }
-    }
-    set ::lib_files $gate_lib_files
+    # lib_files names the gate views (flow/common.tcl, use_gate_views).
     define_corners slow fast
     foreach lib $::lib_files {
         read_liberty -corner slow $lib
@@ -91,16 +36,8 @@ proc eco_read_timing {} {
     }
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_layer-$::max_routing_layer
-    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
-
-    # Signal wires of changed nets, calibrated on extraction. The platform's
-    # values (0.0323 kohm and 0.173 fF per um) read 98.3 fF of wire on the 11
-    # longest nets of the worst path after the first functional ECO of run
-    # r09, where extraction found 139.1 fF (1.42 times), and that path +99 ps
-    # where extraction found -10.2 ps. Routed wire is 1.17 times the placed
-    # Steiner length (625,869 against 534,345 um in run r08), which scales the
-    # resistance.
-    set_wire_rc -signal -resistance [expr {3.23151e-2 * 1.17}] -capacitance [expr {1.73323e-1 * 1.42}]
+    # Clock and signal wires at the calibrated values of settings.tcl, which
+    # read_constraints sets in every stage.
     unset_dont_use [get_lib_cells SDFH*]
 }
 

@@ -60,6 +60,7 @@ $(FLOW_RESULTS)/1_synth.v: $(call hashes,$(RTL_FILES) flow/config.mk flow/synth.
 	$(ORFS_SYNTH) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/1_synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	echo "STAGE HASH 1_synth netlist-sha256 $$(sha256sum $@ | cut -c1-64)" >> $(FLOW_LOGS)/1_synth.log
 
 synth: $(FLOW_RESULTS)/1_synth.v
 

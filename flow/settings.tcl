@@ -72,6 +72,14 @@ set min_clock_layer     M4
 # wires of run r07 extracted to, and the trunk at the value that makes each
 # extracted trunk segment of run r07 read within 2 ps; doc/plan.rst section
 # 10 gives the calibration.
+# Signal wires: the platform's values (0.0323 kohm and 0.173 fF per um)
+# read 98.3 fF of wire on the 11 longest nets of the worst path after the
+# first functional ECO of run r09, where extraction found 139.1 fF (1.42
+# times), and that path +99 ps where extraction found -10.2 ps. Routed wire
+# is 1.17 times the placed Steiner length (625,869 against 534,345 um in
+# run r08), which scales the resistance.
+set signal_wire_resistance [expr {3.23151e-2 * 1.17}]
+set signal_wire_capacitance [expr {1.73323e-1 * 1.42}]
 set clock_wire_resistance  1.33e-2
 set clock_wire_capacitance 0.190
 set trunk_wire_capacitance 0.157
