@@ -1,37 +1,32 @@
 # ==========================================================================
-# clock_tree.tcl : clk_ln trunk, regional gates and region trees
+# clock_tree.tcl : balanced clk_ln distribution, gate clones and trees
 # ==========================================================================
 
 source flow/common.tcl
+source flow/clock_settings.tcl
 load_stage 4_1_scan
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# --------------------------------------------------------------------------
-# Trunk settings
-# --------------------------------------------------------------------------
-# In run r07 each BUFx16f took about 24 ps of a 35 ps trunk segment of
-# 80 um, so the trunk buffers are BUFx24 at about the same pitch.
-set trunk_y          50.0
-set trunk_segments   5
-set trunk_master     BUFx16f_ASAP7_75t_SL
-set root_master      AO22x2_ASAP7_75t_SL
-set gate_master      ICGx5_ASAP7_75t_SL
-set tap_master       BUFx16f_ASAP7_75t_SL
-set leaf_master      BUFx16f_ASAP7_75t_SL
-set delay_master     BUFx2_ASAP7_75t_L
-set tree_root        BUFx16f_ASAP7_75t_SL
-set tree_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set balance_step_ps  25.0
-set balance_slack_ps 8.0
+# CLOCK_TRIAL stops the stage after the distribution ("distribution") or
+# after the trees of the fullest band ("band"), for the clock-stage trials.
+set trial [expr {[info exists ::env(CLOCK_TRIAL)] ? $::env(CLOCK_TRIAL) : ""}]
 
-# A regional gate is cloned so that no tree below one spans more than
-# clone_span in x or holds more than clone_sinks sinks; the clones share
-# the gate's enable and test enable.
-set clone_span       60.0
-set clone_sinks      2500
+# --------------------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------------------
+set root_master   AO22x2_ASAP7_75t_SL
+set gate_master   ICGx5_ASAP7_75t_SL
+set express_masters [expr {[info exists ::env(CLOCK_EXPRESS_MASTERS)] ? $::env(CLOCK_EXPRESS_MASTERS) : $clock_express_masters}]
+set clock_heads_return [expr {[info exists ::env(CLOCK_HEADS_RETURN)] ? $::env(CLOCK_HEADS_RETURN) : 1}]
+set level_masters   [expr {[info exists ::env(CLOCK_LEVEL_MASTERS)] ? $::env(CLOCK_LEVEL_MASTERS) : $clock_level_masters}]
+set free_master   BUFx12f_ASAP7_75t_SL
+set leaf_master   BUFx16f_ASAP7_75t_SL
+set tree_root     BUFx16f_ASAP7_75t_SL
+set tree_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set delay_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 
 set gate_nets {
     A    clk_a
@@ -41,16 +36,15 @@ set gate_nets {
     cfg  clk_cfg
 }
 
-# Clock wires are estimated with the resistance and capacitance that
-# extraction gave long M6 wires in run r07 (13.3 ohm/um and about 0.19
-# fF/um, against 11.9 and 0.176 in the platform's layer table).
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
-
 # --------------------------------------------------------------------------
 # Helpers
 # --------------------------------------------------------------------------
 proc um {value} {
     return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
 }
 
 proc center {inst} {
@@ -100,13 +94,18 @@ proc new_buffer {master name x y} {
     return $inst
 }
 
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 # Every sink below a net, through the tree's buffers and inverters.
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [net_loads $net] {
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend sinks {*}[tree_sinks $out]
@@ -128,14 +127,11 @@ proc leaf_buffers {net} {
             if {$out eq "NULL"} {
                 continue
             }
-            set flops 0
             foreach load [net_loads $out] {
                 if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                    incr flops
+                    lappend leaves $inst
+                    break
                 }
-            }
-            if {$flops} {
-                lappend leaves $inst
             }
             lappend leaves {*}[leaf_buffers $out]
         }
@@ -143,27 +139,25 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# --------------------------------------------------------------------------
-# Root and its loads
-# --------------------------------------------------------------------------
-# The root mux is the only stage that every sink shares, so it takes the
-# fastest flavour.
-set root_mux [$block findInst u_clock_reset.u_root_mux.u_clock_ao]
-$root_mux swapMaster [$db findMaster $root_master]
-set root_net [[$root_mux findITerm Y] getNet]
-set mac_mux  [$block findInst u_clock_reset.u_mac_mux.u_clock_ao]
-
-# The root mux stands beside the clk_ln pin, and the buffers between the
-# clk_shift pin and the mux beside theirs, wherever the placer put them.
 proc pin_point {port} {
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
     return [list [expr {[$box xMax] + [um 1.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# --------------------------------------------------------------------------
+# Root mux
+# --------------------------------------------------------------------------
+# The root mux is the only stage that every sink shares, so it takes the
+# fastest flavour and stands beside the clk_ln pin.
+set root_mux [$block findInst u_clock_reset.u_root_mux.u_clock_ao]
+$root_mux swapMaster [$db findMaster $root_master]
+set root_net [[$root_mux findITerm Y] getNet]
+set mac_mux  [$block findInst u_clock_reset.u_mac_mux.u_clock_ao]
+
 lassign [pin_point clk_ln] root_x root_y
 place_at $root_mux $root_x $root_y
 
-# The mux's select inverter goes with it: test_mode is held by case
+# The select inverter goes with the mux: test_mode is held by case
 # analysis, so no repair stage would buffer a long net out of it.
 set select_driver [net_driver [[$root_mux findITerm A2] getNet]]
 if {$select_driver ne "NULL"} {
@@ -181,12 +175,14 @@ while {[set driver [net_driver $shift_net]] ne "NULL"} {
     set shift_net [[$inst findITerm A] getNet]
 }
 
-set gates     {}
-set ungated   {}
+# --------------------------------------------------------------------------
+# Gates, ungated sinks and SRAM clock pins
+# --------------------------------------------------------------------------
+set gates   {}
+set ungated {}
 foreach iterm [net_loads $root_net] {
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         set gclk [[$inst findITerm GCLK] getNet]
         foreach {region name} $gate_nets {
             if {[$gclk getName] eq $name} {
@@ -198,208 +194,365 @@ foreach iterm [net_loads $root_net] {
     }
     $iterm disconnect
 }
+[$mac_mux findITerm B1] disconnect
 if {[dict size $gates] != [llength $gate_nets] / 2} {
     utl::error FLW 70 "found [dict size $gates] of the [expr {[llength $gate_nets] / 2}] clock gates"
 }
-
-# The gates drive the roots of large trees, so they take a strong SLVT ICG.
 dict for {region gate} $gates {
     $gate swapMaster [$db findMaster $gate_master]
 }
 
-# --------------------------------------------------------------------------
-# SRAM clock pins
-# --------------------------------------------------------------------------
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops, so their clock pins join region B's leaves afterwards.
+# The SRAM clock pins hang on region B's trees once they are built.
 set macro_pins {}
 foreach iterm [net_loads [$block findNet clk_b]] {
     if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
         lappend macro_pins $iterm
+        $iterm disconnect
     }
-}
-foreach iterm $macro_pins {
-    $iterm disconnect
 }
 
 # --------------------------------------------------------------------------
-# Gate clones
+# Bands and heads
 # --------------------------------------------------------------------------
-# Each regional gate's sinks are cut into bands of equal width in x,
-# between the 1st and 99th percentile of their x.
-# The gate keeps the westmost band and a clone takes each other band, so
-# that every tree below a gate stays short. Outliers join the nearest band.
-# Each head stands at its band's centroid. Every head loads the trunk, so
-# the bands are no smaller than the tree needs.
-set heads      {}
-set head_group {}
+# The core is cut into clock_tap_count bands of equal width, each with a tap
+# point at its centre. In each band every regional gate with sinks there
+# gets one head (the gate itself or a clone sharing its enable and test
+# enable), split north to south into as many heads as clock_clone_sinks
+# needs; the ungated sinks of a band get a buffer head of their own.
+set core_box   [$block getCoreArea]
+set core_x0    [$core_box xMin]
+set band_width [expr {double([$core_box xMax] - $core_x0) / $clock_tap_count}]
+set tree_y     [um $clock_tree_y]
+
+proc band_of {x} {
+    return [expr {min($::clock_tap_count - 1, max(0, int(($x - $::core_x0) / $::band_width)))}]
+}
+
+proc tap_x {band} {
+    return [expr {round($::core_x0 + ($band + 0.5) * $::band_width)}]
+}
+
+set groups {}
 foreach {region name} $gate_nets {
-    set gate  [dict get $gates $region]
-    set net   [$block findNet $name]
-    set sinks [net_loads $net]
-    set xs    {}
-    foreach iterm $sinks {
-        lappend xs [lindex [center [$iterm getInst]] 0]
+    foreach iterm [net_loads [$block findNet $name]] {
+        dict lappend groups [list $region [band_of [lindex [center [$iterm getInst]] 0]]] $iterm
     }
-    set sorted [lsort -integer $xs]
-    set count  [llength $sorted]
-    set low    [lindex $sorted [expr {$count / 100}]]
-    set high   [lindex $sorted [expr {$count - 1 - $count / 100}]]
-    set bands  1
-    if {$region in {A B C D}} {
-        set bands [expr {max(1, int(ceil(double($high - $low) / [um $clone_span])), \
-            int(ceil(double($count) / $clone_sinks)))}]
-    }
-    set width  [expr {max(1, ($high - $low) / $bands)}]
+}
+foreach iterm $ungated {
+    dict lappend groups [list free [band_of [lindex [center [$iterm getInst]] 0]]] $iterm
+}
 
-    set members {}
-    foreach iterm $sinks x $xs {
-        set band [expr {min($bands - 1, max(0, ($x - $low) / $width))}]
-        dict lappend members $band $iterm
-    }
-
-    for {set band 0} {$band < $bands} {incr band} {
-        if {![dict exists $members $band]} {
-            continue
-        }
-        set band_sinks [dict get $members $band]
-        if {$band == 0} {
-            set head $gate
-            set head_net $net
-            set label $region
+# heads: label -> {instance input_pin output_pin region band}
+set heads  {}
+set used   {}
+set clones 0
+set report [open $reports_dir/4_2_clock_heads.txt w]
+puts $report "# generated by flow/clock_tree.tcl: the heads of the clk_ln distribution"
+puts $report [format "%-8s %-6s %4s %6s %8s %8s  %s" head region tap sinks x_um y_um instance]
+foreach key [lsort -index 1 -integer [lsort -index 0 [dict keys $groups]]] {
+    lassign $key region band
+    set sinks [lsort -integer -index 1 [lmap iterm [dict get $groups $key] {
+        list $iterm [lindex [center [$iterm getInst]] 1]
+    }]]
+    set count [llength $sinks]
+    set parts [expr {max(1, int(ceil(double($count) / $clock_clone_sinks)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap pair [lrange $sinks [expr {$part * $count / $parts}] \
+                                               [expr {($part + 1) * $count / $parts - 1}]] {
+            lindex $pair 0
+        }]
+        set label [expr {$parts > 1 ? "$region${band}_$part" : "$region$band"}]
+        if {$region eq "free"} {
+            set head [odb::dbInst_create $block [$db findMaster $free_master] clk_free_head_$band$part]
+            set net  [new_clock_net clk_free_$band$part]
+            [$head findITerm Y] connect $net
+            set pins {A Y}
+        } elseif {![dict exists $used $region]} {
+            set head [dict get $gates $region]
+            set net  [[$head findITerm GCLK] getNet]
+            dict set used $region 1
+            set pins {CLK GCLK}
+        } elseif {$region eq "cfg"} {
+            # clk_cfg is generated on the gate's own output pin.
+            utl::error FLW 71 "clk_cfg sinks fall in more than one band"
         } else {
-            set label ${region}$band
-            set head [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$band"]
+            set gate [dict get $gates $region]
+            set head [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_[incr clones]"]
             foreach pin {ENA SE} {
                 [$head findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set head_net [odb::dbNet_create $block ${name}_clone_$band]
-            $head_net setSigType CLOCK
-            [$head findITerm GCLK] connect $head_net
-            foreach iterm $band_sinks {
+            set net [new_clock_net "[[[$gate findITerm GCLK] getNet] getName]_clone_$clones"]
+            [$head findITerm GCLK] connect $net
+            set pins {CLK GCLK}
+        }
+        foreach iterm $members {
+            if {[$iterm getNet] ne $net} {
                 $iterm disconnect
-                $iterm connect $head_net
+                $iterm connect $net
             }
         }
-        lassign [centroid $band_sinks] x y
+        lassign [centroid $members] x y
+        set x [expr {[tap_x $band] + [um 1.0] * ($part % 2 ? 1 : -1)}]
+        set y [expr {$tree_y + [um 1.08] * ([dict size $heads] % 4)}]
         place_at $head $x $y
-        dict set heads $label [list $head CLK $x]
-        dict set head_group $label $region
-        utl::info FLW 71 [format "head %-4s at x %6.1f y %5.1f um, %d sinks" $label \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $band_sinks]]
+        dict set heads $label [list $head {*}$pins $region $band]
+        puts $report [format "%-8s %-6s %4d %6d %8.1f %8.1f  %s" $label $region $band \
+            [llength $members] [microns $x] [microns $y] [$head getName]]
     }
 }
+close $report
 
 # --------------------------------------------------------------------------
-# Ungated sinks on two taps
+# Distribution
 # --------------------------------------------------------------------------
-set core_box [$block getCoreArea]
-set middle   [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
-set west {}
-set east {}
-foreach iterm $ungated {
-    if {[lindex [center [$iterm getInst]] 0] < $middle} {
-        lappend west $iterm
-    } else {
-        lappend east $iterm
-    }
-}
-utl::info FLW 78 "[llength $west] ungated sinks west, [llength $east] east"
-foreach {side sinks} [list west $west east $east] {
-    if {![llength $sinks]} {
-        continue
-    }
-    lassign [centroid $sinks] x y
-    set tap [new_buffer $tap_master clk_free_${side}_tap $x $y]
-    set net [odb::dbNet_create $block clk_free_$side]
-    $net setSigType CLOCK
-    [$tap findITerm Y] connect $net
-    foreach iterm $sinks {
-        $iterm connect $net
-    }
-    dict set heads $side [list $tap A $x]
-    dict set head_group $side $side
-    utl::info FLW 72 [format "ungated %-4s tap at x %6.1f y %5.1f um, %d sinks" $side \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks]]
+# An express route without taps runs from the root mux east to the middle
+# of the core, and a binary tree of split buffers runs from there to the
+# tap points. Each split stage stands at its node as a pair of buffers, one
+# for each branch, so every tap lies behind the same wire length and the
+# same number of buffers. A tap's heads are the last stage, with no buffer
+# between.
+set middle   [expr {round($core_x0 + $clock_tap_count * $band_width / 2)}]
+set express  [llength $express_masters]
+set levels   [expr {int(round(log($clock_tap_count) / log(2)))}]
+if {[llength $level_masters] > $levels} {
+    utl::error FLW 72 "[llength $level_masters] split masters for $levels levels"
 }
 
-# --------------------------------------------------------------------------
-# Trunk
-# --------------------------------------------------------------------------
-# trunk_segments buffers along y = trunk_y from the root mux east, evenly
-# spaced over the core; each head joins the net of the segment it stands in.
-set trunk_nets {}
-set previous   $root_net
-set start      [expr {$root_x + [um 2.0]}]
-set pitch      [expr {([$core_box xMax] - $start) / $trunk_segments}]
-for {set index 0} {$index < $trunk_segments} {incr index} {
-    set x [expr {$start + $index * $pitch}]
-    set buffer [new_buffer $trunk_master clk_trunk_buffer_$index $x [um $trunk_y]]
-    [$buffer findITerm A] connect $previous
-    set net [odb::dbNet_create $block clk_trunk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend trunk_nets [list $x $net]
-    set previous $net
+# Inverters must come in pairs along every path to a head.
+set inverters 0
+foreach master [concat $express_masters $level_masters] {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+        incr inverters
+    }
+}
+if {$inverters % 2} {
+    utl::error FLW 72 "the distribution inverts the clock ($inverters inverters)"
 }
 
-proc trunk_net_at {x} {
-    set chosen [lindex $::trunk_nets 0 1]
-    foreach segment $::trunk_nets {
-        if {[lindex $segment 0] <= $x} {
-            set chosen [lindex $segment 1]
+# The first express stage stands beside the root mux, which is too weak to
+# drive a long wire; the others stand at equal steps to the middle.
+set dist_nets {}
+set source $root_net
+for {set index 0} {$index < $express} {incr index} {
+    set x [expr {$index == 0 ? $root_x + [um 2.0] : $root_x + $index * ($middle - $root_x) / $express}]
+    set buffer [new_buffer [lindex $express_masters $index] clk_express_$index $x $tree_y]
+    [$buffer findITerm A] connect $source
+    set source [new_clock_net clk_express_$index]
+    [$buffer findITerm Y] connect $source
+    lappend dist_nets $source
+}
+
+# tap_nets: band -> net of its last branch
+set tap_nets {}
+# Below the last level of split_masters a branch is a plain wire, shared by
+# the taps beneath it.
+proc split {level center half source} {
+    set master [lindex $::level_masters [expr {$level - 1}]]
+    foreach side {-1 1} {
+        set child [expr {round($center + $side * $half / 2.0)}]
+        if {$master eq ""} {
+            set net $source
+        } else {
+            set width  [[[ord::get_db] findMaster $master] getWidth]
+            set name   clk_split_${level}_[expr {int(($child - $::core_x0) / $::band_width)}]
+            set buffer [new_buffer $master $name [expr {$center + $side * $width}] $::tree_y]
+            [$buffer findITerm A] connect $source
+            set net [new_clock_net $name]
+            [$buffer findITerm Y] connect $net
+            lappend ::dist_nets $net
+        }
+        if {$half / 2.0 < $::band_width * 0.75} {
+            dict set ::tap_nets [band_of $child] $net
+        } else {
+            split [expr {$level + 1}] $child [expr {$half / 2.0}] $net
         }
     }
-    return $chosen
 }
+split 1 $middle [expr {$clock_tap_count * $band_width / 2.0}] $source
 
 dict for {label head} $heads {
-    lassign $head inst pin x
-    [$inst findITerm $pin] connect [trunk_net_at $x]
+    lassign $head inst in_pin out_pin region band
+    [$inst findITerm $in_pin] connect [dict get $tap_nets $band]
 }
-[$mac_mux findITerm B1] connect $previous
-utl::info FLW 73 [format "trunk of %d buffers, pitch %.1f um" $trunk_segments [expr {double($pitch) / $dbu}]]
+# The clk_mac mux takes clk_shift from the east tap, beside which it stands.
+set east_band [expr {$clock_tap_count - 1}]
+place_at $mac_mux [expr {[tap_x $east_band] + [um 2.0]}] [expr {$tree_y - [um 1.08]}]
+[$mac_mux findITerm B1] connect [dict get $tap_nets $east_band]
+utl::info FLW 73 [format "distribution: %d express segments to x %.1f um, %d taps %.1f um apart, %d heads" \
+    $express [microns $middle] $clock_tap_count [microns $band_width] [dict size $heads]]
 
-# Double spacing keeps neighbours off the trunk. A double width breaks the
-# rule that no M4 or M5 wire is an even multiple of the minimum width, and
-# extraction gives a wider M6 wire the resistance of a narrow one. Three
-# free M6 tracks on each side, with clock wires on M5 to M7 only, stopped
-# the global router (GRT-0228) in run r08.
+# Double spacing keeps neighbours off the distribution. A double width
+# breaks the rule that no M4 or M5 wire is an even multiple of the minimum
+# width, and extraction gives a wider M6 wire the resistance of a narrow one.
 create_ndr -name clock_trunk -spacing {*2}
-foreach segment $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [[lindex $segment 1] getName]
+foreach net $dist_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+set ::clock_tree_built 1
+read_constraints
+
+# The test_mode net reaches every gate's test enable and both root muxes,
+# and unbuffered it gives the root mux a slow edge in the estimates. It is
+# repaired here with its case analysis lifted, as the next stage does.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# --------------------------------------------------------------------------
+# Estimates
+# --------------------------------------------------------------------------
+# The distribution is estimated at the trunk's calibrated wire values and
+# the trees at theirs, so the latency of a head's sinks is its input
+# arrival from the first estimate plus the tree's share from the second.
+proc arrival {pin} {
+    return [get_property [sta::find_pin $pin] arrival_max_rise]
+}
+
+proc head_inputs {} {
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::trunk_wire_capacitance
+    estimate_parasitics -placement
+    set result {}
+    dict for {label head} $::heads {
+        lassign $head inst in_pin
+        dict set result $label [arrival [$inst getName]/$in_pin]
+    }
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+    estimate_parasitics -placement
+    return $result
+}
+
+proc report_distribution {} {
+    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::trunk_wire_capacitance
+    estimate_parasitics -placement
+    foreach net [concat [list $::root_net] $::dist_nets] {
+        set inst [[net_driver $net] getInst]
+        set name [$inst getName]
+        lassign [center $inst] x y
+        set in [expr {$inst eq $::root_mux ? "A1" : "A"}]
+        utl::info FLW 83 [format "%-32s %-22s at %6.1f %5.1f um: %6.1f to %6.1f ps, slew %5.1f ps" \
+            $name [[$inst getMaster] getName] [microns $x] [microns $y] [arrival $name/$in] [arrival $name/Y] \
+            [get_property [sta::find_pin $name/Y] slew_max_rise]]
+    }
+    dict for {label head} $::heads {
+        lassign $head inst in_pin
+        lassign [center $inst] x y
+        utl::info FLW 84 [format "head %-7s at %6.1f %5.1f um" $label [microns $x] [microns $y]]
+    }
+    set inputs [head_inputs]
+    set root [arrival [$::root_mux getName]/Y]
+    set by_tap {}
+    dict for {label head} $::heads {
+        dict lappend by_tap [lindex $head 4] [dict get $inputs $label]
+    }
+    set all {}
+    foreach band [lsort -integer [dict keys $by_tap]] {
+        set values [dict get $by_tap $band]
+        lappend all {*}$values
+        utl::info FLW 80 [format "tap %d at x %6.1f um: root to head %6.1f to %6.1f ps (root mux %.1f ps), %d heads" \
+            $band [microns [tap_x $band]] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            $root [llength $values]]
+    }
+    utl::info FLW 81 [format "root to head over every tap: %.1f to %.1f ps, spread %.1f ps, budget %.0f ps after the root mux" \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $::clock_route_budget]
+}
+
+proc head_sinks {} {
+    set members {}
+    dict for {label head} $::heads {
+        lassign $head inst in_pin out_pin
+        foreach iterm [tree_sinks [[$inst findITerm $out_pin] getNet]] {
+            dict lappend members $label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $members
+}
+
+# label -> list of {pin latency} for the head's sinks
+proc head_latency {members} {
+    set inputs [head_inputs]
+    set ::head_input $inputs
+    set result {}
+    dict for {label pins} $members {
+        lassign [dict get $::heads $label] inst in_pin
+        set offset [expr {[dict get $inputs $label] - [arrival [$inst getName]/$in_pin]}]
+        dict set result $label [lmap pin $pins {list $pin [expr {[arrival $pin] + $offset}]}]
+    }
+    return $result
+}
+
+proc stats {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+proc latency_values {pairs} {
+    return [lmap pair $pairs {lindex $pair 1}]
+}
+
+report_distribution
+if {$trial eq "distribution"} {
+    exit
 }
 
 # --------------------------------------------------------------------------
-# Region trees
+# Trees
 # --------------------------------------------------------------------------
-set tree_nets {clk_mac_root}
+set tree_nets {}
 dict for {label head} $heads {
-    lassign $head inst pin x
-    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
-    lappend tree_nets [[[$inst findITerm $output] getNet] getName]
+    lassign $head inst in_pin out_pin region band
+    if {$trial ne "band" || $band == $clock_trial_band} {
+        lappend tree_nets [[[$inst findITerm $out_pin] getNet] getName]
+    }
 }
-# Clusters of up to 20 sinks within 25 um, and buffers 100 um apart. At 30
-# sinks within 40 um (run r06) 140 leaf pins saw up to 155 ps of slew at the
-# typical corner, against a limit of 60 ps.
+if {$trial ne "band"} {
+    lappend tree_nets clk_mac_root
+}
 clock_tree_synthesis \
     -clk_nets $tree_nets \
     -buf_list $tree_buffers \
     -root_buf $tree_root \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 25 \
-    -distance_between_buffers 100
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers 100 \
+    {*}[expr {[info exists ::env(CLOCK_CTS_ARGS)] ? $::env(CLOCK_CTS_ARGS) : ""}]
 
-# Each macro gets a leaf buffer of its own for both clock pins, fed from
-# the net that feeds the nearest leaf of region B's gates, so it is clocked
-# with the flops beside it. The two pins take 50 fF, hence the strong buffer.
-set leaves {}
-dict for {label head} $heads {
-    if {[dict get $head_group $label] eq "B"} {
-        lappend leaves {*}[leaf_buffers [[[lindex $head 0] findITerm GCLK] getNet]]
+# The tree builder moves each head to the middle of its tree, which
+# stretches the tap's net over the band; the heads go back to the tap point,
+# so that the tap drives short equal loads and each gate drives its tree.
+if {$clock_heads_return} {
+    set index 0
+    dict for {label head} $heads {
+        lassign $head inst in_pin out_pin region band
+        place_at $inst [expr {[tap_x $band] + [um 1.0] * ($index % 2 ? 1 : -1)}] \
+            [expr {$tree_y + [um 1.08] * ($index % 4)}]
+        incr index
     }
 }
+
+if {$trial eq "band"} {
+    set kept {}
+    dict for {label head} $heads {
+        if {[lindex $head 4] == $clock_trial_band} {
+            dict set kept $label $head
+        }
+    }
+    set heads $kept
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# Each SRAM's two pins get a leaf buffer of their own, fed from the net that
+# feeds the nearest leaf of its band's region B tree, so they sit at that
+# tree's leaf depth. The two pins take 50 fF, hence the strong buffer.
 set macros {}
 foreach iterm $macro_pins {
     dict lappend macros [$iterm getInst] $iterm
@@ -408,151 +561,90 @@ dict for {macro pins} $macros {
     set pin_box [[lindex $pins 0] getBBox]
     set px [$pin_box xMin]
     set py [$pin_box yMin]
+    set band [band_of $px]
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-        lassign [center $leaf] lx ly
-        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    dict for {label head} $heads {
+        lassign $head inst in_pin out_pin region head_band
+        if {$region ne "B" || $head_band != $band} {
+            continue
+        }
+        foreach leaf [leaf_buffers [[$inst findITerm $out_pin] getNet]] {
+            lassign [center $leaf] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
         }
     }
-    set name  [string map {\\ {} [ _ ] _ . _} [$macro getName]]
-    set leaf  [new_buffer $leaf_master clk_macro_buffer_$name [expr {$px - [um 3.0]}] $py]
-    set net   [odb::dbNet_create $block clk_macro_$name]
-    $net setSigType CLOCK
+    if {$best eq ""} {
+        if {$trial eq "band"} {
+            continue
+        }
+        utl::error FLW 74 "no region B leaf in band $band for [$macro getName]"
+    }
+    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
+    set leaf [new_buffer $leaf_master clk_macro_buffer_$name [expr {$px - [um 3.0]}] $py]
+    set net  [new_clock_net clk_macro_$name]
     [$leaf findITerm A] connect [[$best findITerm A] getNet]
     [$leaf findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
     }
 }
-utl::info FLW 74 "[llength $macro_pins] SRAM clock pins on [dict size $macros] leaves of region B"
-
-# --------------------------------------------------------------------------
-# Latency of each head
-# --------------------------------------------------------------------------
-# The tree builder renames the nets below each head, so each group is
-# traced from its head's output pin.
-set head_roots {}
-dict for {label head} $heads {
-    lassign $head inst pin x
-    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
-    lappend head_roots $label [$inst findITerm $output]
-}
-
-proc head_members {} {
-    set members {}
-    foreach {label root} $::head_roots {
-        foreach iterm [tree_sinks [$root getNet]] {
-            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            dict lappend members $label $pin
-        }
-    }
-    return $members
-}
-
-proc mean_latency {pins} {
-    set sum 0.0
-    foreach name $pins {
-        set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# Trunk and trees are estimated apart: each head's input arrival with the
-# trunk's wire values, and the rest with those of the trees.
-proc head_latency {members} {
-    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::trunk_wire_capacitance
-    estimate_parasitics -placement
-    set trunk {}
-    dict for {label head} $::heads {
-        lassign $head inst pin x
-        dict set trunk $label [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
-    }
-
-    set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
-    estimate_parasitics -placement
-    set latency {}
-    dict for {label pins} $members {
-        lassign [dict get $::heads $label] inst pin x
-        set at_in [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
-        dict set latency $label [expr {[dict get $trunk $label] + [mean_latency $pins] - $at_in}]
-    }
-    return $latency
-}
-
-proc region_latency {latency members} {
-    set by_region {}
-    dict for {label pins} $members {
-        set region [dict get $::head_group $label]
-        set count [llength $pins]
-        set sum [expr {[dict get $latency $label] * $count}]
-        if {[dict exists $by_region $region]} {
-            lassign [dict get $by_region $region] previous_count previous_sum
-            set count [expr {$count + $previous_count}]
-            set sum [expr {$sum + $previous_sum}]
-        }
-        dict set by_region $region [list $count $sum]
-    }
-    set result {}
-    dict for {region figures} $by_region {
-        lassign $figures count sum
-        dict set result $region [list $count [expr {$sum / $count}]]
-    }
-    return $result
-}
-
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+utl::info FLW 75 "[llength $macro_pins] SRAM clock pins on [dict size $macros] leaves of region B"
 
 # --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
-# Each head is delayed to its region's planned latency, as the placed
-# estimate gives it, by a chain of delay buffers ahead of the head, over
-# three rounds.
-set members [head_members]
-set chains  {}
-for {set round 0} {$round < 3} {incr round} {
+# Every sink has one planned latency. A head whose sinks' mean lies short of
+# the plan gets delay cells between its output and its tree, the slowest
+# that fits the shortfall, over a few rounds of estimates.
+set members [head_sinks]
+set delays  {}
+for {set round 0} {$round < 6} {incr round} {
     set latency [head_latency $members]
     set changed 0
-    dict for {label value} $latency {
-        set target [dict get $clock_plan_estimate [dict get $head_group $label]]
-        utl::info FLW 75 [format "round %d %-4s %6.1f ps, plan %6.1f ps" $round $label $value $target]
-        set short [expr {int(floor(($target - $value) / $balance_step_ps + 0.5))}]
-        if {$target - $value < $balance_slack_ps || $short < 1} {
+    dict for {label pairs} $latency {
+        set short [expr {$clock_plan - [lindex [stats [latency_values $pairs]] 0]}]
+        if {$short < $clock_balance_step / 2.0} {
             continue
         }
-
-        # Lengthen the head's chain by the shortfall.
-        lassign [dict get $heads $label] inst pin x
-        set iterm  [$inst findITerm $pin]
-        set source [$iterm getNet]
-        $iterm disconnect
-        lassign [center $inst] hx hy
-        set count [expr {[dict exists $chains $label] ? [dict get $chains $label] : 0}]
-        for {set i 0} {$i < $short} {incr i} {
-            set delay [new_buffer $delay_master clk_balance_buffer_${label}_$count $hx [expr {$hy + [um 0.27]}]]
-            [$delay findITerm A] connect $source
-            set source [odb::dbNet_create $block clk_balance_${label}_$count]
-            $source setSigType CLOCK
-            [$delay findITerm Y] connect $source
-            incr count
+        set master ""
+        foreach candidate $delay_masters {
+            if {[dict get $clock_delay_estimate $candidate] <= $short + $clock_balance_step / 2.0} {
+                set master $candidate
+                break
+            }
         }
-        $iterm connect $source
-        dict set chains $label $count
+        if {$master eq ""} {
+            continue
+        }
+        lassign [dict get $heads $label] inst in_pin out_pin
+        set output [$inst findITerm $out_pin]
+        set tree   [$output getNet]
+        set count  [expr {[dict exists $delays $label] ? [llength [dict get $delays $label]] : 0}]
+        lassign [center $inst] hx hy
+        set delay  [new_buffer $master clk_delay_${label}_$count $hx [expr {$hy + [um 0.27]}]]
+        set net    [new_clock_net clk_delay_${label}_$count]
+        $output disconnect
+        $output connect $net
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $tree
+        dict lappend delays $label [[$delay getMaster] getName]
         incr changed
     }
     if {!$changed} {
         break
     }
 }
-dict for {label count} $chains {
-    utl::info FLW 76 "$label: $count delay buffers ahead of its head"
+dict for {label cells} $delays {
+    utl::info FLW 76 "$label: [llength $cells] delay cells after its head ([join $cells {, }])"
 }
+set balance_cells [lmap inst [$block getInsts] {
+    expr {[string match clk_delay_* [$inst getName]] ? $inst : [continue]}
+}]
 
 # --------------------------------------------------------------------------
 # Legalization
@@ -561,32 +653,52 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+report_distribution
 set latency [head_latency $members]
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $trunk_wire_capacitance
-estimate_parasitics -placement
-set root_arrival [get_property [sta::find_pin [$root_mux getName]/Y] arrival_max_rise]
-set trunk_arrival {}
-dict for {label head} $heads {
-    lassign $head inst pin x
-    dict set trunk_arrival $label [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+set groups {}
+set everything {}
+dict for {label pairs} $latency {
+    lassign [dict get $heads $label] inst in_pin out_pin region band
+    set gate [expr {[arrival [$inst getName]/$out_pin] - [arrival [$inst getName]/$in_pin]}]
+    lassign [stats [latency_values $pairs]] mean low high count
+    set input [dict get $::head_input $label]
+    utl::info FLW 77 [format "head %-7s tap %d %5d sinks: input %6.1f, gate %5.1f, mean %6.1f, min %6.1f, max %6.1f, spread %5.1f ps" \
+        $label $band $count $input $gate $mean $low $high [expr {$high - $low}]]
+    foreach pair $pairs {
+        lassign $pair pin value
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[[[$block findInst $inst_name] getMaster] getType] eq "BLOCK"} {
+            set group sram
+        } elseif {$region eq "free"} {
+            set group ungated
+        } else {
+            set group $region
+        }
+        dict lappend groups $group $value
+        if {$group ne "cfg"} {
+            lappend everything $value
+        }
+    }
 }
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
-estimate_parasitics -placement
-dict for {label value} $latency {
-    lassign [dict get $heads $label] inst pin x
-    set output [expr {$pin eq "CLK" ? "GCLK" : "Y"}]
-    set at_in  [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
-    set at_out [get_property [sta::find_pin [$inst getName]/$output] arrival_max_rise]
-    utl::info FLW 77 [format "placed latency %-4s %6.1f ps: root %5.1f, head input %5.1f, gate %5.1f, tree %5.1f" \
-        $label $value $root_arrival [dict get $trunk_arrival $label] [expr {$at_out - $at_in}] \
-        [expr {$value - [dict get $trunk_arrival $label] - ($at_out - $at_in)}]]
+dict for {group values} $groups {
+    lassign [stats $values] mean low high count
+    utl::info FLW 79 [format "group %-8s mean %6.1f ps (%6.1f to %6.1f) over %5d sinks, plan %.0f ps, %+.1f ps" \
+        $group $mean $low $high $count $clock_plan [expr {$mean - $clock_plan}]]
 }
-dict for {region figures} [region_latency $latency $members] {
-    lassign $figures count value
-    utl::info FLW 79 [format "placed latency of region %-4s %6.1f ps over %d sinks, plan %6.1f ps" \
-        $region $value $count [dict get $clock_plan_estimate $region]]
+foreach inst $balance_cells {
+    set name [$inst getName]
+    utl::info FLW 85 [format "%-24s %-20s %5.1f ps" $name [[$inst getMaster] getName] \
+        [expr {[arrival $name/Y] - [arrival $name/A]}]]
 }
-report_clock_skew -setup
-report_clock_skew -hold
+lassign [stats $everything] mean low high count
+utl::info FLW 82 [format "clk_ln over %d sinks (estimate): mean %.1f, earliest %.1f, latest %.1f ps, skew %.1f ps" \
+    $count $mean $low $high [expr {$high - $low}]]
 
+if {$trial ne ""} {
+    write_db $results_dir/4_2_cts_$trial.odb
+    exit
+}
 save_stage 4_2_cts

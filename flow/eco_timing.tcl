@@ -36,8 +36,14 @@ proc eco_read_timing {} {
     }
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_layer-$::max_routing_layer
-    # Clock and signal wires at the calibrated values of settings.tcl, which
-    # read_constraints sets in every stage.
+    # Signal wires of changed nets, calibrated on extraction. The platform's
+    # values read 98.3 fF of wire on the 11 longest nets of the worst path
+    # after the first functional ECO of run r09, where extraction found 139.1
+    # fF (1.42 times), and that path +99 ps where extraction found -10.2 ps.
+    # Routed wire is 1.17 times the placed Steiner length (625,869 against
+    # 534,345 um in run r08), which scales the resistance. Unchanged nets
+    # keep their extracted parasitics.
+    set_wire_rc -signal -resistance [expr {3.23151e-2 * 1.17}] -capacitance [expr {1.73323e-1 * 1.42}]
     unset_dont_use [get_lib_cells SDFH*]
 }
 

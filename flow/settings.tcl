@@ -42,18 +42,6 @@ set region_bc_x         150.0
 set region_cd_x         368.0
 set region_net_limit    64
 
-# Planned latency of each clock region in ps, at the slow corner as the
-# clock stage estimates it; doc/plan.rst section 10 derives the plan.
-set clock_plan_estimate {
-    A     280
-    B     285
-    C     300
-    D     320
-    cfg   305
-    west  280
-    east  325
-}
-
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
@@ -72,14 +60,13 @@ set min_clock_layer     M4
 # wires of run r07 extracted to, and the trunk at the value that makes each
 # extracted trunk segment of run r07 read within 2 ps; doc/plan.rst section
 # 10 gives the calibration.
-# Signal wires: the platform's values (0.0323 kohm and 0.173 fF per um)
-# read 98.3 fF of wire on the 11 longest nets of the worst path after the
-# first functional ECO of run r09, where extraction found 139.1 fF (1.42
-# times), and that path +99 ps where extraction found -10.2 ps. Routed wire
-# is 1.17 times the placed Steiner length (625,869 against 534,345 um in
-# run r08), which scales the resistance.
-set signal_wire_resistance [expr {3.23151e-2 * 1.17}]
-set signal_wire_capacitance [expr {1.73323e-1 * 1.42}]
+# Signal wires: on run r11's routed database (5_5_eco_setup) the estimate
+# at the platform's values (0.0323 kohm and 0.173 fF per um) read setup
+# +13.2 ps where its extraction read +22.3 ps, and the ECO stages' values
+# for changed nets (1.17 and 1.42 times those) read -193.2 ps, so every
+# stage before routing keeps the platform's values.
+set signal_wire_resistance  3.23151e-2
+set signal_wire_capacitance 1.73323e-1
 set clock_wire_resistance  1.33e-2
 set clock_wire_capacitance 0.190
 set trunk_wire_capacitance 0.157
