@@ -26,7 +26,6 @@ set free_master   BUFx12f_ASAP7_75t_SL
 set leaf_master   BUFx16f_ASAP7_75t_SL
 set tree_root     BUFx16f_ASAP7_75t_SL
 set tree_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set delay_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 
 set gate_nets {
     A    clk_a
@@ -524,6 +523,63 @@ clock_tree_synthesis \
     -distance_between_buffers 100 \
     {*}[expr {[info exists ::env(CLOCK_CTS_ARGS)] ? $::env(CLOCK_CTS_ARGS) : ""}]
 
+# The tree builder leaves a few sinks on the nets above its leaves, where
+# they see the edge 20 to 30 ps early. Each such sink moves to the nearest
+# leaf buffer's net of its own tree.
+proc tree_nets_below {net} {
+    set nets [list $net]
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend nets {*}[tree_nets_below $out]
+            }
+        }
+    }
+    return $nets
+}
+
+set moved 0
+dict for {label head} $heads {
+    lassign $head inst in_pin out_pin
+    set root  [[$inst findITerm $out_pin] getNet]
+    set leafs [leaf_buffers $root]
+    if {![llength $leafs]} {
+        continue
+    }
+    foreach net [tree_nets_below $root] {
+        set buffers 0
+        set sinks {}
+        foreach iterm [net_loads $net] {
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {!$buffers || ![llength $sinks]} {
+            continue
+        }
+        foreach iterm $sinks {
+            lassign [center [$iterm getInst]] sx sy
+            set best ""
+            foreach leaf $leafs {
+                lassign [center $leaf] lx ly
+                set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            incr moved
+        }
+    }
+}
+utl::info FLW 86 "$moved sinks moved from upper tree nets to leaf nets"
+
 # The tree builder moves each head to the middle of its tree, which
 # stretches the tap's net over the band; the heads go back to the tap point,
 # so that the tap drives short equal loads and each gate drives its tree.
@@ -584,59 +640,88 @@ dict for {macro pins} $macros {
         }
         utl::error FLW 74 "no region B leaf in band $band for [$macro getName]"
     }
+    # Each pin takes 25 fF, so each gets a leaf of its own.
     set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
-    set leaf [new_buffer $leaf_master clk_macro_buffer_$name [expr {$px - [um 3.0]}] $py]
-    set net  [new_clock_net clk_macro_$name]
-    [$leaf findITerm A] connect [[$best findITerm A] getNet]
-    [$leaf findITerm Y] connect $net
     foreach iterm $pins {
+        set pin  [[$iterm getMTerm] getName]
+        set box  [$iterm getBBox]
+        set leaf [new_buffer $leaf_master clk_macro_buffer_${name}_$pin [expr {[$box xMin] - [um 3.0]}] [$box yMin]]
+        set net  [new_clock_net clk_macro_${name}_$pin]
+        [$leaf findITerm A] connect [[$best findITerm A] getNet]
+        [$leaf findITerm Y] connect $net
         $iterm connect $net
     }
 }
-utl::info FLW 75 "[llength $macro_pins] SRAM clock pins on [dict size $macros] leaves of region B"
+utl::info FLW 75 "[llength $macro_pins] SRAM clock pins on leaves of region B"
 
 # --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
 # Every sink has one planned latency. A head whose sinks' mean lies short of
-# the plan gets delay cells between its output and its tree, the slowest
-# that fits the shortfall, over a few rounds of estimates.
+# the plan by more than a delay cell's half gets the delay cell nearest to
+# the shortfall between its output and its tree; a smaller shortfall is
+# taken up by a weaker first buffer in its tree, one size a round.
 set members [head_sinks]
 set delays  {}
-for {set round 0} {$round < 6} {incr round} {
+set weaker  {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+for {set round 0} {$round < 8} {incr round} {
     set latency [head_latency $members]
     set changed 0
     dict for {label pairs} $latency {
         set short [expr {$clock_plan - [lindex [stats [latency_values $pairs]] 0]}]
-        if {$short < $clock_balance_step / 2.0} {
-            continue
-        }
-        set master ""
-        foreach candidate $delay_masters {
-            if {[dict get $clock_delay_estimate $candidate] <= $short + $clock_balance_step / 2.0} {
-                set master $candidate
-                break
-            }
-        }
-        if {$master eq ""} {
-            continue
-        }
         lassign [dict get $heads $label] inst in_pin out_pin
         set output [$inst findITerm $out_pin]
         set tree   [$output getNet]
-        set count  [expr {[dict exists $delays $label] ? [llength [dict get $delays $label]] : 0}]
-        lassign [center $inst] hx hy
-        set delay  [new_buffer $master clk_delay_${label}_$count $hx [expr {$hy + [um 0.27]}]]
-        set net    [new_clock_net clk_delay_${label}_$count]
-        $output disconnect
-        $output connect $net
-        [$delay findITerm A] connect $net
-        [$delay findITerm Y] connect $tree
-        dict lappend delays $label [[$delay getMaster] getName]
-        incr changed
+        set first  [lindex [net_loads $tree] 0]
+
+        set master ""
+        set error  $short
+        dict for {candidate delay} $clock_delay_estimate {
+            if {abs($short - $delay) < abs($error)} {
+                set master $candidate
+                set error  [expr {$short - $delay}]
+            }
+        }
+        if {$master ne "" && $short > $clock_balance_step} {
+            set count [expr {[dict exists $delays $label] ? [llength [dict get $delays $label]] : 0}]
+            lassign [center [expr {$first eq "" ? $inst : [$first getInst]}]] hx hy
+            set delay [new_buffer $master clk_delay_${label}_$count $hx [expr {$hy + [um 0.27]}]]
+            set net   [new_clock_net clk_delay_${label}_$count]
+            $output disconnect
+            $output connect $net
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $tree
+            dict lappend delays $label [[$delay getMaster] getName]
+            incr changed
+            continue
+        }
+
+        # Fine step on the tree's first buffer.
+        if {$first eq "" || abs($short) < $clock_fine_step} {
+            continue
+        }
+        set buffer [$first getInst]
+        set size   [lsearch -exact $weaker [[$buffer getMaster] getName]]
+        if {$size < 0} {
+            continue
+        }
+        if {$short > 0 && $size < [llength $weaker] - 1} {
+            $buffer swapMaster [$db findMaster [lindex $weaker [expr {$size + 1}]]]
+            incr changed
+        } elseif {$short < 0 && $size > 0} {
+            $buffer swapMaster [$db findMaster [lindex $weaker [expr {$size - 1}]]]
+            incr changed
+        }
     }
     if {!$changed} {
         break
+    }
+}
+dict for {label head} $heads {
+    lassign $head inst in_pin out_pin
+    set first [lindex [net_loads [[$inst findITerm $out_pin] getNet]] 0]
+    if {$first ne ""} {
+        utl::info FLW 87 "$label: first stage [[[$first getInst] getMaster] getName]"
     }
 }
 dict for {label cells} $delays {

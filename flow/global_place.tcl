@@ -78,22 +78,28 @@ set seeds [dict create \
            [clock_loads [$root_net getName]]]]
 
 # The delay line's flops stand beside their SRAMs along the whole row, so
-# they seed the free cells with region C.
+# they seed the free cells with region C. The search keys cells by name and
+# visits them in sorted order, so that its sums and ties, and with them the
+# placement, repeat from run to run; keyed by the database handles, whose
+# text is a memory address, two runs of the same inputs gave different
+# regions to a few cells and different placements.
 array set region_of {}
 set frontier {}
 dict for {name members} $seeds {
     foreach inst $members {
         set master [$inst getMaster]
         if {[$master isSequential] && [$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
-            set region_of($inst) [expr {[string match $delay_line_pattern [$inst getName]] ? "free" : $name}]
-            lappend frontier $inst
+            set region_of([$inst getName]) [expr {[string match $delay_line_pattern [$inst getName]] ? "free" : $name}]
+            lappend frontier [$inst getName]
         }
     }
 }
+set frontier [lsort -unique $frontier]
 
 # Rounds of a breadth-first search from the flops over signal nets of up
 # to region_net_limit pins. A cell reached in a round takes the region with
-# the most votes, each net voting with the weight 1 / pins.
+# the most votes, each net voting with the weight 1 / pins, and the first
+# region name in sorted order on a tie.
 proc movable {inst} {
     set master [$inst getMaster]
     return [expr {[string match CORE* [$master getType]] && ![$inst isFixed]}]
@@ -102,8 +108,9 @@ proc movable {inst} {
 set round 0
 while {[llength $frontier]} {
     array unset votes
-    foreach inst $frontier {
-        set name $region_of($inst)
+    foreach inst_name $frontier {
+        set inst [$block findInst $inst_name]
+        set name $region_of($inst_name)
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -115,10 +122,11 @@ while {[llength $frontier]} {
             }
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {[info exists region_of($neighbour)] || ![movable $neighbour]} {
+                set neighbour_name [$neighbour getName]
+                if {[info exists region_of($neighbour_name)] || ![movable $neighbour]} {
                     continue
                 }
-                set key "$neighbour $name"
+                set key [list $neighbour_name $name]
                 if {![info exists votes($key)]} {
                     set votes($key) 0.0
                 }
@@ -127,16 +135,15 @@ while {[llength $frontier]} {
         }
     }
     array unset best
-    foreach key [array names votes] {
-        lassign $key inst name
-        if {![info exists best($inst)] || $votes($key) > [lindex $best($inst) 1]} {
-            set best($inst) [list $name $votes($key)]
+    foreach key [lsort [array names votes]] {
+        lassign $key inst_name name
+        if {![info exists best($inst_name)] || $votes($key) > [lindex $best($inst_name) 1]} {
+            set best($inst_name) [list $name $votes($key)]
         }
     }
-    set frontier {}
-    foreach inst [array names best] {
-        set region_of($inst) [lindex $best($inst) 0]
-        lappend frontier $inst
+    set frontier [lsort [array names best]]
+    foreach inst_name $frontier {
+        set region_of($inst_name) [lindex $best($inst_name) 0]
     }
     incr round
 }
@@ -145,8 +152,8 @@ while {[llength $frontier]} {
 # free.
 set unreached 0
 foreach inst [$block getInsts] {
-    if {![info exists region_of($inst)] && [movable $inst]} {
-        set region_of($inst) free
+    if {![info exists region_of([$inst getName])] && [movable $inst]} {
+        set region_of([$inst getName]) free
         incr unreached
     }
 }
@@ -162,8 +169,9 @@ dict for {name box} $region_boxes {
     dict set region_area $name [list [expr {($x1 - $x0) * ($y1 - $y0)}] 0.0 0]
 }
 dict set region_area free [list 0.0 0.0 0]
-foreach inst [array names region_of] {
-    set name $region_of($inst)
+foreach inst_name [lsort [array names region_of]] {
+    set inst [$block findInst $inst_name]
+    set name $region_of($inst_name)
     if {$name ne "free"} {
         [dict get $region_groups $name] addInst $inst
     }
