@@ -808,180 +808,226 @@ with its own placement and routing on this grid. Run r08, the first on this
 grid, gave 2.17% on VDD and 2.72% on VSS in sign-off's ir check, worst over
 the delay-line SRAMs.
 
-10 Clock trunk plan
-===================
+10 Clock distribution plan
+==========================
 
 10.1 Structure
 --------------
 
 The clk_ln tree starts at the clk_ln pin on the west edge (y 43.2 um). The
 root mux (an AO22x2 in SLVT, which selects clk_shift in shift mode) stands at
-the core's west edge beside the pin. From it a trunk of five BUFx16f SLVT buffers, 82.5 um
-apart, runs east along y 50 um. The trunk nets carry double spacing, and
-clock nets are routed on M4 to M7. The first attempt of run r08 routed the
-trunk on M6 with three free tracks on each side and every clock net on M5 to
-M7, and the global router stopped on it (GRT-0228, an edge used 20 times over
-its capacity). The clock stage of the flow (flow/clock_tree.tcl) builds the
-trunk, the gates, the trees and the balance delays.
+the core's west edge beside the pin. From it a balanced binary distribution
+runs along y 50 um to eight tap points, one at the centre of each of eight
+bands of equal width (51.6 um), at x 28.5 + 51.6 k um. The clock stage of the
+flow (flow/clock_tree.tcl, settings in flow/clock_settings.tcl) builds the
+distribution, the heads, the trees below them and the balance cells.
 
-Each regional gate is an ICGx5 SLVT. Its sinks are cut into bands of equal
-width in x, no wider than 60 um, between the 1st and 99th percentile of their
-x. The gate keeps the westmost band, and a clone of the gate takes each other
-band. A clone has the gate's enable on ENA and test_mode on SE, so the clones
-of a gate count as one regional gate. Each gate or clone stands at the
-centroid of its band and joins the trunk segment whose buffer lies west of
-it, and the tree builder grows one tree below it from SLVT buffers, with
-clusters of up to 20 sinks within 25 um. The ungated sinks, which all stand
-in region D, hang on one tap buffer. Both clock pins of each SRAM hang on a
-BUFx16f leaf of their own, fed from the nearest leaf of region B.
+The distribution has four buffer stages, all BUFx16f SLVT. The first stands
+beside the root mux, which is too weak to drive a long wire, and drives an
+express route without taps to a second buffer 103 um east. That buffer
+drives the express route on to the middle of the core (x 209.2 um). There a
+pair of buffers splits the route, one buffer for each half, and each drives
+103 um to the middle of its half. A second pair stands there, and each of
+its buffers drives a branch of 52 um that ends in two spurs of 26 um, one to
+each tap point of its quarter. Every tap point is reached over 387 um of
+wire and four buffers, and each branch pair is loaded alike. The
+distribution's nets carry double spacing and are routed on M4 to M7 like the
+other clock nets.
 
-Heads that see the clock early get a chain of BUFx2 delay cells (about 20 ps
-each) ahead of them, sized from the placed estimate so that each head's mean
-latency comes to its region's plan.
+The heads stand at their tap points, and they are the distribution's last
+stage, with no buffer between. In each band, every regional gate with sinks
+there has one head, which is the gate itself or a clone of it. A clone has
+the gate's enable on ENA and test_mode on SE, so the clones of a gate count
+as one regional gate. A head drives at most 1,200 sinks (section 10.2), so a
+band with more sinks of one region splits them south to north into two or
+three heads of equal count. Every head is an ICGx5 SLVT. The ungated sinks
+of a band get a BUFx12f SLVT head of their own, whose delay matches a gate's.
+clk_cfg's gate keeps its single head, since clk_cfg is generated on its
+output pin, and the clk_mac mux, which takes clk_shift in shift mode, stands
+beside the east tap and takes it from there.
 
-10.2 Trunk budget
------------------
+The tree builder grows one tree below each head from SLVT buffers, with
+clusters of up to 20 sinks within 25 um. The builder moves each head to the
+middle of its tree, which stretches the tap's net over its band, so the
+heads go back to their tap points afterwards. It also leaves some sinks on
+the nets above its leaves (1,194 in trial t14), which would see the edge 20
+to 30 ps early; each moves to the nearest leaf of its own tree. Each clock
+pin of an SRAM (25 fF) gets a BUFx16f leaf of its own, fed from the net that
+feeds the nearest leaf of its band's region B head, so the pins sit at that
+tree's leaf depth and behind region B's gate.
 
-The east end sets the insertion. The following table gives the budget that
-the plan must meet at the east end and the placed estimate of the clock stage
-of run r08.
+10.2 Heads and taps
+-------------------
 
-============================================  ========  ==============
-Part                                          Budget    Estimate (t1)
-============================================  ========  ==============
-Root and trunk to the east heads (ps)         190       228
-East gate and tree to the latest sink (ps)    100       about 140
-============================================  ========  ==============
+The following table gives each head of trial t14 (the clock stage on run
+r10's placed and stitched database), with its tap and sinks. Every head
+stands within 2 um of its tap point in x and between y 49.5 and 53.6 um.
+Heads are named by region, band and part.
 
-The trunk misses its budget by about 40 ps and the east trees by about 40
-ps. In the trials on run r07's netlist (t1), a trunk of three BUFx24 stages
-137.5 um apart put the east heads at 245 ps, five BUFx24 stages at 267 ps
-and five BUFx16f stages at 250 ps (all with M5's wire values). A tap buffer
-ahead of each segment's heads, which takes their pins off the trunk, made
-them 4 ps later. Each clone's CLK pin and stub load the trunk, so cutting
-the bands to at most 600 sinks made the east heads 19 ps later, and the
-trees below 1,000 to 3,000 sinks take 80 to 110 ps whatever their span. A
-0.16 um M6 trunk gave no gain in extraction, which takes a wide wire's
-resistance from the narrow wire's table. The plan is therefore set at what
-the structure gives, and its east end is expected to miss the insertion
-limit (section 10.4).
+=====  ======  ===  =====  =====================================
+Head   Region  Tap  Sinks  Instance
+=====  ======  ===  =====  =====================================
+A0_0   A       0    1,024  u_clock_reset.u_gate_a.u_icg
+A0_1   A       0    1,024  u_clock_reset.u_gate_a.u_icg_clone_1
+B0     B       0    208    u_clock_reset.u_gate_b.u_icg
+B1     B       1    1,098  u_clock_reset.u_gate_b.u_icg_clone_2
+B2     B       2    740    u_clock_reset.u_gate_b.u_icg_clone_3
+C2     C       2    356    u_clock_reset.u_gate_c.u_icg
+B3     B       3    197    u_clock_reset.u_gate_b.u_icg_clone_4
+C3_0   C       3    895    u_clock_reset.u_gate_c.u_icg_clone_5
+C3_1   C       3    895    u_clock_reset.u_gate_c.u_icg_clone_6
+B4     B       4    81     u_clock_reset.u_gate_b.u_icg_clone_7
+C4_0   C       4    760    u_clock_reset.u_gate_c.u_icg_clone_8
+C4_1   C       4    760    u_clock_reset.u_gate_c.u_icg_clone_9
+B5     B       5    49     u_clock_reset.u_gate_b.u_icg_clone_10
+C5_0   C       5    840    u_clock_reset.u_gate_c.u_icg_clone_11
+C5_1   C       5    840    u_clock_reset.u_gate_c.u_icg_clone_12
+C5_2   C       5    841    u_clock_reset.u_gate_c.u_icg_clone_13
+C6_0   C       6    1,039  u_clock_reset.u_gate_c.u_icg_clone_14
+C6_1   C       6    1,040  u_clock_reset.u_gate_c.u_icg_clone_15
+C7     C       7    39     u_clock_reset.u_gate_c.u_icg_clone_16
+D7     D       7    577    u_clock_reset.u_gate_d.u_icg
+cfg7   cfg     7    176    u_clock_reset.u_gate_cfg.u_icg
+free7  ungated 7    1,168  clk_free_head_70
+=====  ======  ===  =====  =====================================
 
-10.3 Wire estimate
+The SRAM clock pins (28) hang on the trees of B1 to B5. The clock stage
+writes the table of its own run to reports/4_2_clock_heads.txt, since the
+counts follow the placement.
+
+10.3 Budget
+-----------
+
+The budget is set at the slow corner with the 5% derate. The following
+table gives it against the clock stage's estimate in trial t14.
+
+==========================================  ==========  ========================
+Part                                        Budget      Estimate (t14)
+==========================================  ==========  ========================
+Root mux                                    30 ps       29.7 ps
+Express route and branches to the heads     170 ps      154 to 169 ps
+Head (gate, clone or ungated buffer)        25 ps       23 to 34 ps
+Tree below a head, to its latest sink       100 ps      83 to 105 ps
+Latest sink (insertion)                     325 ps      332.6 ps
+Tree spread, head matching, tap mismatch    35 + 10 + 10 ps  3 to 22, 11, 15 ps
+Skew over every clk_ln sink, with derate    65 ps       35.0 ps
+==========================================  ==========  ========================
+
+The distribution alone (trial t6, before any tree) reached the heads 193.0
+to 201.9 ps after the edge. After the test_mode net is repaired (section
+10.5) the root mux's edge sharpens from 159 to 29 ps of slew and the heads
+see the edge at 184.4 to 199.3 ps. Tap 7 is the latest, because its spur
+carries four heads and the clk_mac mux. The 35 ps of tree spread is met on
+every head. The latest sink misses its budget by 7.6 ps, on an SRAM clock
+pin of head B2, whose tree's branches differ by about 10 ps.
+
+10.4 Wire estimate
 ------------------
 
-The clock stage estimates clock wires with the values that extraction gives.
-Long M6 wires of run r07 extract at 13.3 ohm/um (the platform's layer table
-gives 11.9), with about 0.19 fF/um in a dense neighbourhood, and the trees
-are estimated at these values. On run r07's routed strip, the platform's M6
-values (11.9 ohm/um, 0.176 fF/um) gave each trunk segment within 2 ps of its
-extraction (34.0 ps against 34.7 ps for the first segment), where M5's values
-read 4 to 10 ps late. The trunk is therefore estimated at 13.3 ohm/um and
-0.157 fF/um, which gives the same product of resistance and capacitance. A
-trunk segment of 80 um on M6 with free tracks beside it, extracted alone,
-took 5.3 ps of wire and 20.4 ps of buffer.
+The clock stage estimates clock wires with the values that extraction
+gives. Long M6 wires of run r07 extract at 13.3 ohm/um (the platform's layer
+table gives 11.9), with about 0.19 fF/um in a dense neighbourhood, and the
+trees are estimated at these values. The distribution, with free tracks
+beside it, is estimated at 13.3 ohm/um and 0.157 fF/um, which gave each
+trunk segment of run r07 within 2 ps of its extraction. On run r11's routed
+strip, the clock stage's estimate of each head's input arrival lay within
+3 ps of the extracted figure in the middle of the trunk and 7 to 10 ps early
+at its east end, 320 um out; the trees lay within 1 ps. The distribution's
+taps lie 387 um out, so the routed latency is expected up to 10 ps later
+than the estimate.
 
-10.4 Planned latency
---------------------
+10.5 Planned latency and balance
+--------------------------------
 
-The planned latency of each region rises from west to east, within the skew
-limit, so that the west regions need less balance delay. The following
-table gives the plan and its split, from the placed estimate of the clock
-stage of run r08.
-Delays are in ps at the slow corner, as means over each region's sinks, and
-each part is rounded so that the parts add up to the latency.
+Every clk_ln sink has one planned latency, 315 ps at the clock stage's
+estimate: gated and ungated flops, the SRAM clock pins and the port
+registers. clk_cfg is planned at the same figure, inside its 420 ps cap. A
+head whose sinks' mean lies short of the plan by more than 12 ps gets a
+BUFx2 delay cell (22, 27 or 33 ps in SLVT, LVT or RVT) between its output
+and its tree. A smaller shortfall of more than 4 ps is taken up by a weaker
+first buffer in its tree, one size a round. Within a tree, a leaf whose
+sinks see the edge more than 5 ps before the tree's mean is weakened one
+size a round, over three rounds.
 
-=========  ====  =====  =======  ====  ====  =======  ====
-Sinks      Root  Trunk  Balance  Gate  Tree  Latency  Plan
-=========  ====  =====  =======  ====  ====  =======  ====
-Region A   30    39     84       22    102   277      280
-Region B   30    73     69       22    87    281      285
-Region C   30    152    13       23    99    317      300
-Region D   30    198    0        28    86    342      320
-clk_cfg    30    200    0        29    63    322      305
-Ungated    30    198    0        26    93    347      325
-=========  ====  =====  =======  ====  ====  =======  ====
+The test_mode net reaches every gate's test enable and both root muxes.
+Unbuffered, it gives the root mux a 159 ps edge in the estimate, so the
+clock stage repairs it, with its case analysis lifted, before it estimates.
 
-The balance delays follow the trunk taps of each head, and region C's part
-is the mean over its four heads. Regions C, D and the ungated sinks come out
-17 to 22 ps over their plans at the clock stage, because their heads need
-no balance delay and the trunk reaches them later than in trial t1.
+The following table gives each group at the clock stage of trial t14.
 
-The adc_data and vga registers sit in region A and the fec registers in
-region D. cfg_sync comes in on the east edge, and its register, the clk_cfg
-phase flop and the valid detector are ungated sinks in region D. The clock
-stage of run r08 puts region A about 30 ps before the mean over every clk_ln
-sink (about 310 ps) and region D about 30 ps after it, inside the 35 ps that
-the plan allows the port registers; sign-off judges each port register and
-holds it to 48 ps.
+=========  =====  =====  =====  =====  =========
+Group      Sinks  Mean   Min    Max    From plan
+=========  =====  =====  =====  =====  =========
+A          2,048  316.1  306.8  320.6  +1.1
+B          2,373  318.6  297.6  329.1  +3.6
+SRAM pins  28     319.8  308.4  332.6  +4.8
+C          8,305  315.6  300.7  324.3  +0.6
+D          577    318.2  309.6  322.9  +3.2
+clk_cfg    176    322.3  320.7  324.0  +7.3
+Ungated    1,168  316.0  307.2  322.1  +1.0
+=========  =====  =====  =====  =====  =========
 
-At the clock stage of run r08 the latest sink came at about 370 ps and the
-earliest at about 244 ps, so the plan misses the insertion limit of 350 ps
-by about 20 ps and the skew limit of 80 ps by about 45 ps. The region means
-lie within 70 ps of each other, and each tree spreads its sinks over about
-60 ps.
+The port registers (ADC, VGA and cfg_sync in the west, FEC in the east) all
+stand at the same plan, so they sit inside the skew of the mean, within the
+35 ps that the plan allows and sign-off's 48 ps.
 
-Paths that run east to west launch up to 45 ps after their capture, which
-costs setup and adds to hold. The gate enables start at the burst timer
-(ungated, 325 ps) and end at gate clock pins that see the edge at 146 ps
-(gate A) to 200 ps (the east heads), a lead of 125 to 180 ps, against a
-period of 964.5 ps. The clk_cfg registers (305 ps) against clk_ln registers
-of region A (280 ps) lose 25 ps of setup on the cfg to A paths and gain it on
-hold. The SRAM clock pins hang on region B's leaves, as do the staging
-registers, so the SRAM paths see no offset from the schedule.
+10.6 Paths across the middle split, and shift mode
+---------------------------------------------------
 
-In shift mode the same trunk and gates carry clk_shift, so every group keeps
-its offset: the east groups (D, clk_cfg and the ungated sinks) stand about 5
-to 25 ps after the mean over every sink. A path captured later than it is
-launched loses that offset from its hold margin, so the scan chains, which
-cross from region A to region D, and the shift-mode port budgets, which count
-from the mean arrival at the port registers, are repaired for hold with the
-shift constraints in a stage of their own (flow/shift_repair.tcl), at both
-corners, and again on the extracted routing (flow/eco_shift.tcl). Only the
-second times the registers behind the regional gates: with test_mode holding
-the gates' SE pins at 1, OpenSTA passes no clock edge through the kit's ICG
-views, whose clock arcs carry a when condition, so the ECO reads a copy of
-the views without it (run r09).
+Flops on either side of the middle split share only the root mux and the
+express route, about 107 ps of the 185 to 200 ps before the heads. A path
+across the split carries the derate on the rest of the clock, about 80 ps
+of distribution and 125 ps of head and tree at each end, about 20 ps of
+setup or hold margin at the slow corner. The clock stage's reports give
+such paths' slack, and the hold buffers by class, against run r11.
 
-10.5 Limits
+In shift mode clk_shift takes the same distribution, heads and trees, so no
+group keeps an offset from the clk_shift mean, and the scan paths from
+region A to region D lose no hold margin to the schedule. The stages before
+routing and the ECO stages read ICG views without the when condition, so
+the registers behind the gates are timed in shift mode too (run r09).
+
+10.7 Limits
 -----------
 
 The built tree is judged by the figures in the following table, at the slow
-corner with propagated clocks on the routed and extracted layout. The latency
-of a region is the mean arrival over its sinks, gate clones included.
+corner with propagated clocks on the routed and extracted layout, and at
+the clock stage on the estimate. The latency of a group is the mean arrival
+over its sinks.
 
-=======================================  ========  =====================
-Figure                                   Plan      Limit
-=======================================  ========  =====================
-Latency of each region                   10.4      within 25 ps of plan
-Skew over every clk_ln sink              -         under 80 ps
-Insertion of clk_ln (latest sink)        -         under 350 ps
-Insertion of clk_cfg (latest sink)       305 ps    under 420 ps
-Flops behind the four regional gates     -         at least 85%
-Port registers against the clk_ln mean   -         within 35 ps
-=======================================  ========  =====================
+=======================================  ============  ==============  ==============
+Figure                                   Plan          Clock stage     Routed limit
+=======================================  ============  ==============  ==============
+Latency of each group                    315 ps        within 10 ps    within 25 ps
+Skew over every clk_ln sink              -             under 65 ps     under 80 ps
+Insertion of clk_ln (latest sink)        -             under 325 ps    under 350 ps
+Insertion of clk_cfg (latest sink)       315 ps        -               under 420 ps
+Flops behind the four regional gates     -             -               at least 85%
+Port registers against the clk_ln mean   -             -               within 35 ps
+Gate enable setup and hold, SS TT FF     -             -               not negative
+=======================================  ============  ==============  ==============
 
-All six figures come from the project's own latency report
-(scripts/clock_latency.tcl, make clock-latency). In run r08 the clk_cfg
-insertion (330.1 ps) and the gated share (89.6%) pass. The clk_ln insertion
-(361.5 ps), the skew (126.5 ps), regions D and the ungated sinks (25.8 and
-25.9 ps over plan) and the port registers (39 to 43 ps from the mean) miss. Skew is taken over the
-clk_ln sinks of all regions together, the macro clock pins and the ungated
+All figures come from the project's own latency report
+(scripts/clock_latency.tcl, make clock-latency). Skew is taken over the
+clk_ln sinks of all groups together, the SRAM clock pins and the ungated
 sinks included.
 
-10.6 Gate enables
+10.8 Gate enables
 -----------------
 
 Each gate's enable comes straight from a burst timer flop as a timed path,
 with no retiming flop, and reaches every clone of the gate. The timer sets an
 enable one cycle before the region's first needed edge (section 7.3), and
 each gate is also held open while its region's reset stage is asserted. The
-time left for wire and logic is the period less the setup uncertainty, the
-lead of section 10.4, about 65 ps of ICG enable setup and 20 ps of clock OCV,
-with the 5% derate, less 100 ps of clock-to-output: about 520 ps for the
-gates of region A and more for the others. A buffered route across the strip
-takes 150 to 200 ps at the slow corner. For hold, the enable launches from a
-flop clocked later than every gate, so the lead adds to the hold margin at
-every corner. Sign-off times each clone's enable against its own clock pin.
+heads see the edge at their taps, 184 to 199 ps after it, and the enable
+launches at the burst timer, an ungated flop at the plan latency (315 ps).
+The lead of about 115 to 130 ps costs setup: about 540 ps remain for wire
+and logic after the setup uncertainty, about 65 ps of ICG enable setup, 20
+ps of clock OCV, the 5% derate and 100 ps of clock-to-output, against 150 to
+200 ps for a buffered route across the strip. For hold, the lead adds to the
+margin at every corner. Sign-off times each clone's enable against its own
+clock pin, and the latency report gives each head's enable setup and hold
+slack at the SS, TT and FF corners.
 
 11 Budgets
 ==========

@@ -13,16 +13,18 @@ set clock_express_masters  {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_level_masters    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_clone_sinks      1200
 set clock_route_budget     170
-set clock_plan             [expr {[info exists ::env(CLOCK_PLAN)] ? $::env(CLOCK_PLAN) : 315}]
-set clock_cluster_size     [expr {[info exists ::env(CLOCK_CLUSTER_SIZE)] ? $::env(CLOCK_CLUSTER_SIZE) : 20}]
-set clock_cluster_diameter [expr {[info exists ::env(CLOCK_CLUSTER_DIAMETER)] ? $::env(CLOCK_CLUSTER_DIAMETER) : 25}]
+set clock_plan             315
+set clock_cluster_size     20
+set clock_cluster_diameter 25
 set clock_trial_band       5
+set clock_sram_reach       40.0
 
 # Delay cells after a head that falls short of the plan, with their delay
 # at the slow corner into a tree's first buffer, and the shortfall below
 # which a weaker first buffer serves instead.
 set clock_balance_step     12
 set clock_fine_step        4
+set clock_trim_step        5
 set clock_delay_estimate {
     BUFx2_ASAP7_75t_R   33
     BUFx2_ASAP7_75t_L   27

@@ -19,9 +19,8 @@ set trial [expr {[info exists ::env(CLOCK_TRIAL)] ? $::env(CLOCK_TRIAL) : ""}]
 # --------------------------------------------------------------------------
 set root_master   AO22x2_ASAP7_75t_SL
 set gate_master   ICGx5_ASAP7_75t_SL
-set express_masters [expr {[info exists ::env(CLOCK_EXPRESS_MASTERS)] ? $::env(CLOCK_EXPRESS_MASTERS) : $clock_express_masters}]
-set clock_heads_return [expr {[info exists ::env(CLOCK_HEADS_RETURN)] ? $::env(CLOCK_HEADS_RETURN) : 1}]
-set level_masters   [expr {[info exists ::env(CLOCK_LEVEL_MASTERS)] ? $::env(CLOCK_LEVEL_MASTERS) : $clock_level_masters}]
+set express_masters $clock_express_masters
+set level_masters   $clock_level_masters
 set free_master   BUFx12f_ASAP7_75t_SL
 set leaf_master   BUFx16f_ASAP7_75t_SL
 set tree_root     BUFx16f_ASAP7_75t_SL
@@ -520,8 +519,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers 100 \
-    {*}[expr {[info exists ::env(CLOCK_CTS_ARGS)] ? $::env(CLOCK_CTS_ARGS) : ""}]
+    -distance_between_buffers 100
 
 # The tree builder leaves a few sinks on the nets above its leaves, where
 # they see the edge 20 to 30 ps early. Each such sink moves to the nearest
@@ -583,14 +581,12 @@ utl::info FLW 86 "$moved sinks moved from upper tree nets to leaf nets"
 # The tree builder moves each head to the middle of its tree, which
 # stretches the tap's net over the band; the heads go back to the tap point,
 # so that the tap drives short equal loads and each gate drives its tree.
-if {$clock_heads_return} {
-    set index 0
-    dict for {label head} $heads {
-        lassign $head inst in_pin out_pin region band
-        place_at $inst [expr {[tap_x $band] + [um 1.0] * ($index % 2 ? 1 : -1)}] \
-            [expr {$tree_y + [um 1.08] * ($index % 4)}]
-        incr index
-    }
+set index 0
+dict for {label head} $heads {
+    lassign $head inst in_pin out_pin region band
+    place_at $inst [expr {[tap_x $band] + [um 1.0] * ($index % 2 ? 1 : -1)}] \
+        [expr {$tree_y + [um 1.08] * ($index % 4)}]
+    incr index
 }
 
 if {$trial eq "band"} {
@@ -609,6 +605,8 @@ if {$trial eq "band"} {
 # Each SRAM's two pins get a leaf buffer of their own, fed from the net that
 # feeds the nearest leaf of its band's region B tree, so they sit at that
 # tree's leaf depth. The two pins take 50 fF, hence the strong buffer.
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+estimate_parasitics -placement
 set macros {}
 foreach iterm $macro_pins {
     dict lappend macros [$iterm getInst] $iterm
@@ -619,6 +617,7 @@ dict for {macro pins} $macros {
     set py [$pin_box yMin]
     set band [band_of $px]
     set best ""
+    set near {}
     set best_distance 0
     dict for {label head} $heads {
         lassign $head inst in_pin out_pin region head_band
@@ -632,6 +631,7 @@ dict for {macro pins} $macros {
                 set best $leaf
                 set best_distance $distance
             }
+            lappend near [list $leaf $distance]
         }
     }
     if {$best eq ""} {
@@ -639,6 +639,17 @@ dict for {macro pins} $macros {
             continue
         }
         utl::error FLW 74 "no region B leaf in band $band for [$macro getName]"
+    }
+
+    # Among the leaves within clock_sram_reach of the pins, the one whose
+    # input sees the edge first, since the pins' 50 fF make their own leaf
+    # slower than a flop leaf.
+    foreach pair $near {
+        lassign $pair leaf distance
+        if {$distance <= [um $clock_sram_reach]
+            && [arrival [$leaf getName]/A] < [arrival [$best getName]/A]} {
+            set best $leaf
+        }
     }
     # Each pin takes 25 fF, so each gets a leaf of its own.
     set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
@@ -653,6 +664,52 @@ dict for {macro pins} $macros {
     }
 }
 utl::info FLW 75 "[llength $macro_pins] SRAM clock pins on leaves of region B"
+
+# --------------------------------------------------------------------------
+# Tree trim
+# --------------------------------------------------------------------------
+# The tree builder loads the branches of one tree unevenly, and a branch
+# with more leaves sees the edge up to 10 ps late. A leaf buffer whose
+# sinks' mean lies more than clock_trim_step before its tree's mean is
+# weakened one step, over a few rounds; a leaf that falls late again is
+# strengthened, up to the tree's own size.
+set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+           BUFx16f_ASAP7_75t_SL}
+set members [head_sinks]
+for {set round 0} {$round < 3} {incr round} {
+    set latency [head_latency $members]
+    set changed 0
+    dict for {label pairs} $latency {
+        set value {}
+        foreach pair $pairs {
+            dict set value {*}$pair
+        }
+        set mean [lindex [stats [latency_values $pairs]] 0]
+        lassign [dict get $heads $label] inst in_pin out_pin
+        foreach buffer [leaf_buffers [[$inst findITerm $out_pin] getNet]] {
+            set net    [[$buffer findITerm Y] getNet]
+            set size   [lsearch -exact $sizes [[$buffer getMaster] getName]]
+            set pins   [lmap iterm [tree_sinks $net] {
+                expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+            }]
+            if {$size < 0 || ![llength $pins]} {
+                continue
+            }
+            set below [lindex [stats [lmap pin $pins {dict get $value $pin}]] 0]
+            if {$below - $mean > $clock_trim_step && $size < [llength $sizes] - 1} {
+                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+                incr changed
+            } elseif {$mean - $below > $clock_trim_step && $size > 0} {
+                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$size - 1}]]]
+                incr changed
+            }
+        }
+    }
+    utl::info FLW 88 "tree trim round $round: $changed buffers resized"
+    if {!$changed} {
+        break
+    }
+}
 
 # --------------------------------------------------------------------------
 # Balance
