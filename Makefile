@@ -45,8 +45,10 @@ early: $(FLOW_RESULTS)/3_1_global_place.odb
 ci: cases-check eco-stage-test scan-rules-test function early constraint-matches
 	$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(FLOW_RESULTS)/3_1_global_place.odb
 
-# The ECO stage driver against a stand-in router: a routing stop on a pin
-# without access point is tried again; every other ending fails the stage.
+# The ECO stage driver against a stand-in openroad: a routing stop on a pin
+# without access point is tried again, a judged miss is repaired in another
+# round while it improves, and a miss that stays, or a judge report that
+# cannot be read, fails the stage.
 eco-stage-test:
 	bash tests/eco_stage_test.sh
 

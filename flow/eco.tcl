@@ -1,8 +1,9 @@
 # ==========================================================================
 # eco.tcl : timing ECO on the detailed routing, in one mode
 # ==========================================================================
-# Sourced by eco_func.tcl and eco_shift.tcl, which set eco_mode, eco_input
-# and eco_output. The input's parasitics come from extract.tcl (OpenRCX
+# Sourced by the stage scripts, which set eco_mode, eco_input and
+# eco_output; flow/eco_stage.sh names another input and mode in later
+# rounds (eco_timing.tcl). The input's parasitics come from extract.tcl (OpenRCX
 # with the platform's rules, as sign-off extracts), so the repair sees the
 # slack, slew and hold of the layout rather than the global-route estimate,
 # which read setup 45 ps better than extraction in run r08. Only new and
@@ -24,8 +25,8 @@ eco_read_views
 read_db $results_dir/$eco_input.odb
 
 # The parasitics of the input, extracted in a session of their own.
-read_spef -corner slow $results_dir/$eco_input.spef
-read_spef -corner fast $results_dir/$eco_input.spef
+read_spef -corner slow $results_dir/$eco_parasitics.spef
+read_spef -corner fast $results_dir/$eco_parasitics.spef
 eco_read_timing
 
 # --------------------------------------------------------------------------
@@ -57,14 +58,17 @@ global_route -start_incremental
 # (RSZ-0074).
 est::set_parasitics_src placement
 
+# Shift-mode slew is repaired too: a clean rebuild's shift stage read 17
+# pins over the slew limit on its extraction (376.3 ps at
+# u_wander_restore.u_delay_line.stage_word[116]$_DFF_P_/D), and the stage
+# had repaired hold only. Setup in shift mode has several nanoseconds to
+# spare.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {$eco_mode eq "func"} {
-    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
-    repair_timing -hold -hold_margin $eco_hold_margin
-} else {
-    # Setup in shift mode has several nanoseconds to spare.
-    repair_timing -hold -hold_margin $eco_hold_margin
 }
+repair_timing -hold -hold_margin $eco_hold_margin
+eco_report repaired
 
 # --------------------------------------------------------------------------
 # Legalization of new and resized cells only

@@ -4,6 +4,10 @@
 # ==========================================================================
 
 set eco_mode   func
+# A later round repairs the other mode where only that one missed.
+if {[info exists ::env(ECO_REPAIR_MODE)]} {
+    set eco_mode $::env(ECO_REPAIR_MODE)
+}
 set eco_input  5_3_eco_shift
 set eco_output 5_4_eco_func
 # The functional repair touches fewer nets; in run r09 it routed

@@ -1,10 +1,11 @@
 # ==========================================================================
 # eco_route.tcl : detailed routing of an ECO stage, one attempt a session
 # ==========================================================================
-# Sourced by eco_func.tcl and eco_shift.tcl when ECO_ROUTE_ATTEMPT is set
-# (flow/eco_stage.sh sets it). Reads results/OUTPUT_groute, which eco.tcl
-# saved after the repair and incremental global routing, routes it, saves
-# results/OUTPUT, and reports the mode's figures on a new extraction.
+# Sourced by the stage scripts when ECO_ROUTE_ATTEMPT is set
+# (flow/eco_stage.sh sets it). Reads results/OUTPUT_groute, which the
+# repair session saved after incremental global routing, routes it and
+# saves results/OUTPUT. The extraction and the judge of both modes follow
+# in sessions of their own.
 #
 # A pin without access point (DRT-1231) stops the router. The error comes
 # when a wire end of the pin's net lies on the pin's shape inside a
@@ -133,13 +134,3 @@ puts "ECO route attempt $eco_attempt: detailed_route $route_args"
 detailed_route {*}$route_args
 connect_supplies
 save_stage $eco_output
-
-# --------------------------------------------------------------------------
-# Figures after, on a new extraction of the saved database
-# --------------------------------------------------------------------------
-source flow/extract.tcl
-extract_routed $reports_dir/${eco_output}_after.spef
-read_spef -corner slow $reports_dir/${eco_output}_after.spef
-read_spef -corner fast $reports_dir/${eco_output}_after.spef
-eco_report after
-file delete $reports_dir/${eco_output}_after.spef

@@ -5,6 +5,10 @@
 # ==========================================================================
 
 set eco_mode   func
+# A later round repairs the other mode where only that one missed.
+if {[info exists ::env(ECO_REPAIR_MODE)]} {
+    set eco_mode $::env(ECO_REPAIR_MODE)
+}
 set eco_input  5_4_eco_func
 set eco_output 5_5_eco_setup
 # Few nets change, but in run r11 the incremental routing of this stage
@@ -14,11 +18,13 @@ set eco_output 5_5_eco_setup
 # in full (flow/eco_route.tcl).
 set eco_route_first full
 
-# flow/eco_stage.sh runs this script for the repair (eco_setup_repair.tcl),
-# then once for each routing attempt (eco_route.tcl, with ECO_ROUTE_ATTEMPT
-# set).
+# flow/eco_stage.sh runs this script for the repair (eco_setup_repair.tcl,
+# or eco.tcl in a shift-mode round), then once for each routing attempt
+# (eco_route.tcl, with ECO_ROUTE_ATTEMPT set).
 if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
     source flow/eco_route.tcl
+} elseif {$eco_mode eq "shift"} {
+    source flow/eco.tcl
 } else {
     source flow/eco_setup_repair.tcl
 }

@@ -29,16 +29,10 @@ source flow/eco_timing.tcl
 
 set eco_setup_rounds 4
 
-# Load margin (%) under each driver's Liberty limit. Run r11's first
-# sign-off of this stage failed on one pin at the fast corner, _109322_/Y
-# at 23.38 fF (limit 23.04), which the repair, run without a load margin,
-# had left under its limit before the routing in full.
-set eco_cap_margin 10
-
 eco_read_views
 read_db $results_dir/$eco_input.odb
-read_spef -corner slow $results_dir/$eco_input.spef
-read_spef -corner fast $results_dir/$eco_input.spef
+read_spef -corner slow $results_dir/$eco_parasitics.spef
+read_spef -corner fast $results_dir/$eco_parasitics.spef
 eco_read_timing
 
 eco_report before
@@ -91,7 +85,7 @@ proc eco_restore_parasitics {round} {
     }
     close $fh
     puts "ECO round $round: $kept nets keep their pins, $changed changed"
-    puts [exec python3 flow/spef_keep.py $::results_dir/$::eco_input.spef $keep_file $spef_file]
+    puts [exec python3 flow/spef_keep.py $::results_dir/$::eco_parasitics.spef $keep_file $spef_file]
     read_spef -corner slow $spef_file
     read_spef -corner fast $spef_file
     file delete $spef_file

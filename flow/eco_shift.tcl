@@ -4,6 +4,10 @@
 # ==========================================================================
 
 set eco_mode   shift
+# A later round repairs the other mode where only that one missed.
+if {[info exists ::env(ECO_REPAIR_MODE)]} {
+    set eco_mode $::env(ECO_REPAIR_MODE)
+}
 set eco_input  5_2_route
 set eco_output 5_3_eco_shift
 # The shift-mode repair touches about 1,300 nets; routed incrementally on

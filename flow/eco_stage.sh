@@ -1,81 +1,205 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# eco_stage.sh : one post-route ECO stage, repair and routing in sessions
-# of their own
+# eco_stage.sh : one post-route ECO stage, repaired and judged in rounds
 # ==========================================================================
-# Usage: flow/eco_stage.sh STAGE SCRIPT THREADS
+# Usage: flow/eco_stage.sh STAGE SCRIPT INPUT MODES THREADS [same-layout]
 #   STAGE   output name, e.g. 5_3_eco_shift
-#   SCRIPT  flow/eco_shift.tcl or flow/eco_func.tcl
+#   SCRIPT  the stage's script, e.g. flow/eco_shift.tcl
+#   INPUT   the routed stage that it starts from, with INPUT.spef
+#   MODES   modes whose targets the stage must meet, its own mode first
 #   THREADS thread count of every session (fixed, so that runs repeat)
+# same-layout: the stage keeps the layout (threshold-voltage swaps), so it
+# neither routes nor extracts, and is judged on INPUT.spef.
 # Environment: FLOW_BUILD (default build/flow), OPENROAD (default openroad),
-# ECO_ROUTE_ATTEMPTS (default 4).
-#
-# 1. SCRIPT without ECO_ROUTE_ATTEMPT repairs, global-routes and saves
-#    results/STAGE_groute.odb (log: logs/STAGE.log).
-# 2. SCRIPT with ECO_ROUTE_ATTEMPT=N routes that database and saves
-#    results/STAGE.odb (log: logs/STAGE_routeN.log). An attempt that the
-#    router stops on a pin without access point (DRT-1231) adds the pin to
-#    reports/STAGE_route_pins.txt and the next attempt begins from the same
-#    saved database. Any other failure, or a stop in the last attempt,
-#    fails the stage.
+# ECO_ROUNDS (default 3), ECO_ROUTE_ATTEMPTS (default 4), ECO_PROGRESS_PS
+# (default 1.0).
 set -u -o pipefail
 
-if [ $# -ne 3 ]; then
-    echo "usage: $0 STAGE SCRIPT THREADS" >&2
+if [ $# -lt 5 ] || [ $# -gt 6 ] || { [ $# -eq 6 ] && [ "$6" != same-layout ]; }; then
+    echo "usage: $0 STAGE SCRIPT INPUT MODES THREADS [same-layout]" >&2
     exit 2
 fi
 stage=$1
 script=$2
-threads=$3
+input=$3
+modes=$4
+threads=$5
+routed=1
+[ $# -eq 6 ] && routed=0
 build=${FLOW_BUILD:-build/flow}
 openroad=${OPENROAD:-openroad}
+rounds=${ECO_ROUNDS:-3}
 attempts=${ECO_ROUTE_ATTEMPTS:-4}
+progress=${ECO_PROGRESS_PS:-1.0}
 results=$build/results
 reports=$build/reports
 logs=$build/logs
-pins=$reports/${stage}_route_pins.txt
+own_mode=${modes%%,*}
 
 fail() {
     echo "eco_stage: $stage: $*" >&2
     exit 1
 }
 
+# A judged result that misses is kept under its round's name, so that make
+# never takes it for the stage's output.
+set_aside() {
+    local name=$1
+    [ -f "$results/$stage.odb" ] && mv -f "$results/$stage.odb" "$results/$name.odb"
+    [ "$routed" -eq 1 ] && [ -f "$results/$stage.spef" ] && mv -f "$results/$stage.spef" "$results/$name.spef"
+    return 0
+}
+
 [ -f "$script" ] || fail "no script $script"
+[ -f "$results/$input.odb" ] || fail "no input $results/$input.odb"
+[ -f "$results/$input.spef" ] || fail "no input parasitics $results/$input.spef"
 command -v "$openroad" > /dev/null || fail "no $openroad on PATH"
-mkdir -p "$results" "$reports" "$logs"
-rm -f "$results/$stage.odb" "$results/${stage}_groute.odb" "$pins" "$logs/${stage}"_route*.log
-
-# 1. Repair and incremental global routing.
-if ! FLOW_THREADS=$threads "$openroad" -exit -no_init -threads "$threads" "$script" \
-        > "$logs/$stage.log" 2>&1; then
-    tail -20 "$logs/$stage.log" >&2
-    fail "repair session failed (logs/$stage.log)"
-fi
-[ -f "$results/${stage}_groute.odb" ] || fail "repair session saved no ${stage}_groute.odb"
-
-# 2. Detailed routing, attempt by attempt.
-: > "$pins"
-for attempt in $(seq 1 "$attempts"); do
-    log=$logs/${stage}_route$attempt.log
-    echo "eco_stage: $stage: routing attempt $attempt (log: $log)"
-    if ECO_ROUTE_ATTEMPT=$attempt FLOW_THREADS=$threads \
-            "$openroad" -exit -no_init -threads "$threads" "$script" > "$log" 2>&1; then
-        [ -f "$results/$stage.odb" ] || fail "attempt $attempt ended without $stage.odb"
-        echo "eco_stage: $stage: routed in attempt $attempt"
-        exit 0
-    fi
-    rm -f "$results/$stage.odb"
-    # The router's line: [ERROR DRT-1231] Pin INST/TERM does not have access point
-    stop=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
-    if [ -z "$stop" ]; then
-        tail -20 "$log" >&2
-        fail "attempt $attempt failed other than on a pin without access point ($log)"
-    fi
-    if [ "$(grep -c '^\[ERROR ' "$log")" -ne "$(printf '%s\n' "$stop" | wc -l)" ]; then
-        tail -20 "$log" >&2
-        fail "attempt $attempt has errors other than DRT-1231 ($log)"
-    fi
-    printf '%s\n' "$stop" >> "$pins"
-    echo "eco_stage: $stage: attempt $attempt stopped at $(printf '%s\n' "$stop" | tr '\n' ' ')"
+[[ $rounds =~ ^[1-9][0-9]*$ ]] || fail "ECO_ROUNDS must be a positive integer, not '$rounds'"
+for mode in ${modes//,/ }; do
+    [ "$mode" = func ] || [ "$mode" = shift ] || fail "unknown mode $mode in $modes"
 done
-fail "no routing attempt of $attempts finished; stop pins in $pins"
+mkdir -p "$results" "$reports" "$logs"
+rm -f "$results/$stage.odb" "$results/$stage.spef" "$results/${stage}_groute.odb" \
+      "$results/${stage}"_round*.odb "$results/${stage}"_round*.spef \
+      "$reports/${stage}"_route_pins.txt "$reports/${stage}"*_judge* \
+      "$logs/${stage}".log "$logs/${stage}"_route*.log "$logs/${stage}"_extract.log \
+      "$logs/${stage}"_judge*.log "$logs/${stage}"_round*.log
+
+# session LOG SCRIPT [NAME=VALUE...]: one openroad session.
+session() {
+    local log=$1 tcl=$2
+    shift 2
+    env FLOW_THREADS="$threads" "$@" "$openroad" -exit -no_init -threads "$threads" "$tcl" > "$log" 2>&1
+}
+
+repair_input=$input
+parasitics=$input
+repair_mode=$own_mode
+figures=""
+
+for round in $(seq 1 "$rounds"); do
+    # Logs and reports of the first round keep the stage's name.
+    name=$stage
+    [ "$round" -gt 1 ] && name=${stage}_round$round
+    echo "eco_stage: $stage: round $round, $repair_mode repair of $repair_input"
+
+    # ----------------------------------------------------------------------
+    # Repair and incremental global routing
+    # ----------------------------------------------------------------------
+    saved=${stage}_groute
+    [ "$routed" -eq 0 ] && saved=$stage
+    rm -f "$results/$saved.odb"
+    if ! session "$logs/$name.log" "$script" ECO_ROUND="$round" ECO_REPAIR_INPUT="$repair_input" \
+            ECO_REPAIR_PARASITICS="$parasitics" ECO_REPAIR_MODE="$repair_mode"; then
+        tail -20 "$logs/$name.log" >&2
+        fail "repair session of round $round failed ($logs/$name.log)"
+    fi
+    [ -f "$results/$saved.odb" ] || fail "repair session of round $round saved no $saved.odb"
+
+    # ----------------------------------------------------------------------
+    # Detailed routing, attempt by attempt
+    # ----------------------------------------------------------------------
+    # An attempt that the router stops on a pin without access point
+    # (DRT-1231) adds the pin to reports/STAGE_route_pins.txt, and the next
+    # attempt starts again from the saved database. Any other failure, or
+    # a stop in the last attempt, fails the stage.
+    if [ "$routed" -eq 1 ]; then
+        pins=$reports/${stage}_route_pins.txt
+        : > "$pins"
+        routed_in=0
+        for attempt in $(seq 1 "$attempts"); do
+            log=$logs/${name}_route$attempt.log
+            echo "eco_stage: $stage: round $round, routing attempt $attempt (log: $log)"
+            if session "$log" "$script" ECO_ROUND="$round" ECO_ROUTE_ATTEMPT="$attempt"; then
+                [ -f "$results/$stage.odb" ] || fail "attempt $attempt ended without $stage.odb"
+                echo "eco_stage: $stage: round $round routed in attempt $attempt"
+                routed_in=$attempt
+                break
+            fi
+            rm -f "$results/$stage.odb"
+            # The router's line: [ERROR DRT-1231] Pin INST/TERM does not have access point
+            stop=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
+            if [ -z "$stop" ]; then
+                tail -20 "$log" >&2
+                fail "attempt $attempt failed other than on a pin without access point ($log)"
+            fi
+            if [ "$(grep -c '^\[ERROR ' "$log")" -ne "$(printf '%s\n' "$stop" | wc -l)" ]; then
+                tail -20 "$log" >&2
+                fail "attempt $attempt has errors other than DRT-1231 ($log)"
+            fi
+            printf '%s\n' "$stop" >> "$pins"
+            echo "eco_stage: $stage: attempt $attempt stopped at $(printf '%s\n' "$stop" | tr '\n' ' ')"
+        done
+        [ "$routed_in" -gt 0 ] || fail "no routing attempt of $attempts finished; stop pins in $pins"
+
+        # ------------------------------------------------------------------
+        # Extraction, in a session of its own
+        # ------------------------------------------------------------------
+        # Extraction drops the detailed router's patches, so it runs after
+        # the routed database is saved and in a session that saves none.
+        rm -f "$results/$stage.spef"
+        if ! session "$logs/${name}_extract.log" flow/extract.tcl EXTRACT_STAGE="$stage"; then
+            tail -20 "$logs/${name}_extract.log" >&2
+            fail "extraction of round $round failed ($logs/${name}_extract.log)"
+        fi
+        [ -f "$results/$stage.spef" ] || fail "extraction of round $round wrote no $stage.spef"
+    fi
+
+    # ----------------------------------------------------------------------
+    # Judge: both modes, both corners, on the stage's own extraction
+    # ----------------------------------------------------------------------
+    judged=$stage
+    [ "$routed" -eq 0 ] && judged=$input
+    judge_reports=()
+    for mode in func shift; do
+        report=$reports/${name}_judge_$mode.rpt
+        rm -f "$report"
+        if ! session "$logs/${name}_judge_$mode.log" flow/eco_judge.tcl JUDGE_STAGE="$stage" \
+                JUDGE_PARASITICS="$judged" JUDGE_MODE="$mode" JUDGE_REPORT="$report"; then
+            tail -20 "$logs/${name}_judge_$mode.log" >&2
+            set_aside "${stage}_round$round"
+            fail "judge session of round $round, mode $mode failed ($logs/${name}_judge_$mode.log)"
+        fi
+        judge_reports+=("$report")
+    done
+    previous=()
+    [ -n "$figures" ] && previous=(--previous "$figures")
+    figures=$reports/${name}_judge.txt
+    python3 flow/eco_judge.py --modes "$modes" --figures "$figures" --progress "$progress" \
+        "${previous[@]}" "${judge_reports[@]}" | tee "$logs/${name}_judge.log"
+    verdict=${PIPESTATUS[0]}
+    case $verdict in
+        0)
+            echo "eco_stage: $stage: targets met in round $round"
+            exit 0
+            ;;
+        10)
+            ;;
+        11)
+            set_aside "${stage}_round$round"
+            fail "round $round missed its targets and did not improve on round $((round - 1)) ($figures)"
+            ;;
+        *)
+            set_aside "${stage}_round$round"
+            fail "judge step of round $round failed (exit $verdict, $logs/${name}_judge.log)"
+            ;;
+    esac
+
+    # ----------------------------------------------------------------------
+    # Next round from the routed result and its extraction
+    # ----------------------------------------------------------------------
+    set_aside "${stage}_round$round"
+    if [ "$round" -eq "$rounds" ]; then
+        fail "targets missed after $rounds rounds ($figures)"
+    fi
+    repair_input=${stage}_round$round
+    [ "$routed" -eq 1 ] && parasitics=$repair_input
+    # The stage's own mode is repaired while it misses, then the other.
+    missed=$(sed -n 's/^missed_modes //p' "$figures")
+    case " $missed " in
+        *" $own_mode "*) repair_mode=$own_mode ;;
+        *) repair_mode=${missed%% *} ;;
+    esac
+    [ "$repair_mode" = func ] || [ "$repair_mode" = shift ] \
+        || fail "no mode to repair in $figures ('$missed')"
+done

@@ -1,15 +1,52 @@
 # ==========================================================================
 # eco_timing.tcl : views, corners, constraints and reports of the ECO stages
 # ==========================================================================
-# Sourced by eco.tcl (repair session) and eco_route.tcl (routing session),
-# after flow/common.tcl, with eco_mode, eco_input and eco_output set.
+# Sourced by the repair, routing and judge sessions of the ECO stages,
+# after flow/common.tcl, with eco_mode and eco_output set.
 
+if {$eco_mode ni {func shift}} {
+    utl::error FLW 102 "eco_mode must be func or shift, not '$eco_mode'"
+}
+
+# --------------------------------------------------------------------------
+# Margins
+# --------------------------------------------------------------------------
 # Margins over the extracted figures. The nets that the ECO changes are
-# timed on their global routes until the next extraction, so the margins
-# cover that estimate; sign-off's extraction of the result judges them.
+# timed on their Steiner estimates until the next extraction, and a routing
+# in full lays every signal net anew, so the margins cover both; the judge
+# step reads the stage's own extraction against the targets themselves.
+#
+# Run r11's shift stage ended its repair at +10.0 ps of shift hold and its
+# routing in full read +10.2 ps on extraction, but a clean rebuild on
+# another machine read -9.4 ps (54 endpoints) after the same repair, a loss
+# of 19.4 ps; the shift margin is 20 ps. Shift-mode slew, which the stage
+# did not repair then, rose by up to 11.0 ps (3.3%) in r11's routing in
+# full (_127854_/A, 330.5 to 341.5 ps), within the 10% slew margin. The
+# functional hold margin stays at 10 ps: r11's routings changed functional
+# hold by 0.1 ps at most (5_4 and 5_5).
 set eco_setup_margin 30
-set eco_hold_margin  10
+set eco_hold_margin  [expr {$eco_mode eq "shift" ? 20 : 10}]
 set eco_slew_margin  10
+# Load margin (%) under each driver's Liberty limit. Run r11's first
+# sign-off failed on one pin at the fast corner, _109322_/Y at 23.38 fF
+# (limit 23.04), which a repair without a load margin had left under its
+# limit before the routing in full.
+set eco_cap_margin   10
+
+# --------------------------------------------------------------------------
+# Round input
+# --------------------------------------------------------------------------
+# flow/eco_stage.sh names each round's database and parasitics: the
+# stage's input in the first round, and the routed result of the round
+# before, with its own extraction, in each later one.
+if {[info exists ::env(ECO_REPAIR_INPUT)]} {
+    set eco_input $::env(ECO_REPAIR_INPUT)
+}
+if {[info exists ::env(ECO_REPAIR_PARASITICS)]} {
+    set eco_parasitics $::env(ECO_REPAIR_PARASITICS)
+} elseif {[info exists eco_input]} {
+    set eco_parasitics $eco_input
+}
 
 # --------------------------------------------------------------------------
 # Slow and fast corners
@@ -69,5 +106,9 @@ proc eco_report {label} {
     puts "ECO $label: setup endpoints below 0 ps: [sta::endpoint_violation_count max]"
     puts "ECO $label: hold endpoints below 0 ps: [sta::endpoint_violation_count min]"
     puts "ECO $label: hold endpoints below $::eco_hold_margin ps: [eco_count_below min $::eco_hold_margin]"
+    puts "ECO $label: worst setup endpoints"
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+    puts "ECO $label: worst hold endpoints"
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
     report_check_types -max_slew -max_capacitance -violators
 }

@@ -10,11 +10,13 @@
 # driver of each pin over the slew limit less 5%, or over its load limit,
 # the SLVT cell of the same function and drive. The kit's L, R and SL cells
 # share their layout, so the routing stays as it is and the extraction
-# still holds. Setup, hold, slew and load are reported again on the same
-# parasitics; a pin still over a limit, or a hold or setup miss, stops the
-# stage.
+# still holds. flow/eco_stage.sh then judges both modes on the same
+# parasitics, and a later round swaps in the mode that missed.
 
 set eco_mode   func
+if {[info exists ::env(ECO_REPAIR_MODE)]} {
+    set eco_mode $::env(ECO_REPAIR_MODE)
+}
 set eco_input  5_5_eco_setup
 set eco_output 5_6_eco_vt
 
@@ -23,8 +25,8 @@ source flow/eco_timing.tcl
 
 eco_read_views
 read_db $results_dir/$eco_input.odb
-read_spef -corner slow $results_dir/$eco_input.spef
-read_spef -corner fast $results_dir/$eco_input.spef
+read_spef -corner slow $results_dir/$eco_parasitics.spef
+read_spef -corner fast $results_dir/$eco_parasitics.spef
 eco_read_timing
 eco_report before
 
@@ -68,11 +70,4 @@ set left [llength [eco_vt_pins]]
 set_max_transition $eco_vt_slew_limit [current_design]
 puts "ECO VT: $swapped drivers swapped, $left pins still over the limits less the margin"
 eco_report after
-
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set over [llength [eco_vt_pins]]
-if {$left || $over || $setup < 0 || $hold < 0} {
-    utl::error FLW 93 "after the swaps: $left pins over the margin, $over over the limits, setup $setup ps, hold $hold ps"
-}
 save_stage $eco_output

@@ -26,6 +26,8 @@ COMMON_TCL   := flow/common.tcl flow/settings.tcl \
 
 SHELL := /bin/bash
 
+COMMA := ,
+
 hashes = $(addprefix $(FLOW_HASH)/,$(addsuffix .sha,$(subst /,__,$(1))))
 
 .PHONY: synth floorplan place check-floorplan FORCE
@@ -95,21 +97,38 @@ $(eval $(call stage,4_4_shift,flow/shift_repair.tcl,4_3_repair.odb,$(ROUTE_THREA
 $(eval $(call stage,5_1_grt,flow/global_route.tcl,4_4_shift.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_2_route,flow/detail_route.tcl,5_1_grt.odb,$(ROUTE_THREADS)))
 
-# $(call eco_stage,OUTPUT,SCRIPT,INPUT[,FILES]): a post-route ECO stage,
-# repaired in one session and routed in others (flow/eco_stage.sh), so that
-# a routing stop on a pin without access point is tried again from the
-# saved database in a clean session.
-ECO_FILES := flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_stage.sh flow/extract.tcl
+# $(call eco_stage,OUTPUT,SCRIPT,INPUT,MODES[,FILES]): a post-route ECO
+# stage in rounds (flow/eco_stage.sh). Each round repairs in one session,
+# routes in others, extracts results/OUTPUT.spef in a session of its own,
+# since extraction drops the detailed router's patches, and judges the
+# extraction in both modes; a round that misses MODES' targets but
+# improves is followed by another from its routed result, up to ECO_ROUNDS.
+ECO_ROUNDS       ?= 3
+ECO_JUDGE_FILES  := flow/eco_stage.sh flow/eco_timing.tcl flow/eco_judge.tcl flow/eco_judge.py \
+                    constraints/bwr_shift.sdc
+ECO_FILES        := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(ECO_JUDGE_FILES)
+ECO_STAGE         = FLOW_BUILD=$(FLOW_BUILD) OPENROAD=$(OPENROAD) ECO_ROUNDS=$(ECO_ROUNDS) \
+                    bash flow/eco_stage.sh
 define eco_stage
-$(FLOW_RESULTS)/$(1).odb: $(call hashes,$(2) $(ECO_FILES) $(4) $(COMMON_TCL) $(FLOW_RESULTS)/$(3))
-	FLOW_BUILD=$(FLOW_BUILD) OPENROAD=$(OPENROAD) bash flow/eco_stage.sh $(1) $(2) $(ROUTE_THREADS)
-	@test -f $$@
+$(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef &: $(call hashes,$(2) $(ECO_FILES) $(5) $(COMMON_TCL) \
+        $(FLOW_RESULTS)/$(3).odb $(FLOW_RESULTS)/$(3).spef)
+	@mkdir -p $(FLOW_LOGS)
+	$(ECO_STAGE) $(1) $(2) $(3) $(4) $(ROUTE_THREADS)
+	@test -f $(FLOW_RESULTS)/$(1).odb && test -f $(FLOW_RESULTS)/$(1).spef
 endef
 
-$(eval $(call eco_stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route.odb,constraints/bwr_shift.sdc $(FLOW_RESULTS)/5_2_route.spef))
-$(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift.odb,$(FLOW_RESULTS)/5_3_eco_shift.spef))
-$(eval $(call eco_stage,5_5_eco_setup,flow/eco_setup.tcl,5_4_eco_func.odb,flow/eco_setup_repair.tcl flow/spef_keep.py $(FLOW_RESULTS)/5_4_eco_func.spef))
-$(eval $(call stage,5_6_eco_vt,flow/eco_vt.tcl,5_5_eco_setup.odb,$(ROUTE_THREADS),flow/eco_timing.tcl $(FLOW_RESULTS)/5_5_eco_setup.spef))
+$(eval $(call eco_stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route,shift))
+$(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift,func$(COMMA)shift))
+$(eval $(call eco_stage,5_5_eco_setup,flow/eco_setup.tcl,5_4_eco_func,func$(COMMA)shift,flow/eco_setup_repair.tcl flow/spef_keep.py))
+
+# Threshold-voltage swaps keep the layout, so 5_6_eco_vt is judged on the
+# extraction of 5_5_eco_setup and has none of its own.
+$(FLOW_RESULTS)/5_6_eco_vt.odb: $(call hashes,flow/eco_vt.tcl $(ECO_JUDGE_FILES) $(COMMON_TCL) \
+        $(FLOW_RESULTS)/5_5_eco_setup.odb $(FLOW_RESULTS)/5_5_eco_setup.spef)
+	@mkdir -p $(FLOW_LOGS)
+	$(ECO_STAGE) 5_6_eco_vt flow/eco_vt.tcl 5_5_eco_setup func,shift $(ROUTE_THREADS) same-layout
+	@test -f $@
+
 $(eval $(call stage,6_final,flow/finish.tcl,5_6_eco_vt.odb,$(ROUTE_THREADS)))
 
 # $(call extraction,STAGE): results/STAGE.spef, extracted in a session of
@@ -123,9 +142,6 @@ $(FLOW_RESULTS)/$(1).spef: $(call hashes,flow/extract.tcl flow/settings.tcl $(FL
 endef
 
 $(eval $(call extraction,5_2_route))
-$(eval $(call extraction,5_3_eco_shift))
-$(eval $(call extraction,5_4_eco_func))
-$(eval $(call extraction,5_5_eco_setup))
 
 floorplan: $(FLOW_RESULTS)/2_6_scan.odb
 

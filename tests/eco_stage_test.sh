@@ -1,29 +1,140 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# eco_stage_test.sh : flow/eco_stage.sh against a stand-in router
+# eco_stage_test.sh : flow/eco_stage.sh against a stand-in openroad
 # ==========================================================================
-# A stand-in for openroad plays the repair session and the routing
-# attempts, so that each way the stage can end is seen: a stop on a pin
-# without access point followed by a routed attempt (pass), a stop in every
-# attempt, another router error, a DRT-1231 stop beside another error, and
-# a repair session that saves nothing (each a failure).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# The stand-in: STUB names the case; it reads ECO_ROUTE_ATTEMPT as the
-# stage does, and writes what the real sessions write.
+stage=5_3_eco_shift
+
+# --------------------------------------------------------------------------
+# Stand-in openroad
+# --------------------------------------------------------------------------
+# STUB names the case. The stand-in tells the sessions apart by their
+# environment, as the real scripts do, writes what the real sessions
+# write, and logs each repair and judge session to FLOW_BUILD/sessions.txt.
+# Judge reports have the layout of flow/eco_judge.tcl, with the misses
+# that the case gives for the round.
 cat > "$work/openroad" <<'EOF'
 #!/usr/bin/env bash
 results=$FLOW_BUILD/results
 reports=$FLOW_BUILD/reports
 stage=5_3_eco_shift
-if [ -z "${ECO_ROUTE_ATTEMPT:-}" ]; then
-    [ "$STUB" = no_groute ] && exit 0
-    echo "repair" && touch "$results/${stage}_groute.odb" && exit 0
+
+# Misses of a round, one a line: MODE CORNER CHECK NAME VALUE (slack in ps,
+# or slew in ps for slew).
+misses() {
+    local round=$1
+    case $STUB in
+        improve)
+            [ "$round" -eq 1 ] && echo "shift fast hold u_wander_restore.u_delay_line.stage_word[116]\$_DFF_P_/D -9.41"
+            ;;
+        stuck)
+            echo "func slow setup u_ffe.g_group[3].g_lane[1].u_lane.y[7]\$_SDFF_PN0_/D -2.81"
+            echo "shift fast hold u_wander_restore.u_delay_line.stage_word[116]\$_DFF_P_/D -9.41"
+            echo "shift slow slew u_wander_restore.u_delay_line.stage_word[116]\$_DFF_P_/D 376.30"
+            ;;
+        limit)
+            echo "func slow setup u_ffe.q[1]\$_DFF_P_/D -$((4 - round)).50"
+            ;;
+        *)
+            ;;
+    esac
+}
+
+path_header() {
+    echo "$1 group clk_ln"
+    echo
+    echo "                                     Required  Actual"
+    echo "Endpoint                               Delay   Delay   Slack"
+    echo "------------------------------------------------------------"
+}
+
+judge_report() {
+    local mode=$JUDGE_MODE round list side
+    round=$(cat "$FLOW_BUILD/round")
+    list=$(misses "$round")
+    echo "JUDGE STAGE $JUDGE_STAGE MODE $mode PARASITICS $JUDGE_PARASITICS"
+    for corner in slow fast; do
+        for check in setup hold; do
+            side=max_delay/setup
+            [ "$check" = hold ] && side=min_delay/hold
+            lines=$(printf '%s\n' "$list" | awk -v m="$mode" -v c="$corner" -v k="$check" \
+                '$1 == m && $2 == c && $3 == k {
+                    printf "%s (DFFHQNx1_ASAP7_75t_R)  100.00  %.2f  %.2f (VIOLATED)\n", $4, 100 - $5, $5 }')
+            echo "JUDGE BEGIN $mode $corner $check worst"
+            path_header "$side"
+            if [ -n "$lines" ]; then
+                echo "$lines"
+            else
+                echo "u_ffe.q[0]\$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)  100.00   80.00   20.00 (MET)"
+            fi
+            echo
+            echo "JUDGE END $mode $corner $check worst"
+            echo "JUDGE BEGIN $mode $corner $check violators"
+            if [ -n "$lines" ]; then
+                path_header "$side"
+                echo "$lines"
+            else
+                echo "No paths found."
+            fi
+            [ "$STUB" = unparsed ] && echo "Warning: 3 paths were not reported"
+            echo
+            echo "JUDGE END $mode $corner $check violators"
+        done
+        [ "$STUB" = section ] && [ "$mode" = shift ] && [ "$corner" = fast ] && continue
+        lines=$(printf '%s\n' "$list" | awk -v m="$mode" -v c="$corner" \
+            '$1 == m && $2 == c && $3 == "slew" { printf "%s  320.00  %.2f  %.2f (VIOLATED)\n", $4, $5, 320 - $5 }')
+        echo "JUDGE BEGIN $mode $corner slew"
+        if [ -n "$lines" ]; then
+            echo "max slew"
+            echo
+            echo "Pin                                    Limit    Slew   Slack"
+            echo "------------------------------------------------------------"
+            echo "$lines"
+            echo
+        fi
+        echo "JUDGE END $mode $corner slew"
+        echo "JUDGE BEGIN $mode $corner capacitance"
+        echo "JUDGE END $mode $corner capacitance"
+    done
+    echo "JUDGE COMPLETE"
+}
+
+# Judge session
+if [ -n "${JUDGE_MODE:-}" ]; then
+    echo "judge round $(cat "$FLOW_BUILD/round") mode $JUDGE_MODE parasitics $JUDGE_PARASITICS" \
+        >> "$FLOW_BUILD/sessions.txt"
+    [ "$STUB" = crash ] && { echo "Error: eco_judge.tcl, 40 FLW-100"; exit 1; }
+    [ "$STUB" = missing ] && exit 0
+    judge_report > "$JUDGE_REPORT"
+    exit 0
 fi
+
+# Extraction session
+if [ -n "${EXTRACT_STAGE:-}" ]; then
+    touch "$results/$EXTRACT_STAGE.spef"
+    exit 0
+fi
+
+# Repair session
+if [ -z "${ECO_ROUTE_ATTEMPT:-}" ]; then
+    echo "$ECO_ROUND" > "$FLOW_BUILD/round"
+    echo "repair round $ECO_ROUND input $ECO_REPAIR_INPUT parasitics $ECO_REPAIR_PARASITICS mode $ECO_REPAIR_MODE" \
+        >> "$FLOW_BUILD/sessions.txt"
+    [ "$STUB" = no_groute ] && exit 0
+    if [ "$STUB" = layout ]; then
+        touch "$results/$stage.odb"
+    else
+        touch "$results/${stage}_groute.odb"
+    fi
+    exit 0
+fi
+
+# Routing attempt
 a=$ECO_ROUTE_ATTEMPT
 echo "attempt $a pins: $(tr '\n' ' ' < "$reports/${stage}_route_pins.txt")"
 stop() {
@@ -36,40 +147,103 @@ case $STUB in
     always)    stop "$a" ;;
     other)     echo "[ERROR DRT-0206] checkConnectivity error"; exit 1 ;;
     both)      echo "[ERROR GRT-0001] something"; stop "$a" ;;
-    no_groute) exit 0 ;;
+    *)         touch "$results/$stage.odb"; exit 0 ;;
 esac
 EOF
 chmod +x "$work/openroad"
 
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
 failures=0
+problem() {
+    echo "eco_stage case $1: $2"
+    failures=$((failures + 1))
+}
+
+# run_case NAME WANT MODES [same-layout]
 run_case() {
-    local name=$1 want=$2
+    local name=$1 want=$2 modes=$3
+    shift 3
     local build=$work/$name
-    mkdir -p "$build"
-    STUB=$name FLOW_BUILD=$build OPENROAD=$work/openroad \
-        bash flow/eco_stage.sh 5_3_eco_shift flow/eco_shift.tcl 2 > "$work/$name.out" 2>&1
+    mkdir -p "$build/results"
+    touch "$build/results/5_2_route.odb" "$build/results/5_2_route.spef"
+    STUB=$name FLOW_BUILD=$build OPENROAD=$work/openroad ECO_ROUNDS=3 \
+        bash flow/eco_stage.sh $stage flow/eco_shift.tcl 5_2_route "$modes" 2 "$@" \
+        > "$work/$name.out" 2>&1
     local rc=$?
     if { [ "$want" = pass ] && [ $rc -ne 0 ]; } || { [ "$want" = fail ] && [ $rc -eq 0 ]; }; then
-        echo "eco_stage case $name: exit $rc, expected $want"
+        problem "$name" "exit $rc, expected $want"
         sed 's/^/    /' "$work/$name.out"
-        failures=$((failures + 1))
     else
         echo "eco_stage case $name: exit $rc ($want) as expected"
     fi
+    # A stage that fails must leave no output that make could take as done.
+    if [ "$want" = fail ] && [ -e "$build/results/$stage.odb" ]; then
+        problem "$name" "failed but left results/$stage.odb"
+    fi
 }
 
-run_case retry pass
+expect() {
+    local name=$1 file=$2 text=$3
+    if ! grep -qF -- "$text" "$file"; then
+        problem "$name" "no '$text' in $(basename "$file")"
+        sed 's/^/    /' "$file"
+    fi
+}
+
+# Routing stops on a pin without access point.
+run_case retry pass shift
 # The third attempt must have seen both earlier stop pins, in order.
 if ! grep -qx 'attempt 3 pins: u_x.q\\\[1\\\]$_DFF_P_/SI u_x.q\\\[2\\\]$_DFF_P_/SI ' \
-        "$work/retry/logs/5_3_eco_shift_route3.log"; then
-    echo "eco_stage case retry: attempt 3 did not get the stop pins of attempts 1 and 2"
-    sed 's/^/    /' "$work/retry/logs/5_3_eco_shift_route3.log"
-    failures=$((failures + 1))
+        "$work/retry/logs/${stage}_route3.log"; then
+    problem retry "attempt 3 did not get the stop pins of attempts 1 and 2"
 fi
-run_case always fail
-run_case other fail
-run_case both fail
-run_case no_groute fail
+run_case always fail shift
+run_case other fail shift
+run_case both fail shift
+run_case no_groute fail shift
+
+# A shift-mode miss in a functional stage: the second round repairs the
+# shift mode from the first round's routed result and its extraction, and
+# passes.
+run_case improve pass func,shift
+expect improve "$work/improve/sessions.txt" \
+    "repair round 2 input ${stage}_round1 parasitics ${stage}_round1 mode shift"
+expect improve "$work/improve/sessions.txt" "judge round 2 mode shift parasitics $stage"
+[ -e "$work/improve/results/$stage.spef" ] || problem improve "no results/$stage.spef"
+
+# The same misses twice: the stage stops after the second round with the
+# figures, the worst endpoints and the pins over the slew limit.
+run_case stuck fail func,shift
+expect stuck "$work/stuck.out" "did not improve on round 1"
+expect stuck "$work/stuck.out" 'func   slow   setup            -2.81       1  MISS'
+expect stuck "$work/stuck.out" 'shift  fast   hold             -9.41       1  MISS'
+expect stuck "$work/stuck.out" 'shift fast hold: u_wander_restore.u_delay_line.stage_word[116]$_DFF_P_/D -9.41'
+expect stuck "$work/stuck.out" 'shift slow slew: u_wander_restore.u_delay_line.stage_word[116]$_DFF_P_/D 376.30/320.00'
+[ "$(grep -c '^repair' "$work/stuck/sessions.txt")" -eq 2 ] || problem stuck "not two rounds"
+
+# Improving misses that never reach the targets end at the round limit.
+run_case limit fail func,shift
+expect limit "$work/limit.out" "targets missed after 3 rounds"
+expect limit "$work/limit.out" 'func slow setup: u_ffe.q[1]$_DFF_P_/D -1.50'
+expect limit "$work/limit/sessions.txt" "repair round 3 input ${stage}_round2 parasitics ${stage}_round2 mode func"
+
+# A judge that cannot be read fails the stage.
+run_case missing fail func,shift
+expect missing "$work/missing.out" "No such file"
+run_case section fail func,shift
+expect section "$work/section.out" "no section shift fast slew"
+run_case unparsed fail func,shift
+expect unparsed "$work/unparsed.out" "unparsed line in func slow setup violators: Warning"
+run_case crash fail func,shift
+expect crash "$work/crash.out" "judge session of round 1, mode func failed"
+
+# A stage that keeps the layout neither routes nor extracts, and is judged
+# on its input's parasitics.
+run_case layout pass func,shift same-layout
+expect layout "$work/layout/sessions.txt" "judge round 1 mode shift parasitics 5_2_route"
+ls "$work/layout/logs/${stage}"_route*.log > /dev/null 2>&1 && problem layout "a routing session ran"
 
 if [ $failures -ne 0 ]; then
     echo "ECO STAGE TEST FAIL ($failures)"
