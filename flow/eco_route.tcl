@@ -23,9 +23,10 @@
 # touched are without wires), or in full: every signal net loses its wire
 # and is routed again from its global-route guides, and only the clock
 # nets keep theirs, so that the tree's delays stay as extracted. The stage
-# script sets eco_route_first, the way of the first attempt. When an
-# attempt stops on DRT-1231, flow/eco_stage.sh starts another from the same
-# saved database, and reports/OUTPUT_route_pins.txt names every pin at which
+# script sets eco_route_first, the way of the first attempt of the first
+# round; later rounds start incrementally. When an attempt stops on
+# DRT-1231, flow/eco_stage.sh starts another from the same saved
+# database, and reports/OUTPUT_route_pins.txt names every pin at which
 # an earlier attempt stopped: each later attempt routes in full, also
 # removes the wires of the named pins' own nets (clock nets too), and
 # shuffles each worker's net order (-or_seed, -or_k).
@@ -67,7 +68,15 @@ if {$eco_attempt > 1} {
 if {![info exists eco_route_first] || $eco_route_first ni {incremental full}} {
     utl::error FLW 75 "eco_route_first must be incremental or full"
 }
-set route_full [expr {$eco_attempt > 1 || $eco_route_first eq "full"}]
+# A later round mends the few misses that the judge found on a routed
+# result, so its first attempt routes only the nets that the repair
+# touched and keeps the wires that the judge read. Routing every net anew
+# moved shift hold by 19.4 ps in a clean rebuild of the shift stage.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![string is integer -strict $eco_round] || $eco_round < 1} {
+    utl::error FLW 103 "ECO_ROUND must be a positive integer, not '$eco_round'"
+}
+set route_full [expr {$eco_attempt > 1 || ($eco_round == 1 && $eco_route_first eq "full")}]
 
 set block [ord::get_db_block]
 set freed [dict create]
@@ -99,7 +108,7 @@ dict for {name net} $freed {
         incr removed
     }
 }
-puts "ECO route attempt $eco_attempt: [expr {$route_full ? "full" : "incremental"}],\
+puts "ECO route round $eco_round, attempt $eco_attempt: [expr {$route_full ? "full" : "incremental"}],\
 [llength $eco_stop_pins] earlier stop pins, $removed wires removed"
 
 # Every signal net that has no wire must have global-route guides.

@@ -14,8 +14,8 @@ set eco_output 5_5_eco_setup
 # Few nets change, but in run r11 the incremental routing of this stage
 # stopped on a pin without access point (DRT-1231) in its fourth pass, on a
 # net that it had not touched, and the routing in full that followed ended
-# clean with setup +26.9 ps and hold +8.2 ps on its extraction. So it routes
-# in full (flow/eco_route.tcl).
+# clean with setup +26.9 ps and hold +8.2 ps on its extraction. So its
+# first round routes in full (flow/eco_route.tcl).
 set eco_route_first full
 
 # flow/eco_stage.sh runs this script for the repair (eco_setup_repair.tcl,

@@ -12,7 +12,7 @@ set eco_input  5_2_route
 set eco_output 5_3_eco_shift
 # The shift-mode repair touches about 1,300 nets; routed incrementally on
 # run r10's layout it stopped on a pin without access point in each of six
-# attempts (flow/eco_route.tcl), so its nets are all routed again.
+# attempts (flow/eco_route.tcl), so its first round routes every net again.
 set eco_route_first full
 
 # flow/eco_stage.sh runs this script for the repair (eco.tcl), then once

@@ -107,8 +107,8 @@ proc eco_report {label} {
     puts "ECO $label: hold endpoints below 0 ps: [sta::endpoint_violation_count min]"
     puts "ECO $label: hold endpoints below $::eco_hold_margin ps: [eco_count_below min $::eco_hold_margin]"
     puts "ECO $label: worst setup endpoints"
-    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
     puts "ECO $label: worst hold endpoints"
-    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
     report_check_types -max_slew -max_capacitance -violators
 }
