@@ -3,12 +3,12 @@
 # ==========================================================================
 # Sourced by the stage scripts, which set eco_mode, eco_input and
 # eco_output; flow/eco_stage.sh names another input and mode in later
-# rounds (eco_timing.tcl). The input's parasitics come from extract.tcl (OpenRCX
-# with the platform's rules, as sign-off extracts), so the repair sees the
-# slack, slew and hold of the layout rather than the global-route estimate,
-# which read setup 45 ps better than extraction in run r08. Only new and
-# resized cells move; the wires of every net that they touch are removed
-# and routed again, from incremental global routing.
+# rounds (eco_timing.tcl). The input's parasitics come from extract.tcl
+# (OpenRCX with the platform's rules, as sign-off extracts), so the repair
+# sees the slack, slew and hold of the layout rather than the global-route
+# estimate, which read setup 45 ps better than extraction in run r08. Only
+# new and resized cells move; the wires of every net that they touch are
+# removed and routed again, from incremental global routing.
 #
 # This session repairs and global-routes, and saves results/OUTPUT_groute
 # for detailed routing, which runs in sessions of its own

@@ -16,14 +16,18 @@ if {$eco_mode ni {func shift}} {
 # in full lays every signal net anew, so the margins cover both; the judge
 # step reads the stage's own extraction against the targets themselves.
 #
-# Run r11's shift stage ended its repair at +10.0 ps of shift hold and its
-# routing in full read +10.2 ps on extraction, but a clean rebuild on
-# another machine read -9.4 ps (54 endpoints) after the same repair, a loss
-# of 19.4 ps; the shift margin is 20 ps. Shift-mode slew, which the stage
-# did not repair then, rose by up to 11.0 ps (3.3%) in r11's routing in
-# full (_127854_/A, 330.5 to 341.5 ps), within the 10% slew margin. The
-# functional hold margin stays at 10 ps: r11's routings changed functional
-# hold by 0.1 ps at most (5_4 and 5_5).
+# Run r11's shift stage ended its repair at +10.0 ps of shift hold, and
+# the judge read +9.0 ps on its extraction (fast corner), so its routing in
+# full took 1.0 ps. A clean rebuild of the same stage read -9.4 ps on 54
+# endpoints, a loss of 19.4 ps, beside slews of up to 376 ps that the stage
+# did not repair then. The shift margin is 20 ps. Shift-mode slew rose by
+# up to 11.0 ps (3.3%) in r11's routing in full of that stage (_127854_/A,
+# 330.5 to 341.5 ps), within the 10% slew margin; r11's routing in full of
+# 5_5_eco_setup took one pin from under 288 ps to 350.2 ps, which
+# 5_6_eco_vt mends. Functional hold moved by 0.1 ps at most in r11's 5_4
+# and 5_5 routings, so its margin stays at 10 ps; the clean rebuild's
+# -76.8 ps after 5_4 is not explained by its routing alone, and is left to
+# the judge and a later round on the extraction.
 set eco_setup_margin 30
 set eco_hold_margin  [expr {$eco_mode eq "shift" ? 20 : 10}]
 set eco_slew_margin  10

@@ -102,13 +102,15 @@ $(eval $(call stage,5_2_route,flow/detail_route.tcl,5_1_grt.odb,$(ROUTE_THREADS)
 # routes in others, extracts results/OUTPUT.spef in a session of its own,
 # since extraction drops the detailed router's patches, and judges the
 # extraction in both modes; a round that misses MODES' targets but
-# improves is followed by another from its routed result, up to ECO_ROUNDS.
+# improves (fewer misses, or the worst slack ECO_PROGRESS_PS better) is
+# followed by another from its routed result, up to ECO_ROUNDS.
 ECO_ROUNDS       ?= 3
+ECO_PROGRESS_PS  ?= 1.0
 ECO_JUDGE_FILES  := flow/eco_stage.sh flow/eco_timing.tcl flow/eco_judge.tcl flow/eco_judge.py \
                     constraints/bwr_shift.sdc
 ECO_FILES        := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(ECO_JUDGE_FILES)
 ECO_STAGE         = FLOW_BUILD=$(FLOW_BUILD) OPENROAD=$(OPENROAD) ECO_ROUNDS=$(ECO_ROUNDS) \
-                    bash flow/eco_stage.sh
+                    ECO_PROGRESS_PS=$(ECO_PROGRESS_PS) bash flow/eco_stage.sh
 define eco_stage
 $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef &: $(call hashes,$(2) $(ECO_FILES) $(5) $(COMMON_TCL) \
         $(FLOW_RESULTS)/$(3).odb $(FLOW_RESULTS)/$(3).spef)
