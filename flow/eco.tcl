@@ -67,6 +67,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {$eco_mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 }
+eco_upsize_slew_drivers
 repair_timing -hold -hold_margin $eco_hold_margin
 eco_report repaired
 

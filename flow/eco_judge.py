@@ -5,10 +5,10 @@
 """Usage: eco_judge.py --modes func,shift --figures OUT.txt
                       [--previous PREVIOUS.txt] [--progress PS] REPORT...
 
-Each REPORT is one mode's output of flow/eco_judge.tcl. The modes named
-in --modes must meet every target at both corners: setup and hold slack
-of at least 0 ps, and no pin over its slew or load limit. Reports of other
-modes are read and listed, but do not decide.
+Each REPORT is the output of flow/eco_judge.tcl for one mode and corner.
+The modes named in --modes must meet every target at both corners: setup
+and hold slack of at least 0 ps, and no pin over its slew or load limit.
+Reports of other modes are read and listed, but do not decide.
 
 Exit status: 0 when every target is met, 10 when one is missed and this is
 the first round or the misses improved on PREVIOUS (fewer endpoints and
@@ -24,7 +24,7 @@ CORNERS = ("slow", "fast")
 TIMING = ("setup", "hold")
 LIMITS = ("slew", "capacitance")
 
-HEAD = re.compile(r"^JUDGE STAGE (\S+) MODE (func|shift) PARASITICS (\S+)$")
+HEAD = re.compile(r"^JUDGE STAGE (\S+) MODE (func|shift) CORNER (slow|fast) PARASITICS (\S+)$")
 BEGIN = re.compile(r"^JUDGE BEGIN (.+)$")
 END = re.compile(r"^JUDGE END (.+)$")
 
@@ -87,7 +87,7 @@ def parse_limit(path, title, kind, lines):
 
 
 def read_report(path):
-    """(mode, {title: [(number, line)]}) of one judge report."""
+    """(mode, corner, {title: [(number, line)]}) of one judge report."""
     try:
         with open(path) as fh:
             text = fh.read().splitlines()
@@ -95,7 +95,7 @@ def read_report(path):
         raise JudgeError(f"{path}: {error.strerror}")
     if not text or not HEAD.match(text[0]):
         raise JudgeError(f"{path}:1: no JUDGE STAGE line")
-    mode = HEAD.match(text[0]).group(2)
+    mode, corner = HEAD.match(text[0]).group(2, 3)
     if text[-1] != "JUDGE COMPLETE":
         raise JudgeError(f"{path}: does not end with JUDGE COMPLETE")
     sections = {}
@@ -120,37 +120,36 @@ def read_report(path):
             sections[title].append((number, line))
     if title is not None:
         raise JudgeError(f"{path}: section {title} does not end")
-    return mode, sections
+    return mode, corner, sections
 
 
-def figures_of(path, mode, sections):
+def figures_of(path, mode, corner, sections):
     """[(mode, corner, check, worst, {item: figure})] of one report."""
     rows = []
     expected = set()
-    for corner in CORNERS:
-        for check in TIMING:
-            worst_title = f"{mode} {corner} {check} worst"
-            violators_title = f"{mode} {corner} {check} violators"
-            expected.update((worst_title, violators_title))
-            for title in (worst_title, violators_title):
-                if title not in sections:
-                    raise JudgeError(f"{path}: no section {title}")
-            worst = parse_timing(path, worst_title, sections[worst_title])
-            violators = parse_timing(path, violators_title, sections[violators_title])
-            if not worst:
-                raise JudgeError(f"{path}: {worst_title} names no endpoint")
-            misses = {name: slack for name, slack in violators.items() if slack < 0}
-            worst_slack = min(list(worst.values()) + list(misses.values()))
-            if (worst_slack < 0) != bool(misses):
-                raise JudgeError(f"{path}: {worst_title} and {violators_title} disagree")
-            rows.append((mode, corner, check, worst_slack, misses))
-        for kind in LIMITS:
-            title = f"{mode} {corner} {kind}"
-            expected.add(title)
+    for check in TIMING:
+        worst_title = f"{mode} {corner} {check} worst"
+        violators_title = f"{mode} {corner} {check} violators"
+        expected.update((worst_title, violators_title))
+        for title in (worst_title, violators_title):
             if title not in sections:
                 raise JudgeError(f"{path}: no section {title}")
-            pins = parse_limit(path, title, kind, sections[title])
-            rows.append((mode, corner, kind, None, pins))
+        worst = parse_timing(path, worst_title, sections[worst_title])
+        violators = parse_timing(path, violators_title, sections[violators_title])
+        if not worst:
+            raise JudgeError(f"{path}: {worst_title} names no endpoint")
+        misses = {name: slack for name, slack in violators.items() if slack < 0}
+        worst_slack = min(list(worst.values()) + list(misses.values()))
+        if (worst_slack < 0) != bool(misses):
+            raise JudgeError(f"{path}: {worst_title} and {violators_title} disagree")
+        rows.append((mode, corner, check, worst_slack, misses))
+    for kind in LIMITS:
+        title = f"{mode} {corner} {kind}"
+        expected.add(title)
+        if title not in sections:
+            raise JudgeError(f"{path}: no section {title}")
+        pins = parse_limit(path, title, kind, sections[title])
+        rows.append((mode, corner, kind, None, pins))
     extra = set(sections) - expected
     if extra:
         raise JudgeError(f"{path}: unexpected section {sorted(extra)[0]}")
@@ -179,14 +178,18 @@ def judge(args):
     rows = []
     seen = set()
     for path in args.reports:
-        mode, sections = read_report(path)
-        if mode in seen:
-            raise JudgeError(f"{path}: mode {mode} reported twice")
-        seen.add(mode)
-        rows.extend(figures_of(path, mode, sections))
+        mode, corner, sections = read_report(path)
+        if (mode, corner) in seen:
+            raise JudgeError(f"{path}: mode {mode}, corner {corner} reported twice")
+        seen.add((mode, corner))
+        rows.extend(figures_of(path, mode, corner, sections))
     for mode in targets:
-        if mode not in seen:
-            raise JudgeError(f"no judge report of mode {mode}")
+        for corner in CORNERS:
+            if (mode, corner) not in seen:
+                raise JudgeError(f"no judge report of mode {mode}, corner {corner}")
+    order = {(mode, corner): index for index, (mode, corner) in
+             enumerate((mode, corner) for mode in ("func", "shift") for corner in CORNERS)}
+    rows.sort(key=lambda row: order[(row[0], row[1])])
 
     lines = [f"{'mode':6} {'corner':6} {'check':12} {'slack':>9} {'misses':>7}  target"]
     detail = []

@@ -70,8 +70,9 @@ if {![info exists eco_route_first] || $eco_route_first ni {incremental full}} {
 }
 # A later round mends the few misses that the judge found on a routed
 # result, so its first attempt routes only the nets that the repair
-# touched and keeps the wires that the judge read. Routing every net anew
-# moved shift hold by 19.4 ps in a clean rebuild of the shift stage.
+# touched and keeps the wires that the judge read. After a repair to the
+# 10 ps margin, a clean rebuild's shift stage read -9.4 ps of hold on the
+# extraction of its routing in full.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {![string is integer -strict $eco_round] || $eco_round < 1} {
     utl::error FLW 103 "ECO_ROUND must be a positive integer, not '$eco_round'"

@@ -112,69 +112,7 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 # --------------------------------------------------------------------------
 # Slew left by repair_design
 # --------------------------------------------------------------------------
-# In run r11, repair_design found one slew miss in each round and left it:
-# hold17903/A read 321.3 ps at SS (limit 320), behind the INVx1 _113103_
-# and 28 um of wire into an SRAM write-data input, and sign-off failed on
-# it. Every pin over the limit less the slew margin, or over its load
-# limit, on the restored parasitics, gets its driver replaced by the next
-# stronger cell of the same family, at most three times.
-set eco_slew_limit 320.0
-proc eco_slew_pins {} {
-    set file $::reports_dir/${::eco_output}_slew.rpt
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set pins {}
-    set fh [open $file]
-    while {[gets $fh line] >= 0} {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $fh
-    return $pins
-}
-proc eco_stronger_master {name} {
-    if {![regexp {^(.*x)([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $name -> head drive tail]} {
-        return ""
-    }
-    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
-        set candidate $head$next$tail
-        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
-            return $candidate
-        }
-    }
-    return ""
-}
-set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set pins [eco_slew_pins]
-    puts "ECO slew pass $pass: [llength $pins] pins over [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] ps or their load limit"
-    if {[llength $pins] == 0} {
-        break
-    }
-    set done [dict create]
-    foreach pin $pins {
-        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            utl::warn FLW 80 "slew at $pin: no single driver pin"
-            continue
-        }
-        set inst [get_cells -of_objects $driver]
-        set name [get_full_name $inst]
-        if {[dict exists $done $name]} {
-            continue
-        }
-        dict set done $name 1
-        set master [get_property $inst ref_name]
-        set stronger [eco_stronger_master $master]
-        if {$stronger eq ""} {
-            utl::warn FLW 81 "slew at $pin: no stronger cell for $name ($master)"
-            continue
-        }
-        replace_cell $inst $stronger
-        puts "ECO slew pass $pass: $pin, driver $name $master -> $stronger"
-    }
-}
-set_max_transition $eco_slew_limit [current_design]
+eco_upsize_slew_drivers
 
 repair_timing -hold -hold_margin $eco_hold_margin
 eco_restore_parasitics hold

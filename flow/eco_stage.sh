@@ -152,15 +152,18 @@ for round in $(seq 1 "$rounds"); do
     [ "$routed" -eq 0 ] && judged=$input
     judge_reports=()
     for mode in func shift; do
-        report=$reports/${name}_judge_$mode.rpt
-        rm -f "$report"
-        if ! session "$logs/${name}_judge_$mode.log" flow/eco_judge.tcl JUDGE_STAGE="$stage" \
-                JUDGE_PARASITICS="$judged" JUDGE_MODE="$mode" JUDGE_REPORT="$report"; then
-            tail -20 "$logs/${name}_judge_$mode.log" >&2
-            set_aside "${stage}_round$round"
-            fail "judge session of round $round, mode $mode failed ($logs/${name}_judge_$mode.log)"
-        fi
-        judge_reports+=("$report")
+        for corner in slow fast; do
+            report=$reports/${name}_judge_${mode}_$corner.rpt
+            log=$logs/${name}_judge_${mode}_$corner.log
+            rm -f "$report"
+            if ! session "$log" flow/eco_judge.tcl JUDGE_STAGE="$stage" JUDGE_PARASITICS="$judged" \
+                    JUDGE_MODE="$mode" JUDGE_CORNER="$corner" JUDGE_REPORT="$report"; then
+                tail -20 "$log" >&2
+                set_aside "${stage}_round$round"
+                fail "judge session of round $round, mode $mode, corner $corner failed ($log)"
+            fi
+            judge_reports+=("$report")
+        done
     done
     previous=()
     [ -n "$figures" ] && previous=(--previous "$figures")

@@ -18,18 +18,19 @@ if {$eco_mode ni {func shift}} {
 #
 # Run r11's shift stage ended its repair at +10.0 ps of shift hold, and
 # the judge read +9.0 ps on its extraction (fast corner), so its routing in
-# full took 1.0 ps. A clean rebuild of the same stage read -9.4 ps on 54
-# endpoints, a loss of 19.4 ps, beside slews of up to 376 ps that the stage
-# did not repair then. The shift margin is 20 ps. Shift-mode slew rose by
-# up to 11.0 ps (3.3%) in r11's routing in full of that stage (_127854_/A,
-# 330.5 to 341.5 ps), within the 10% slew margin; r11's routing in full of
+# full took 1.0 ps, within the 10 ps margin. A clean rebuild of the same
+# stage read -9.4 ps on 54 endpoints, beside slews of up to 376 ps that
+# the stage did not repair then; a later round mends such a miss on the
+# extraction. A shift repair at a 20 ps margin on r11's extraction of 5_3
+# lifted 8,541 endpoints with 8,227 new or resized cells (area +3.0%), so
+# the margin stays at 10 ps in both modes. Shift-mode slew rose by up to
+# 11.0 ps (3.3%) in r11's routing in full of that stage (_127854_/A, 330.5
+# to 341.5 ps), within the 10% slew margin; r11's routing in full of
 # 5_5_eco_setup took one pin from under 288 ps to 350.2 ps, which
 # 5_6_eco_vt mends. Functional hold moved by 0.1 ps at most in r11's 5_4
-# and 5_5 routings, so its margin stays at 10 ps; the clean rebuild's
-# -76.8 ps after 5_4 is not explained by its routing alone, and is left to
-# the judge and a later round on the extraction.
+# and 5_5 routings.
 set eco_setup_margin 30
-set eco_hold_margin  [expr {$eco_mode eq "shift" ? 20 : 10}]
+set eco_hold_margin  10
 set eco_slew_margin  10
 # Load margin (%) under each driver's Liberty limit. Run r11's first
 # sign-off failed on one pin at the fast corner, _109322_/Y at 23.38 fF
@@ -80,6 +81,76 @@ proc eco_read_timing {} {
     # Clock and signal wires at the calibrated values of settings.tcl, which
     # read_constraints sets in every stage.
     unset_dont_use [get_lib_cells SDFH*]
+}
+
+# --------------------------------------------------------------------------
+# Slew left by repair_design
+# --------------------------------------------------------------------------
+# In run r11, repair_design found one slew miss in each round of
+# 5_5_eco_setup and left it: hold17903/A read 321.3 ps at SS (limit 320),
+# behind the INVx1 _113103_ and 28 um of wire into an SRAM write-data
+# input, and sign-off failed on it. In shift mode it left the same pin at
+# 326.5 ps on r11's 5_3_eco_shift. Every pin over the limit less the slew
+# margin, or over its load limit, gets its driver replaced by the next
+# stronger cell of the same family, at most three times.
+set eco_slew_limit 320.0
+proc eco_slew_pins {} {
+    set file $::reports_dir/${::eco_output}_slew.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    set fh [open $file]
+    while {[gets $fh line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $fh
+    return $pins
+}
+proc eco_stronger_master {name} {
+    if {![regexp {^(.*x)([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $name -> head drive tail]} {
+        return ""
+    }
+    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
+        set candidate $head$next$tail
+        if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+proc eco_upsize_slew_drivers {} {
+    set_max_transition [expr {$::eco_slew_limit * (1.0 - $::eco_slew_margin / 100.0)}] [current_design]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins [eco_slew_pins]
+        puts "ECO slew pass $pass: [llength $pins] pins over [expr {$::eco_slew_limit * (1.0 - $::eco_slew_margin / 100.0)}] ps or their load limit"
+        if {[llength $pins] == 0} {
+            break
+        }
+        set done [dict create]
+        foreach pin $pins {
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                utl::warn FLW 80 "slew at $pin: no single driver pin"
+                continue
+            }
+            set inst [get_cells -of_objects $driver]
+            set name [get_full_name $inst]
+            if {[dict exists $done $name]} {
+                continue
+            }
+            dict set done $name 1
+            set master [get_property $inst ref_name]
+            set stronger [eco_stronger_master $master]
+            if {$stronger eq ""} {
+                utl::warn FLW 81 "slew at $pin: no stronger cell for $name ($master)"
+                continue
+            }
+            replace_cell $inst $stronger
+            puts "ECO slew pass $pass: $pin, driver $name $master -> $stronger"
+        }
+    }
+    set_max_transition $::eco_slew_limit [current_design]
 }
 
 # --------------------------------------------------------------------------

@@ -54,38 +54,37 @@ path_header() {
 }
 
 judge_report() {
-    local mode=$JUDGE_MODE round list side
+    local mode=$JUDGE_MODE corner=$JUDGE_CORNER round list side
     round=$(cat "$FLOW_BUILD/round")
     list=$(misses "$round")
-    echo "JUDGE STAGE $JUDGE_STAGE MODE $mode PARASITICS $JUDGE_PARASITICS"
-    for corner in slow fast; do
-        for check in setup hold; do
-            side=max_delay/setup
-            [ "$check" = hold ] && side=min_delay/hold
-            lines=$(printf '%s\n' "$list" | awk -v m="$mode" -v c="$corner" -v k="$check" \
-                '$1 == m && $2 == c && $3 == k {
-                    printf "%s (DFFHQNx1_ASAP7_75t_R)  100.00  %.2f  %.2f (VIOLATED)\n", $4, 100 - $5, $5 }')
-            echo "JUDGE BEGIN $mode $corner $check worst"
+    echo "JUDGE STAGE $JUDGE_STAGE MODE $mode CORNER $corner PARASITICS $JUDGE_PARASITICS"
+    for check in setup hold; do
+        side=max_delay/setup
+        [ "$check" = hold ] && side=min_delay/hold
+        lines=$(printf '%s\n' "$list" | awk -v m="$mode" -v c="$corner" -v k="$check" \
+            '$1 == m && $2 == c && $3 == k {
+                printf "%s (DFFHQNx1_ASAP7_75t_R)  100.00  %.2f  %.2f (VIOLATED)\n", $4, 100 - $5, $5 }')
+        echo "JUDGE BEGIN $mode $corner $check worst"
+        path_header "$side"
+        if [ -n "$lines" ]; then
+            echo "$lines"
+        else
+            echo "u_ffe.q[0]\$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)  100.00   80.00   20.00 (MET)"
+        fi
+        echo
+        echo "JUDGE END $mode $corner $check worst"
+        echo "JUDGE BEGIN $mode $corner $check violators"
+        if [ -n "$lines" ]; then
             path_header "$side"
-            if [ -n "$lines" ]; then
-                echo "$lines"
-            else
-                echo "u_ffe.q[0]\$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)  100.00   80.00   20.00 (MET)"
-            fi
-            echo
-            echo "JUDGE END $mode $corner $check worst"
-            echo "JUDGE BEGIN $mode $corner $check violators"
-            if [ -n "$lines" ]; then
-                path_header "$side"
-                echo "$lines"
-            else
-                echo "No paths found."
-            fi
-            [ "$STUB" = unparsed ] && echo "Warning: 3 paths were not reported"
-            echo
-            echo "JUDGE END $mode $corner $check violators"
-        done
-        [ "$STUB" = section ] && [ "$mode" = shift ] && [ "$corner" = fast ] && continue
+            echo "$lines"
+        else
+            echo "No paths found."
+        fi
+        [ "$STUB" = unparsed ] && echo "Warning: 3 paths were not reported"
+        echo
+        echo "JUDGE END $mode $corner $check violators"
+    done
+    if [ "$STUB" != section ] || [ "$mode-$corner" != shift-fast ]; then
         lines=$(printf '%s\n' "$list" | awk -v m="$mode" -v c="$corner" \
             '$1 == m && $2 == c && $3 == "slew" { printf "%s  320.00  %.2f  %.2f (VIOLATED)\n", $4, $5, 320 - $5 }')
         echo "JUDGE BEGIN $mode $corner slew"
@@ -98,16 +97,16 @@ judge_report() {
             echo
         fi
         echo "JUDGE END $mode $corner slew"
-        echo "JUDGE BEGIN $mode $corner capacitance"
-        echo "JUDGE END $mode $corner capacitance"
-    done
+    fi
+    echo "JUDGE BEGIN $mode $corner capacitance"
+    echo "JUDGE END $mode $corner capacitance"
     echo "JUDGE COMPLETE"
 }
 
 # Judge session
 if [ -n "${JUDGE_MODE:-}" ]; then
-    echo "judge round $(cat "$FLOW_BUILD/round") mode $JUDGE_MODE parasitics $JUDGE_PARASITICS" \
-        >> "$FLOW_BUILD/sessions.txt"
+    echo "judge round $(cat "$FLOW_BUILD/round") mode $JUDGE_MODE corner $JUDGE_CORNER" \
+        "parasitics $JUDGE_PARASITICS" >> "$FLOW_BUILD/sessions.txt"
     [ "$STUB" = crash ] && { echo "Error: eco_judge.tcl, 40 FLW-100"; exit 1; }
     [ "$STUB" = missing ] && exit 0
     judge_report > "$JUDGE_REPORT"
@@ -210,7 +209,7 @@ run_case no_groute fail shift
 run_case improve pass func,shift
 expect improve "$work/improve/sessions.txt" \
     "repair round 2 input ${stage}_round1 parasitics ${stage}_round1 mode shift"
-expect improve "$work/improve/sessions.txt" "judge round 2 mode shift parasitics $stage"
+expect improve "$work/improve/sessions.txt" "judge round 2 mode shift corner fast parasitics $stage"
 [ -e "$work/improve/results/$stage.spef" ] || problem improve "no results/$stage.spef"
 
 # The same misses twice: the stage stops after the second round with the
@@ -237,12 +236,12 @@ expect section "$work/section.out" "no section shift fast slew"
 run_case unparsed fail func,shift
 expect unparsed "$work/unparsed.out" "unparsed line in func slow setup violators: Warning"
 run_case crash fail func,shift
-expect crash "$work/crash.out" "judge session of round 1, mode func failed"
+expect crash "$work/crash.out" "judge session of round 1, mode func, corner slow failed"
 
 # A stage that keeps the layout neither routes nor extracts, and is judged
 # on its input's parasitics.
 run_case layout pass func,shift same-layout
-expect layout "$work/layout/sessions.txt" "judge round 1 mode shift parasitics 5_2_route"
+expect layout "$work/layout/sessions.txt" "judge round 1 mode shift corner slow parasitics 5_2_route"
 ls "$work/layout/logs/${stage}"_route*.log > /dev/null 2>&1 && problem layout "a routing session ran"
 
 if [ $failures -ne 0 ]; then
