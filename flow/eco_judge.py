@@ -46,7 +46,7 @@ class JudgeError(Exception):
 
 
 def parse_timing(path, title, lines):
-    """{endpoint: slack} of the section's endpoint lines."""
+    """{endpoint: (slack, violated)} of the section's endpoint lines."""
     slacks = {}
     for number, line in lines:
         if not line.strip() or line == "No paths found." or RULE.match(line) \
@@ -55,11 +55,15 @@ def parse_timing(path, title, lines):
         match = ENDPOINT.match(line)
         if not match:
             raise JudgeError(f"{path}:{number}: unparsed line in {title}: {line}")
+        # A slack just under zero prints as -0.00 (VIOLATED).
         slack = float(match.group(5))
-        if (slack < 0) != (match.group(6) == "VIOLATED"):
+        violated = match.group(6) == "VIOLATED"
+        if (violated and slack > 0) or (not violated and slack < 0):
             raise JudgeError(f"{path}:{number}: slack and verdict disagree: {line}")
         name = match.group(1)
-        slacks[name] = min(slack, slacks.get(name, slack))
+        if name in slacks:
+            slack, violated = min(slack, slacks[name][0]), violated or slacks[name][1]
+        slacks[name] = (slack, violated)
     return slacks
 
 
@@ -80,7 +84,7 @@ def parse_limit(path, title, kind, lines):
                 raise JudgeError(f"{path}:{number}: {line} inside {title}")
             continue
         match = LIMIT_PIN.match(line)
-        if not match or match.group(5) != "VIOLATED" or float(match.group(4)) >= 0:
+        if not match or match.group(5) != "VIOLATED" or float(match.group(4)) > 0:
             raise JudgeError(f"{path}:{number}: unparsed line in {title}: {line}")
         pins[match.group(1)] = (float(match.group(3)), float(match.group(2)))
     return pins
@@ -138,9 +142,10 @@ def figures_of(path, mode, corner, sections):
         violators = parse_timing(path, violators_title, sections[violators_title])
         if not worst:
             raise JudgeError(f"{path}: {worst_title} names no endpoint")
-        misses = {name: slack for name, slack in violators.items() if slack < 0}
-        worst_slack = min(list(worst.values()) + list(misses.values()))
-        if (worst_slack < 0) != bool(misses):
+        misses = {name: slack for name, (slack, violated) in violators.items() if violated}
+        worst_violated = any(violated for _, violated in worst.values())
+        worst_slack = min([slack for slack, _ in worst.values()] + list(misses.values()))
+        if worst_violated and not misses:
             raise JudgeError(f"{path}: {worst_title} and {violators_title} disagree")
         rows.append((mode, corner, check, worst_slack, misses))
     for kind in LIMITS:
