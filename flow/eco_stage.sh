@@ -140,9 +140,13 @@ for round in $(seq 1 "$rounds"); do
         rm -f "$results/$stage.spef"
         if ! session "$logs/${name}_extract.log" flow/extract.tcl EXTRACT_STAGE="$stage"; then
             tail -20 "$logs/${name}_extract.log" >&2
+            set_aside "${stage}_round$round"
             fail "extraction of round $round failed ($logs/${name}_extract.log)"
         fi
-        [ -f "$results/$stage.spef" ] || fail "extraction of round $round wrote no $stage.spef"
+        if [ ! -f "$results/$stage.spef" ]; then
+            set_aside "${stage}_round$round"
+            fail "extraction of round $round wrote no $stage.spef"
+        fi
     fi
 
     # ----------------------------------------------------------------------

@@ -115,6 +115,7 @@ fi
 
 # Extraction session
 if [ -n "${EXTRACT_STAGE:-}" ]; then
+    [ "$STUB" = no_spef ] && exit 0
     touch "$results/$EXTRACT_STAGE.spef"
     exit 0
 fi
@@ -202,6 +203,7 @@ run_case always fail shift
 run_case other fail shift
 run_case both fail shift
 run_case no_groute fail shift
+run_case no_spef fail shift
 
 # A shift-mode miss in a functional stage: the second round repairs the
 # shift mode from the first round's routed result and its extraction, and
