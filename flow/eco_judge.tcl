@@ -3,15 +3,15 @@
 # ==========================================================================
 # flow/eco_stage.sh runs this once for each mode and corner after the
 # extraction, with JUDGE_STAGE (database), JUDGE_PARASITICS (SPEF),
-# JUDGE_MODE, JUDGE_CORNER and JUDGE_REPORT set; flow/eco_judge.py reads
-# the report. Each corner has a session of its own, as in sign-off: the
-# port budgets refer to the register nearest the mean clock arrival, and
-# with both corners loaded another register is chosen. On run r11's
+# JUDGE_MODE, JUDGE_CORNER and JUDGE_REPORT set; flow/eco_judge.py reads the
+# report. Each corner has a session of its own, as in sign-off: the port
+# budgets refer to the register nearest the mean clock arrival, and with
+# both corners loaded another register is chosen. On run r11's
 # 5_5_eco_setup, shift-mode hold at the fast corner read +9.0 ps at
-# u_axi_regs.write_index[2]$_DFFE_PN_/D with both corners loaded, where
-# sign-off read +6.7 ps. Every section is written between its own BEGIN
-# and END lines, so that a section without violators is told apart from
-# one that is missing.
+# u_axi_regs.write_index[2]$_DFFE_PN_/D with both corners loaded, and
+# +6.72 ps in a session of its own, as sign-off read on the final layout.
+# Every section is written between its own BEGIN and END lines, so that a
+# section without violators is told apart from one that is missing.
 
 source flow/common.tcl
 

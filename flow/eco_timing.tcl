@@ -16,19 +16,21 @@ if {$eco_mode ni {func shift}} {
 # in full lays every signal net anew, so the margins cover both; the judge
 # step reads the stage's own extraction against the targets themselves.
 #
-# Run r11's shift stage ended its repair at +10.0 ps of shift hold, and
-# the judge read +9.0 ps on its extraction (fast corner), so its routing in
-# full took 1.0 ps, within the 10 ps margin. A clean rebuild of the same
-# stage read -9.4 ps on 54 endpoints, beside slews of up to 376 ps that
-# the stage did not repair then; a later round mends such a miss on the
-# extraction. A shift repair at a 20 ps margin on r11's extraction of 5_3
-# lifted 8,541 endpoints with 8,227 new or resized cells (area +3.0%), so
-# the margin stays at 10 ps in both modes. Shift-mode slew rose by up to
-# 11.0 ps (3.3%) in r11's routing in full of that stage (_127854_/A, 330.5
-# to 341.5 ps), within the 10% slew margin; r11's routing in full of
-# 5_5_eco_setup took one pin from under 288 ps to 350.2 ps, which
-# 5_6_eco_vt mends. Functional hold moved by 0.1 ps at most in r11's 5_4
-# and 5_5 routings.
+# Run r11's shift stage ended its repair at +10.0 ps of shift hold, and the
+# judge read +7.2 ps on its extraction at the fast corner, within the 10 ps
+# margin: 1.0 ps went to the routing in full (+9.0 ps with both corners
+# loaded, as in the repair) and 1.8 ps to the port budgets' reference
+# register, which a session of one corner chooses otherwise (eco_judge.tcl).
+# A clean rebuild of the same stage read -9.4 ps on 54 endpoints, beside
+# slews of up to 376 ps that the stage did not repair then; a later round
+# mends such a miss on the extraction. A shift repair at a 20 ps margin on
+# r11's extraction of 5_3 lifted 8,541 endpoints with 8,227 new or resized
+# cells (area +3.0%), so the margin stays at 10 ps in both modes. Shift-mode
+# slew rose by up to 11.0 ps (3.3%) in r11's routing in full of that stage
+# (_127854_/A, 330.5 to 341.5 ps), within the 10% slew margin; r11's routing
+# in full of 5_5_eco_setup took one pin from under 288 ps to 350.2 ps, which
+# 5_6_eco_vt mends. Functional hold moved by 0.1 ps at most in r11's 5_4 and
+# 5_5 routings.
 set eco_setup_margin 30
 set eco_hold_margin  10
 set eco_slew_margin  10
