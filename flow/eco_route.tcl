@@ -1,10 +1,11 @@
 # ==========================================================================
 # eco_route.tcl : detailed routing of an ECO stage, one attempt a session
 # ==========================================================================
-# Sourced by eco_func.tcl and eco_shift.tcl when ECO_ROUTE_ATTEMPT is set
-# (flow/eco_stage.sh sets it). Reads results/OUTPUT_groute, which eco.tcl
-# saved after the repair and incremental global routing, routes it, saves
-# results/OUTPUT, and reports the mode's figures on a new extraction.
+# Sourced by the stage scripts when ECO_ROUTE_ATTEMPT is set
+# (flow/eco_stage.sh sets it). Reads results/OUTPUT_groute, which the
+# repair session saved after incremental global routing, routes it and
+# saves results/OUTPUT. The extraction and the judge of both modes follow
+# in sessions of their own.
 #
 # A pin without access point (DRT-1231) stops the router. The error comes
 # when a wire end of the pin's net lies on the pin's shape inside a
@@ -22,9 +23,10 @@
 # touched are without wires), or in full: every signal net loses its wire
 # and is routed again from its global-route guides, and only the clock
 # nets keep theirs, so that the tree's delays stay as extracted. The stage
-# script sets eco_route_first, the way of the first attempt. When an
-# attempt stops on DRT-1231, flow/eco_stage.sh starts another from the same
-# saved database, and reports/OUTPUT_route_pins.txt names every pin at which
+# script sets eco_route_first, the way of the first attempt of the first
+# round; later rounds start incrementally. When an attempt stops on
+# DRT-1231, flow/eco_stage.sh starts another from the same saved
+# database, and reports/OUTPUT_route_pins.txt names every pin at which
 # an earlier attempt stopped: each later attempt routes in full, also
 # removes the wires of the named pins' own nets (clock nets too), and
 # shuffles each worker's net order (-or_seed, -or_k).
@@ -66,7 +68,16 @@ if {$eco_attempt > 1} {
 if {![info exists eco_route_first] || $eco_route_first ni {incremental full}} {
     utl::error FLW 75 "eco_route_first must be incremental or full"
 }
-set route_full [expr {$eco_attempt > 1 || $eco_route_first eq "full"}]
+# A later round mends the few misses that the judge found on a routed
+# result, so its first attempt routes only the nets that the repair
+# touched and keeps the wires that the judge read. After a repair to the
+# 10 ps margin, a clean rebuild's shift stage read -9.4 ps of hold on the
+# extraction of its routing in full.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![string is integer -strict $eco_round] || $eco_round < 1} {
+    utl::error FLW 103 "ECO_ROUND must be a positive integer, not '$eco_round'"
+}
+set route_full [expr {$eco_attempt > 1 || ($eco_round == 1 && $eco_route_first eq "full")}]
 
 set block [ord::get_db_block]
 set freed [dict create]
@@ -98,7 +109,7 @@ dict for {name net} $freed {
         incr removed
     }
 }
-puts "ECO route attempt $eco_attempt: [expr {$route_full ? "full" : "incremental"}],\
+puts "ECO route round $eco_round, attempt $eco_attempt: [expr {$route_full ? "full" : "incremental"}],\
 [llength $eco_stop_pins] earlier stop pins, $removed wires removed"
 
 # Every signal net that has no wire must have global-route guides.
@@ -133,13 +144,3 @@ puts "ECO route attempt $eco_attempt: detailed_route $route_args"
 detailed_route {*}$route_args
 connect_supplies
 save_stage $eco_output
-
-# --------------------------------------------------------------------------
-# Figures after, on a new extraction of the saved database
-# --------------------------------------------------------------------------
-source flow/extract.tcl
-extract_routed $reports_dir/${eco_output}_after.spef
-read_spef -corner slow $reports_dir/${eco_output}_after.spef
-read_spef -corner fast $reports_dir/${eco_output}_after.spef
-eco_report after
-file delete $reports_dir/${eco_output}_after.spef
