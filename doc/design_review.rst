@@ -201,6 +201,81 @@ RV-16   Section 11.3 put the SRAM clock pins at 310   low       Aligned: the pin
         the BUFx16f leaf ahead of them.                         11.3 budgets.
 ======  ============================================  ========  ============================================  ======================
 
+1.2 Balanced distribution revision
+----------------------------------
+
+Runs r06 to r11 built a serial trunk, which RV-6 showed cannot meet both
+the insertion and the skew limit. The clock is now distributed by a
+balanced binary tree (section 10). Its first plan was reviewed before it
+was built, which gave RV-17 to RV-19, and the rewritten section 10 was
+reviewed again by one reviewer who had only the requirements and that
+section, which gave RV-20 to RV-29. They are listed in the following table.
+
+======  ============================================  ========  ============================================  ======================
+Id      Failing case                                  Severity  Fix, or reason for none                       Covered by
+======  ============================================  ========  ============================================  ======================
+RV-17   The first budget of the balanced plan did     high      Route stated as 387 um. The heads are the     trial t6, run r12
+        not add up. The route to tap 0 runs 205 um              distribution's last stage, with no buffer     clock stage and own
+        east and 103 + 52 + 26 um back, 387 um, and             between, and the route to them is budgeted    latency report
+        at the serial trunk's rate of 182 ps for 346            at 170 ps (30 + 170 + 25 + 100 = 325 ps).
+        um that gives about 203 ps, so the insertion            The distribution is built and estimated
+        came to 358 ps.                                         alone before any tree (section 10.3): 163 to
+                                                                172 ps after the root mux in trial t6, and
+                                                                155 to 170 ps in t14.
+RV-18   A 30 ps tree spread beats every tree          medium    A head drives at most 1,200 sinks, split      trials t6b and t14,
+        measured here (40 to 70 ps at 1,000 to 3,000            south to north. Spread budget 35 ps, skew     run r12 own latency
+        sinks), and bands 5 and 6 hold about 2,500              budget 35 + 10 + 10 ps. Shown first on band   report
+        region C sinks each.                                    5 (trial t6b: 3.8 to 29.2 ps), then on every
+                                                                band after sinks left on upper tree nets
+                                                                were moved to leaves (t14: 3 to 22 ps).
+RV-19   Sinks driven from a tap would see the edge    high      SRAM clock pins hang on leaves of their       run r12 own latency
+        about 100 ps early: an SRAM clock pin on the            band's region B head. Ungated sinks get a     report, sign-off
+        tap would bypass region B's gate and cost               head of their own (a BUFx12f matching a       clocks and hold
+        the SRAM read paths hold, and a port                    gate's delay) and a tree. Every sink has one
+        register there would fail sign-off's 48 ps.             planned latency (section 10.5).
+RV-20   The plan of 315 ps for the mean leaves 10 ps  high      Not fixed: the structure gives a mean of      run r12 own latency
+        to the latest-sink budget of 325 ps, while a            about 315 ps without balance cells (section   report
+        tree may spread 35 ps. Trial t14's latest               10.3), and the balance only delays early
+        sink came at 332.6 ps.                                  heads. The miss is stated, and the routed
+                                                                limit of 350 ps is judged by the own report.
+RV-21   Skew was given as the raw spread of late      high      Skew is defined as the latest less the        run r12 own latency
+        arrivals; the derate's share was not shown.             earliest late arrival, both with the 5%       report, sign-off
+                                                                derate, as the own report measures it. Sign-  clocks
+                                                                off's clocks check judges the port registers
+                                                                with common-path credit.
+RV-22   The taps are not loaded alike: tap 1 drives   high      Not fixed in run r12: the distribution alone  run r12 clock stage
+        one head, tap 7 four heads and the clk_mac              spread the taps over 8.7 ps, within the 10    log (FLW-80)
+        mux.                                                    ps of tap mismatch, and the balance cells
+                                                                take the rest.
+RV-23   The routed drift of 7 to 10 ps at 320 um was  medium    The routed own report gives each tap's        run r12 own latency
+        extrapolated to 387 um, and the distribution            arrival against the clock stage's estimate,   report against its
+        may route on M4 or M5.                                  so the drift is measured, not assumed.        clock stage log
+RV-24   A group mean can hide single sinks far from   medium    The own report gives the minimum and maximum  run r12 own latency
+        the plan, and the SRAM pins' figures rest on            of each group and head. SRAM figures are      report
+        a typical-only view.                                    marked as estimates from the typical view.
+RV-25   The fast corner was not covered: the balance  medium    Hold is repaired and judged at FF in both     run r12 ECO judge and
+        cells mix threshold voltages (SLVT, LVT,                modes by the repair stages, the ECO judge     sign-off hold at FF
+        RVT), which scale differently at FF.                    and sign-off. Balance cells in one threshold
+                                                                voltage are listed as a later change.
+RV-26   Moving 1,194 sinks from upper tree nets to    medium    Sign-off's clock-pin slew check judges it at  run r12 sign-off slew
+        leaves loads some leaves with more than 20              every corner, and the repair stages repair    and clocks
+        sinks, which could break the clock slew                 slew on every net.
+        limit.
+RV-27   The VGA register at the plan latency seems    medium    None needed: port budgets count from the      sign-off port budgets
+        to leave 58 ps for the wire to the pin.                 mean clock arrival at the port registers
+                                                                (section 11.2), so the latency does not eat
+                                                                the budget.
+RV-28   The ungated sinks' bands were not stated.     medium    All ungated sinks of run r12 stand in band 7  run r12 reports/4_2_cl
+                                                                (the burst timer, valid detector, reset       ock_heads.txt
+                                                                synchronizers and stages, mac_if, cfg_sync
+                                                                register and clk_cfg phase flop), so one
+                                                                head serves them (section 10.2).
+RV-29   Small figures: the middle of the core is at   low       Corrected in sections 10.1, 10.2 and 10.8.    -
+        x 209.1 um, the enable setup arithmetic
+        could not be reproduced, and the 1,200-sink
+        limit was cited to the wrong table.
+======  ============================================  ========  ============================================  ======================
+
 2 Suspicions
 ============
 
