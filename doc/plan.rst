@@ -825,7 +825,7 @@ distribution, the heads, the trees below them and the balance cells.
 The distribution has four buffer stages, all BUFx16f SLVT. The first stands
 beside the root mux, which is too weak to drive a long wire, and drives an
 express route without taps to a second buffer 103 um east. That buffer
-drives the express route on to the middle of the core (x 209.2 um). There a
+drives the express route on to the middle of the core (x 209.1 um). There a
 pair of buffers splits the route, one buffer for each half, and each drives
 103 um to the middle of its half. A second pair stands there, and each of
 its buffers drives a branch of 52 um that ends in two spurs of 26 um, one to
@@ -850,8 +850,9 @@ The tree builder grows one tree below each head from SLVT buffers, with
 clusters of up to 20 sinks within 25 um. The builder moves each head to the
 middle of its tree, which stretches the tap's net over its band, so the
 heads go back to their tap points afterwards. It also leaves some sinks on
-the nets above its leaves (1,194 in trial t14), which would see the edge 20
-to 30 ps early; each moves to the nearest leaf of its own tree. Each clock
+the nets above its leaves which would see the edge 20
+to 30 ps early; each moves to the nearest leaf of its own tree (1,361 sinks
+in run r12). Each clock
 pin of an SRAM (25 fF) gets a BUFx16f leaf of its own, fed from the net that
 feeds the nearest leaf of its band's region B head, so the pins sit at that
 tree's leaf depth and behind region B's gate.
@@ -859,67 +860,74 @@ tree's leaf depth and behind region B's gate.
 10.2 Heads and taps
 -------------------
 
-The following table gives each head of trial t14 (the clock stage on run
-r10's placed and stitched database), with its tap and sinks. Every head
-stands within 2 um of its tap point in x and between y 49.5 and 53.6 um.
-Heads are named by region, band and part.
+A head drives at most 1,200 sinks, so that its tree spreads its sinks over
+no more than 35 ps. The following table gives each head of run r12's clock
+stage, with its tap and sinks. Every head stands within 2 um of its tap
+point in x and between y 49.8 and 53.6 um. Heads are named by region, band
+and part.
 
-=====  ======  ===  =====  =====================================
-Head   Region  Tap  Sinks  Instance
-=====  ======  ===  =====  =====================================
-A0_0   A       0    1,024  u_clock_reset.u_gate_a.u_icg
-A0_1   A       0    1,024  u_clock_reset.u_gate_a.u_icg_clone_1
-B0     B       0    208    u_clock_reset.u_gate_b.u_icg
-B1     B       1    1,098  u_clock_reset.u_gate_b.u_icg_clone_2
-B2     B       2    740    u_clock_reset.u_gate_b.u_icg_clone_3
-C2     C       2    356    u_clock_reset.u_gate_c.u_icg
-B3     B       3    197    u_clock_reset.u_gate_b.u_icg_clone_4
-C3_0   C       3    895    u_clock_reset.u_gate_c.u_icg_clone_5
-C3_1   C       3    895    u_clock_reset.u_gate_c.u_icg_clone_6
-B4     B       4    81     u_clock_reset.u_gate_b.u_icg_clone_7
-C4_0   C       4    760    u_clock_reset.u_gate_c.u_icg_clone_8
-C4_1   C       4    760    u_clock_reset.u_gate_c.u_icg_clone_9
-B5     B       5    49     u_clock_reset.u_gate_b.u_icg_clone_10
-C5_0   C       5    840    u_clock_reset.u_gate_c.u_icg_clone_11
-C5_1   C       5    840    u_clock_reset.u_gate_c.u_icg_clone_12
-C5_2   C       5    841    u_clock_reset.u_gate_c.u_icg_clone_13
-C6_0   C       6    1,039  u_clock_reset.u_gate_c.u_icg_clone_14
-C6_1   C       6    1,040  u_clock_reset.u_gate_c.u_icg_clone_15
-C7     C       7    39     u_clock_reset.u_gate_c.u_icg_clone_16
-D7     D       7    577    u_clock_reset.u_gate_d.u_icg
-cfg7   cfg     7    176    u_clock_reset.u_gate_cfg.u_icg
-free7  ungated 7    1,168  clk_free_head_70
-=====  ======  ===  =====  =====================================
+=====  =======  ===  =====  =====================================
+Head   Region   Tap  Sinks  Instance
+=====  =======  ===  =====  =====================================
+A0_0   A        0    1,024  u_clock_reset.u_gate_a.u_icg
+A0_1   A        0    1,024  u_clock_reset.u_gate_a.u_icg_clone_1
+B0     B        0    193    u_clock_reset.u_gate_b.u_icg
+C0     C        0    2      u_clock_reset.u_gate_c.u_icg
+B1     B        1    1,133  u_clock_reset.u_gate_b.u_icg_clone_2
+B2     B        2    716    u_clock_reset.u_gate_b.u_icg_clone_3
+C2     C        2    394    u_clock_reset.u_gate_c.u_icg_clone_4
+B3     B        3    185    u_clock_reset.u_gate_b.u_icg_clone_5
+C3_0   C        3    836    u_clock_reset.u_gate_c.u_icg_clone_6
+C3_1   C        3    837    u_clock_reset.u_gate_c.u_icg_clone_7
+B4     B        4    97     u_clock_reset.u_gate_b.u_icg_clone_8
+C4_0   C        4    782    u_clock_reset.u_gate_c.u_icg_clone_9
+C4_1   C        4    782    u_clock_reset.u_gate_c.u_icg_clone_10
+B5     B        5    49     u_clock_reset.u_gate_b.u_icg_clone_11
+C5_0   C        5    848    u_clock_reset.u_gate_c.u_icg_clone_12
+C5_1   C        5    848    u_clock_reset.u_gate_c.u_icg_clone_13
+C5_2   C        5    849    u_clock_reset.u_gate_c.u_icg_clone_14
+C6_0   C        6    1,047  u_clock_reset.u_gate_c.u_icg_clone_15
+C6_1   C        6    1,048  u_clock_reset.u_gate_c.u_icg_clone_16
+C7     C        7    32     u_clock_reset.u_gate_c.u_icg_clone_17
+D7     D        7    577    u_clock_reset.u_gate_d.u_icg
+cfg7   cfg      7    176    u_clock_reset.u_gate_cfg.u_icg
+free7  ungated  7    1,168  clk_free_head_70
+=====  =======  ===  =====  =====================================
 
-The SRAM clock pins (28) hang on the trees of B1 to B5. The clock stage
-writes the table of its own run to reports/4_2_clock_heads.txt, since the
-counts follow the placement.
+The SRAM clock pins (28) hang on the trees of B1 to B5. Two region C flops
+fall in band 0, and they get a head of their own (C0). All the ungated
+sinks (the burst timer, the valid detector, the reset synchronizers and
+stages, mac_if, the cfg_sync register and the clk_cfg phase flop) stand in
+band 7, so one head serves them. The clock stage writes this table for its
+own run to reports/4_2_clock_heads.txt, since the counts follow the
+placement.
 
 10.3 Budget
 -----------
 
-The budget is set at the slow corner with the 5% derate. The following
-table gives it against the clock stage's estimate in trial t14.
+The budget is set at the slow corner with the 5% derate on the late
+arrivals. The following table gives it against the clock stage's estimate
+in run r12.
 
-==========================================  ==========  ========================
-Part                                        Budget      Estimate (t14)
-==========================================  ==========  ========================
-Root mux                                    30 ps       29.7 ps
-Express route and branches to the heads     170 ps      154 to 169 ps
-Head (gate, clone or ungated buffer)        25 ps       23 to 34 ps
-Tree below a head, to its latest sink       100 ps      83 to 105 ps
-Latest sink (insertion)                     325 ps      332.6 ps
-Tree spread, head matching, tap mismatch    35 + 10 + 10 ps  3 to 22, 11, 15 ps
-Skew over every clk_ln sink, with derate    65 ps       35.0 ps
-==========================================  ==========  ========================
+==========================================  ================  =====================
+Part                                        Budget            Estimate (r12)
+==========================================  ================  =====================
+Root mux                                    30 ps             29.7 ps
+Express route and branches to the heads     170 ps            155 to 170 ps
+Head (gate, clone or ungated buffer)        25 ps             24 to 33 ps
+Tree and balance cells to the latest sink   100 ps            82 to 121 ps
+Latest sink (insertion)                     325 ps            330.3 ps
+Tree spread, head matching, tap mismatch    35 + 10 + 10 ps   0 to 21, 12, 14 ps
+Skew over every clk_ln sink                 65 ps             24.9 ps
+==========================================  ================  =====================
 
-The distribution alone (trial t6, before any tree) reached the heads 193.0
-to 201.9 ps after the edge. After the test_mode net is repaired (section
-10.5) the root mux's edge sharpens from 159 to 29 ps of slew and the heads
-see the edge at 184.4 to 199.3 ps. Tap 7 is the latest, because its spur
-carries four heads and the clk_mac mux. The 35 ps of tree spread is met on
-every head. The latest sink misses its budget by 7.6 ps, on an SRAM clock
-pin of head B2, whose tree's branches differ by about 10 ps.
+The distribution alone reached the heads 184.6 to 193.3 ps after the edge,
+a spread of 8.7 ps, and 185.1 to 199.3 ps once the stage had legalized its
+cells. Tap 7 is the latest, because its spur carries four heads and the
+clk_mac mux. The 35 ps of tree spread is met on every head. The latest sink
+misses its budget by 5.3 ps, in head B2, whose tree's branches differ by
+about 10 ps, and the heads' own delays run up to 8 ps over their budget
+where a head drives the long wire to its tree from the tap point.
 
 10.4 Wire estimate
 ------------------
@@ -940,7 +948,8 @@ than the estimate.
 --------------------------------
 
 Every clk_ln sink has one planned latency, 315 ps at the clock stage's
-estimate: gated and ungated flops, the SRAM clock pins and the port
+estimate, which is what the structure gives without balance cells
+(section 10.3): gated and ungated flops, the SRAM clock pins and the port
 registers. clk_cfg is planned at the same figure, inside its 420 ps cap. A
 head whose sinks' mean lies short of the plan by more than 12 ps gets a
 BUFx2 delay cell (22, 27 or 33 ps in SLVT, LVT or RVT) between its output
@@ -953,18 +962,20 @@ The test_mode net reaches every gate's test enable and both root muxes.
 Unbuffered, it gives the root mux a 159 ps edge in the estimate, so the
 clock stage repairs it, with its case analysis lifted, before it estimates.
 
-The following table gives each group at the clock stage of trial t14.
+The following table gives each group at the clock stage of run r12, in ps.
+The SRAM pins' figures rest on the SRAM's typical-only view and are
+estimates.
 
 =========  =====  =====  =====  =====  =========
 Group      Sinks  Mean   Min    Max    From plan
 =========  =====  =====  =====  =====  =========
-A          2,048  316.1  306.8  320.6  +1.1
-B          2,373  318.6  297.6  329.1  +3.6
-SRAM pins  28     319.8  308.4  332.6  +4.8
-C          8,305  315.6  300.7  324.3  +0.6
-D          577    318.2  309.6  322.9  +3.2
-clk_cfg    176    322.3  320.7  324.0  +7.3
-Ungated    1,168  316.0  307.2  322.1  +1.0
+A          2,048  318.6  307.5  322.4  +3.6
+B          2,373  318.1  305.3  330.3  +3.1
+SRAM pins  28     318.9  309.7  329.1  +3.9
+C          8,305  316.9  305.4  326.2  +1.9
+D          577    318.2  309.5  324.1  +3.2
+clk_cfg    176    321.2  319.2  323.5  +6.2
+Ungated    1,168  314.5  309.9  319.3  -0.5
 =========  =====  =====  =====  =====  =========
 
 The port registers (ADC, VGA and cfg_sync in the west, FEC in the east) all
@@ -1008,9 +1019,10 @@ Gate enable setup and hold, SS TT FF     -             -               not negat
 =======================================  ============  ==============  ==============
 
 All figures come from the project's own latency report
-(scripts/clock_latency.tcl, make clock-latency). Skew is taken over the
-clk_ln sinks of all groups together, the SRAM clock pins and the ungated
-sinks included.
+(scripts/clock_latency.tcl, make clock-latency). Skew is the latest less
+the earliest late arrival, both with the 5% derate, over the clk_ln sinks
+of all groups together, the SRAM clock pins and the ungated sinks
+included.
 
 10.8 Gate enables
 -----------------
@@ -1021,10 +1033,11 @@ enable one cycle before the region's first needed edge (section 7.3), and
 each gate is also held open while its region's reset stage is asserted. The
 heads see the edge at their taps, 184 to 199 ps after it, and the enable
 launches at the burst timer, an ungated flop at the plan latency (315 ps).
-The lead of about 115 to 130 ps costs setup: about 540 ps remain for wire
-and logic after the setup uncertainty, about 65 ps of ICG enable setup, 20
-ps of clock OCV, the 5% derate and 100 ps of clock-to-output, against 150 to
-200 ps for a buffered route across the strip. For hold, the lead adds to the
+The lead of about 115 to 130 ps costs setup. Of the 964.5 ps period, about
+590 ps remain for wire and logic after the setup uncertainty (30 ps), the
+lead with the derate (about 131 ps), about 65 ps of ICG enable setup and
+100 ps of clock-to-output, against 150 to 200 ps for a buffered route
+across the strip. For hold, the lead adds to the
 margin at every corner. Sign-off times each clone's enable against its own
 clock pin, and the latency report gives each head's enable setup and hold
 slack at the SS, TT and FF corners.
