@@ -19,6 +19,14 @@ read has changed since, so `make` reused them by their content keys and ran
 the post-route ECO stages, the finish, the GDS and sign-off. The project's
 own clock latency report still fails (clk_ln insertion and skew, section
 "What is closed and what is open"), and is listed in signoff/pending.
+The sign-off of run r11 rests on run r10's stages up to detailed routing.
+A rebuild of commit f32820f from an empty build folder on another machine
+of the same kind did not reach GDS: it stopped after 4 h 16 min in
+5_6_eco_vt with setup at -2.81 ps and hold at -100.77 ps. Two scan chains
+there ended on clk_mac flops while scan_out carries a clk_ln budget in the
+func mode, and the ECO stages passed their misses on. Both are fixed in the
+flow (runs/r12_balanced_distribution.rst), and global placement, which gave
+different results from the same inputs, now repeats.
 Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
 was not signed off. Figures below come from run r11 unless a row names
