@@ -82,8 +82,9 @@ own-checks:
 # --------------------------------------------------------------------------
 # Clock tree, cell mix and VGA latency
 # --------------------------------------------------------------------------
+# The script runs one openroad session for each corner, one after another.
 clock-latency: $(FLOW_RESULTS)/6_final.odb
-	$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) scripts/clock_latency.tcl \
+	OPENROAD=$(OPENROAD) LATENCY_THREADS=4 tclsh scripts/clock_latency.tcl \
 	    > $(FLOW_LOGS)/clock_latency.log 2>&1; status=$$?; \
 	    grep -v '^\[' $(FLOW_LOGS)/clock_latency.log | tail -20; exit $$status
 

@@ -118,13 +118,14 @@ $(VIEWS_DIR)/bwr_%.sdc: $(VIEWS_WORK)/ports_%_SS.tcl $(VIEWS_WORK)/ports_%_FF.tc
 # so only a report that ends in a verdict is taken.
 VIEWS_LATENCY ?= scripts/clock_latency.tcl
 
-$(VIEWS_DIR)/clock_latency.rpt: $(call views_hashes,$(VIEWS_LATENCY) flow/common.tcl \
+$(VIEWS_DIR)/clock_latency.rpt: $(call views_hashes,$(VIEWS_LATENCY) scripts/clock_latency_corner.tcl \
+        flow/common.tcl flow/extract.tcl flow/clock_settings.tcl \
         constraints/bwr_func.sdc constraints/bwr_common.tcl $(VIEWS_DB))
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	rm -f $(VIEWS_WORK)/clock_latency.rpt
-	FLOW_BUILD=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) LATENCY_DB=$(VIEWS_DB) \
-	    LATENCY_REPORT=$(VIEWS_WORK)/clock_latency.rpt \
-	    $(VIEWS_TCL) $(VIEWS_LATENCY) > $(VIEWS_WORK)/clock_latency.log 2>&1; true
+	FLOW_BUILD=$(VIEWS_WORK) LATENCY_THREADS=$(VIEWS_THREADS) LATENCY_DB=$(VIEWS_DB) \
+	    LATENCY_REPORT=$(VIEWS_WORK)/clock_latency.rpt LATENCY_HEADS=$(FLOW_REPORTS)/4_2_clock_heads.txt \
+	    OPENROAD=$(OPENROAD) tclsh $(VIEWS_LATENCY) > $(VIEWS_WORK)/clock_latency.log 2>&1; true
 	tail -n 1 $(VIEWS_WORK)/clock_latency.rpt | grep -qE '^CLOCK LATENCY (PASS|FAIL)$$'
 	cp $(VIEWS_WORK)/clock_latency.rpt $@
 

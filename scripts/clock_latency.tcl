@@ -1,328 +1,109 @@
 # ==========================================================================
-# clock_latency.tcl : clock latency, skew and gating share report
+# clock_latency.tcl : clock latency, skew, gating and gate enable report
 # ==========================================================================
 
-# Reads the routed database at the slow corner, extracts it, and judges the
-# built tree against the trunk plan. Prints CLOCK LATENCY PASS or FAIL last.
-
 source flow/settings.tcl
-set database [expr {[info exists ::env(LATENCY_DB)] ? $::env(LATENCY_DB) : "$results_dir/6_final.odb"}]
-set report   [expr {[info exists ::env(LATENCY_REPORT)] ? $::env(LATENCY_REPORT) : "$reports_dir/clock_latency.rpt"}]
+source flow/clock_settings.tcl
+
+set estimate [expr {[info exists ::env(LATENCY_ESTIMATE)] && $::env(LATENCY_ESTIMATE) eq "1"}]
+set stage    [expr {$estimate ? "4_2_cts" : "6_final"}]
+set name     [expr {$estimate ? "clock_latency_estimate" : "clock_latency"}]
+set database [expr {[info exists ::env(LATENCY_DB)] ? $::env(LATENCY_DB) : "$results_dir/$stage.odb"}]
+set report   [expr {[info exists ::env(LATENCY_REPORT)] ? $::env(LATENCY_REPORT) : "$reports_dir/$name.rpt"}]
+set heads    [expr {[info exists ::env(LATENCY_HEADS)] ? $::env(LATENCY_HEADS) : "$reports_dir/4_2_clock_heads.txt"}]
+set threads  [expr {[info exists ::env(LATENCY_THREADS)] ? $::env(LATENCY_THREADS) : 4}]
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 
 # --------------------------------------------------------------------------
 # Plan and limits (ps)
 # --------------------------------------------------------------------------
-# Planned latency of each region from doc/plan.rst section 10, extracted.
-set plan {
-    A     280
-    B     285
-    C     300
-    D     320
-    cfg   305
-    east  325
-}
-set plan_window    25.0
-set ln_insertion   350.0
-set cfg_insertion  420.0
-set ln_skew        80.0
-set gated_share    85.0
-set port_offset    35.0
+# Every clk_ln sink and clk_cfg has one planned latency, clock_plan.
+set plan_window      25.0
+set ln_insertion     350.0
+set ln_skew          80.0
+set cfg_insertion    420.0
+set gated_share      85.0
+set port_offset      35.0
 
-# A regional gate may have clones, named after it, which count as the gate.
-set gate_heads {
-    A     u_clock_reset.u_gate_a.u_icg
-    B     u_clock_reset.u_gate_b.u_icg
-    C     u_clock_reset.u_gate_c.u_icg
-    D     u_clock_reset.u_gate_d.u_icg
-    cfg   u_clock_reset.u_gate_cfg.u_icg
-}
-set tap_heads {
-    west  {clk_free_west_tap Y}
-    east  {clk_free_east_tap Y}
-}
+# Clock-stage targets, judged on the estimate of a placed database: they
+# keep margin for what routing adds.
+set stage_window     10.0
+set stage_insertion  325.0
+set stage_skew       65.0
 
-# Port registers, by interface, and whether they capture an input or
-# launch an output.
-set port_groups {
-    adc       {in  {adc_data* adc_valid}}
-    cfg_sync  {in  cfg_sync}
-    vga       {out {vga_code* vga_update}}
-    fec       {out fec_*}
+if {$estimate} {
+    set window    $stage_window
+    set insertion $stage_insertion
+    set skew      $stage_skew
+    set bound     target
+} else {
+    set window    $plan_window
+    set insertion $ln_insertion
+    set skew      $ln_skew
+    set bound     limit
 }
+set group_order {A B C D cfg ungated sram}
 
 # --------------------------------------------------------------------------
-# Database, slow corner and parasitics
+# Corner sessions
 # --------------------------------------------------------------------------
-set failures {}
-proc fail {text} {
-    lappend ::failures $text
+# Each corner is timed in an openroad session of its own, one after another,
+# because with several corners loaded the latency of the generated clk_cfg
+# mixes them. The slow session extracts the routed layout and writes the
+# SPEF that the other two read.
+set corners {SS TT FF}
+set stem    [file rootname $report]
+set spef    $stem.spef
+set misses  {}
+file mkdir [file dirname $report]
+foreach corner $corners {
+    file delete ${stem}_$corner.txt
 }
+file delete $spef
 
 if {![file exists $database]} {
-    puts "missing database $database"
-    puts "CLOCK LATENCY FAIL"
-    exit 1
-}
-
-source flow/common.tcl
-read_libraries
-read_db $database
-set ::clock_tree_built 1
-read_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-# The timer sees the extracted network only through a SPEF.
-set spef $build_dir/clock_latency.spef
-write_spef $spef
-read_spef $spef
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-
-# --------------------------------------------------------------------------
-# Sinks of each group
-# --------------------------------------------------------------------------
-proc tree_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                lappend sinks {*}[tree_sinks $out]
-            }
-        } else {
-            lappend sinks $iterm
+    lappend misses "missing database $database"
+} else {
+    set ::env(LATENCY_DB)       $database
+    set ::env(LATENCY_ESTIMATE) $estimate
+    set ::env(LATENCY_SPEF)     $spef
+    set ::env(LATENCY_HEADS)    $heads
+    set ::env(FLOW_THREADS)     $threads
+    foreach corner $corners {
+        set ::env(LATENCY_CORNER)  $corner
+        set ::env(LATENCY_FIGURES) ${stem}_$corner.txt
+        if {[catch {exec $openroad -exit -no_init -threads $threads scripts/clock_latency_corner.tcl \
+                        >@ stdout 2>@ stderr} message]} {
+            lappend misses "the $corner session stopped ($message); later corners not run"
+            break
         }
     }
-    return $sinks
 }
 
-# Each head is a gate, a clone of a gate, or a tap; its group is the region.
-set heads {}
-dict for {group name} $gate_heads {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        fail "no head $name for group $group"
+# A corner counts only with a complete figures file from this run.
+set figures  {}
+set problems {}
+foreach corner $corners {
+    set file ${stem}_$corner.txt
+    if {![file exists $file]} {
+        lappend misses "no figures from the $corner session"
         continue
     }
-    dict set heads $group [list $inst GCLK $group]
-    foreach clone [$block getInsts] {
-        if {[string match "${name}_clone_*" [$clone getName]]} {
-            set label "$group[string range [$clone getName] [string length "${name}_clone_"] end]"
-            dict set heads $label [list $clone GCLK $group]
-        }
-    }
-}
-dict for {group head} $tap_heads {
-    lassign $head name pin
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        dict set heads $group [list $inst $pin $group]
-    }
-}
-
-set groups {}
-set head_sinks {}
-dict for {label head} $heads {
-    lassign $head inst pin group
-    set sinks [tree_sinks [[$inst findITerm $pin] getNet]]
-    dict set head_sinks $label $sinks
-    dict lappend groups $group {*}$sinks
-}
-
-# --------------------------------------------------------------------------
-# Arrivals
-# --------------------------------------------------------------------------
-# Late arrivals of the rising edge, with the SDC's derates, at each sink's
-# clock pin.
-set latency {}
-set all_ln  {}
-dict for {group sinks} $groups {
-    set arrivals {}
-    foreach iterm $sinks {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "NULL" || $pin eq ""} {
-            fail "no timing pin for [[$iterm getInst] getName]"
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            fail "no arrival at [[$iterm getInst] getName]"
-            continue
-        }
-        lappend arrivals $arrival
-    }
-    if {![llength $arrivals]} {
-        fail "group $group has no sinks with an arrival"
+    set in [open $file]
+    set data [read $in]
+    close $in
+    if {[catch {
+            expr {[dict get $data corner] eq $corner && [dict get $data database] eq $database
+                  && [dict get $data estimate] == $estimate}
+        } valid] || !$valid} {
+        lappend misses "unreadable figures in $file"
         continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    dict set latency $group [list [llength $arrivals] $mean \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    if {$group ne "cfg"} {
-        lappend all_ln {*}$arrivals
-    }
+    dict set figures $corner $data
+    lappend problems {*}[dict get $data problems]
 }
-
-# --------------------------------------------------------------------------
-# Split of each group's latency
-# --------------------------------------------------------------------------
-# Root is the root mux output, trunk the trunk buffer that feeds the head's
-# chain, balance the delay buffers ahead of the head, gate the head itself
-# and tree the mean from the head's output to the sinks.
-proc arrival {inst pin} {
-    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
-}
-
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return "NULL"
-}
-
-# Mean, earliest and latest arrival over a head's sinks.
-proc sink_arrivals {sinks} {
-    set values {}
-    foreach iterm $sinks {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "NULL" && $pin ne ""} {
-            lappend values [get_property $pin arrival_max_rise]
-        }
-    }
-    if {![llength $values]} {
-        return {0.0 0.0 0.0}
-    }
-    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-set split {}
-set root_mux [$block findInst u_clock_reset.u_root_mux.u_clock_ao]
-dict for {label head} $heads {
-    lassign $head inst pin group
-    if {![dict exists $latency $group] || $root_mux eq "NULL" || ![llength [dict get $head_sinks $label]]} {
-        continue
-    }
-    set input [expr {$pin eq "GCLK" ? "CLK" : "A"}]
-    set source [driver_inst [[$inst findITerm $input] getNet]]
-    while {$source ne "NULL" && [string match clk_balance_* [$source getName]]} {
-        set source [driver_inst [[$source findITerm A] getNet]]
-    }
-    if {$source eq "NULL" || ![string match clk_trunk_* [$source getName]]} {
-        fail "no trunk buffer ahead of head $label"
-        continue
-    }
-    set at_root  [arrival $root_mux Y]
-    set at_trunk [arrival $source Y]
-    set at_in    [arrival $inst $input]
-    set at_out   [arrival $inst $pin]
-    lassign [sink_arrivals [dict get $head_sinks $label]] mean low high
-    dict set split $label [list $at_root [expr {$at_trunk - $at_root}] [expr {$at_in - $at_trunk}] \
-        [expr {$at_out - $at_in}] [expr {$mean - $at_out}] $mean $low $high [$source getName]]
-}
-
-# --------------------------------------------------------------------------
-# Port registers
-# --------------------------------------------------------------------------
-# The registers next to each interface's pins: the flops that an input
-# port reaches, or that drive an output port, through buffers and
-# inverters only (port and hold buffers, and the inverter behind a flop's
-# QN). Their mean arrival is judged against the mean over every clk_ln sink.
-proc is_flop {inst} {
-    return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc port_registers {bterm direction} {
-    set found {}
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {$direction eq "in" && [$iterm isInputSignal]} {
-                    if {[is_flop $inst]} {
-                        lappend found $inst
-                    } elseif {[is_buffer $inst]} {
-                        lappend next [[$inst findITerm Y] getNet]
-                    }
-                } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
-                    if {[is_flop $inst]} {
-                        lappend found $inst
-                    } elseif {[is_buffer $inst]} {
-                        lappend next [[$inst findITerm A] getNet]
-                    }
-                }
-            }
-        }
-        set nets {}
-        foreach net $next {
-            if {$net ne "NULL"} {
-                lappend nets $net
-            }
-        }
-    }
-    return $found
-}
-
-set port_latency {}
-dict for {name entry} $port_groups {
-    lassign $entry direction patterns
-    set registers {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend registers {*}[port_registers $bterm $direction]
-                break
-            }
-        }
-    }
-    set sum 0.0
-    set count 0
-    foreach inst [lsort -unique $registers] {
-        set pin [sta::find_pin "[$inst getName]/CLK"]
-        if {$pin eq "" || $pin eq "NULL"} {
-            continue
-        }
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    if {!$count} {
-        fail "no registers found for the $name ports"
-        continue
-    }
-    dict set port_latency $name [list $count [expr {$sum / $count}]]
-}
-
-# --------------------------------------------------------------------------
-# Flops behind the regional gates
-# --------------------------------------------------------------------------
-set flops 0
-set gated 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-        incr flops
-    }
-}
-foreach group {A B C D} {
-    if {[dict exists $groups $group]} {
-        foreach iterm [dict get $groups $group] {
-            if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                incr gated
-            }
-        }
-    }
+foreach text [lsort -unique $problems] {
+    lappend misses $text
 }
 
 # --------------------------------------------------------------------------
@@ -334,78 +115,204 @@ proc line {text} {
     puts $text
 }
 
-line "Clock latency at the slow corner, extracted, late rising arrivals (ps)"
-line [format "  %-6s %6s %8s %8s %8s %8s %8s" group sinks mean min max plan delta]
-dict for {group figures} $latency {
-    lassign $figures count mean low high
-    set delta "-"
-    set target "-"
-    if {[dict exists $plan $group]} {
-        set target [dict get $plan $group]
-        set delta  [format "%+.1f" [expr {$mean - $target}]]
-        if {abs($mean - $target) > $plan_window} {
-            fail [format "group %s latency %.1f ps is %s ps from the plan" $group $mean $delta]
-        }
-    }
-    line [format "  %-6s %6d %8.1f %8.1f %8.1f %8s %8s" $group $count $mean $low $high $target $delta]
+proc stats {values} {
+    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-line ""
 
-line "Split of the mean latency of each head, and its earliest and latest sink (ps)"
-line [format "  %-6s %7s %7s %8s %7s %7s %7s %7s %7s  %s" head root trunk balance gate tree mean min max "trunk tap"]
-dict for {label figures} $split {
-    lassign $figures root trunk balance gate tree mean low high tap
-    line [format "  %-6s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s" \
-        $label $root $trunk $balance $gate $tree $mean $low $high $tap]
+proc slack {value} {
+    return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
-line ""
 
-if {[llength $all_ln]} {
-    set insertion [tcl::mathfunc::max {*}$all_ln]
-    set skew      [expr {$insertion - [tcl::mathfunc::min {*}$all_ln]}]
-    line [format "  %-36s %8.1f ps   limit %6.1f" "clk_ln insertion (latest sink)" $insertion $ln_insertion]
-    line [format "  %-36s %8.1f ps   limit %6.1f" "clk_ln skew over every sink" $skew $ln_skew]
-    if {$insertion > $ln_insertion} {
-        fail [format "clk_ln insertion %.1f ps" $insertion]
-    }
-    if {$skew > $ln_skew} {
-        fail [format "clk_ln skew %.1f ps" $skew]
-    }
+if {$estimate} {
+    line "Clock latency at the slow corner (SS), estimated at placement, late rising arrivals (ps)"
+    line "  distribution at the trunk wire values, trees at the clock wire values (flow/settings.tcl)"
 } else {
-    fail "no clk_ln sinks"
+    line "Clock latency at the slow corner (SS), extracted, late rising arrivals (ps)"
 }
-if {[dict exists $latency cfg]} {
-    set insertion [lindex [dict get $latency cfg] 3]
-    line [format "  %-36s %8.1f ps   limit %6.1f" "clk_cfg insertion (latest sink)" $insertion $cfg_insertion]
-    if {$insertion > $cfg_insertion} {
-        fail [format "clk_cfg insertion %.1f ps" $insertion]
+line "  database $database"
+line [format "  plan %.0f ps for every clk_ln and clk_cfg sink, window %.0f ps" $clock_plan $window]
+line ""
+
+if {[dict exists $figures SS]} {
+    set slow [dict get $figures SS]
+
+    # Groups
+    line "Groups"
+    line [format "  %-8s %6s %8s %8s %8s %8s" group sinks mean min max delta]
+    foreach group $group_order {
+        if {![dict exists $slow groups $group]} {
+            lappend misses "group $group has no sinks"
+            continue
+        }
+        lassign [dict get $slow groups $group] count mean low high
+        set delta [expr {$mean - $clock_plan}]
+        line [format "  %-8s %6d %8.1f %8.1f %8.1f %+8.1f" $group $count $mean $low $high $delta]
+        if {abs($delta) > $window} {
+            lappend misses [format "group %s mean %.1f ps is %+.1f ps from the plan (window %.0f)" \
+                $group $mean $delta $window]
+        }
     }
+    line ""
+
+    # Heads
+    set width 6
+    dict for {label head} [dict get $slow heads] {
+        set width [expr {max($width, [string length $label])}]
+    }
+    set order [lsort -integer -index 0 [lsort -dictionary -index 1 \
+        [lmap {label head} [dict get $slow heads] {list [dict get $head tap] $label}]]]
+    line "Heads: input arrival, gate, delay cells, tree to the mean, and the sinks' spread"
+    line [format "  %-*s %3s %6s %7s %6s %6s %5s %6s %7s %7s %7s %6s  %s" $width head tap sinks input \
+        gate delay cells tree mean min max spread instance]
+    set by_tap {}
+    foreach pair $order {
+        lassign $pair tap label
+        set head [dict get $slow heads $label]
+        set values [lmap key {sinks input gate delay cells tree mean min max} {dict get $head $key}]
+        lassign $values sinks input gate delay cells tree mean low high
+        line [format "  %-*s %3d %6d %7.1f %6.1f %6.1f %5d %6.1f %7.1f %7.1f %7.1f %6.1f  %s" \
+            $width $label $tap {*}$values [expr {$high - $low}] [dict get $head instance]]
+        dict lappend by_tap $tap $input
+    }
+    line ""
+
+    # Taps
+    if {[dict size $by_tap]} {
+        line "Taps: input arrival of their heads"
+        line [format "  %3s %6s %7s %7s %6s" tap heads min max spread]
+        set every {}
+        foreach tap [lsort -integer [dict keys $by_tap]] {
+            set values [dict get $by_tap $tap]
+            lappend every {*}$values
+            lassign [stats $values] mean low high
+            line [format "  %3d %6d %7.1f %7.1f %6.1f" $tap [llength $values] $low $high [expr {$high - $low}]]
+        }
+        lassign [stats $every] mean low high
+        line [format "  spread between taps %.1f ps (%.1f to %.1f)" [expr {$high - $low}] $low $high]
+        line ""
+    }
+
+    # Distribution
+    line "Distribution: input and output arrival of each stage"
+    line [format "  %-24s %-22s %7s %7s %7s %6s" stage master x_um in out delay]
+    set root [dict get $slow root]
+    if {$root ne ""} {
+        line [format "  %-24s %-22s %7s %7s %7.1f %6s" root_mux - - - $root -]
+    }
+    foreach stage [dict get $slow stages] {
+        lassign $stage stage_name master x at_in at_out
+        if {$at_in eq "" || $at_out eq ""} {
+            lappend misses "no clock arrival at $stage_name"
+            continue
+        }
+        line [format "  %-24s %-22s %7.1f %7.1f %7.1f %6.1f" $stage_name $master $x $at_in $at_out \
+            [expr {$at_out - $at_in}]]
+    }
+    line ""
 }
-if {[llength $all_ln]} {
-    set ln_mean [expr {[tcl::mathop::+ {*}$all_ln] / [llength $all_ln]}]
-    line [format "  %-36s %8.1f ps" "clk_ln mean over every sink" $ln_mean]
-    dict for {name figures} $port_latency {
-        lassign $figures count mean
-        set offset [expr {$mean - $ln_mean}]
-        line [format "  %-36s %8.1f ps   %+6.1f ps from the mean, limit %4.1f (%d registers)" \
-            "$name port registers" $mean $offset $port_offset $count]
-        if {abs($offset) > $port_offset} {
-            fail [format "%s port registers %+.1f ps from the clk_ln mean" $name $offset]
+
+# Enables
+set enable_rows {}
+foreach corner $corners {
+    if {[dict exists $figures $corner]} {
+        dict for {label entry} [dict get $figures $corner enables] {
+            dict set enable_rows $label $corner $entry
         }
     }
 }
-set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
-line [format "  %-36s %8.1f %%    limit %6.1f (%d of %d flops)" "flops behind regional gates" \
-    $share $gated_share $gated $flops]
-if {$share < $gated_share} {
-    fail [format "gated share %.1f %%" $share]
+set worst {}
+if {[dict size $enable_rows]} {
+    set width 8
+    foreach label [dict keys $enable_rows] {
+        set width [expr {max($width, [string length $label])}]
+    }
+    line "Gate enables: clock-gating setup and hold slack on ENA at each corner (ps)"
+    line [format "  %-*s %7s %7s %7s  %7s %7s %7s  %-42s %s" $width head "setup SS" TT FF "hold SS" TT FF \
+        "setup launch (SS)" "hold launch (FF)"]
+    foreach label [lsort -dictionary [dict keys $enable_rows]] {
+        set row [dict get $enable_rows $label]
+        set cells {}
+        foreach check {setup hold} {
+            foreach corner $corners {
+                set value ""
+                if {[dict exists $row $corner $check]} {
+                    set value [dict get $row $corner $check]
+                }
+                lappend cells [slack $value]
+                if {$value eq ""} {
+                    continue
+                }
+                if {![dict exists $worst $corner $check] || $value < [dict get $worst $corner $check]} {
+                    dict set worst $corner $check $value
+                }
+                if {$value < 0} {
+                    lappend misses [format "enable %s slack of %s at %s is %.1f ps" $check $label $corner $value]
+                }
+            }
+        }
+        set setup_launch [expr {[dict exists $row SS setup_launch] ? [dict get $row SS setup_launch] : "-"}]
+        set hold_launch  [expr {[dict exists $row FF hold_launch] ? [dict get $row FF hold_launch] : "-"}]
+        line [format "  %-*s %7s %7s %7s  %7s %7s %7s  %-42s %s" $width $label {*}$cells $setup_launch $hold_launch]
+    }
+    line ""
+}
+
+# Totals
+line "Totals"
+if {[dict exists $figures SS]} {
+    lassign [dict get $slow ln] count mean low high
+    if {$count} {
+        line [format "  %-38s %8.1f ps   %s %5.1f" "clk_ln insertion (latest sink)" $high $bound $insertion]
+        line [format "  %-38s %8.1f ps   %s %5.1f (%d sinks)" "clk_ln skew over every sink" \
+            [expr {$high - $low}] $bound $skew $count]
+        line [format "  %-38s %8.1f ps" "clk_ln mean over every sink" $mean]
+        if {$high > $insertion} {
+            lappend misses [format "clk_ln insertion %.1f ps (%s %.0f)" $high $bound $insertion]
+        }
+        if {$high - $low > $skew} {
+            lappend misses [format "clk_ln skew %.1f ps (%s %.0f)" [expr {$high - $low}] $bound $skew]
+        }
+    } else {
+        lappend misses "no clk_ln sinks"
+    }
+    if {[dict exists $slow groups cfg]} {
+        set latest [lindex [dict get $slow groups cfg] 3]
+        line [format "  %-38s %8.1f ps   limit %5.1f" "clk_cfg insertion (latest sink)" $latest $cfg_insertion]
+        if {$latest > $cfg_insertion} {
+            lappend misses [format "clk_cfg insertion %.1f ps" $latest]
+        }
+    }
+    dict for {port entry} [expr {$count ? [dict get $slow ports] : {}}] {
+        lassign $entry registers port_mean
+        set offset [expr {$port_mean - $mean}]
+        line [format "  %-38s %8.1f ps   %+6.1f from the mean, limit %4.1f (%d registers)" \
+            "$port port registers" $port_mean $offset $port_offset $registers]
+        if {abs($offset) > $port_offset} {
+            lappend misses [format "%s port registers %+.1f ps from the clk_ln mean" $port $offset]
+        }
+    }
+    set flops [dict get $slow flops]
+    set gated [dict get $slow gated]
+    set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
+    line [format "  %-38s %8.1f %%    limit %5.1f (%d of %d flops)" "flops behind the regional gates" \
+        $share $gated_share $gated $flops]
+    if {$share < $gated_share} {
+        lappend misses [format "gated share %.1f %%" $share]
+    }
+}
+foreach corner $corners {
+    if {[dict exists $worst $corner]} {
+        line [format "  %-38s %8s ps   hold %s ps" "worst enable slack at $corner, setup" \
+            [slack [dict get $worst $corner setup]] [slack [dict get $worst $corner hold]]]
+    }
 }
 line ""
 
-foreach text $failures {
+foreach text $misses {
     line "  miss: $text"
 }
-if {[llength $failures]} {
+if {[llength $misses]} {
     line "CLOCK LATENCY FAIL"
     close $out
     exit 1
