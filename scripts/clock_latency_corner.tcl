@@ -194,11 +194,11 @@ set band_width [expr {double([$core_box xMax] - [$core_box xMin]) / $clock_tap_c
 
 set found       {}
 set stage_names {}
-set flops       0
+set flop_pins   {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[is_flop $inst]} {
-        incr flops
+        lappend flop_pins $name/CLK
     }
     if {[string match $free_heads $name]} {
         dict set found $name [list $inst ungated A Y]
@@ -392,6 +392,14 @@ if {[llength $unclocked]} {
     lappend problems [format "no clock arrival at %d sinks (%s)" [llength $unclocked] \
         [join [lrange $unclocked 0 2] {, }]]
 }
+# A flop that a removed head or a broken net leaves without a clock is
+# below no head and no longer below the root mux.
+set stopped [lmap pin $flop_pins {expr {[arrival $pin] eq "" ? $pin : [continue]}}]
+if {[llength $stopped]} {
+    lappend problems [format "%d flops have no clock arrival (%s)" [llength $stopped] \
+        [join [lrange $stopped 0 2] {, }]]
+}
+
 set groups {}
 dict for {group values} $group_all {
     dict set groups $group [stats $values]
@@ -495,7 +503,7 @@ dict for {label head} $heads {
 # --------------------------------------------------------------------------
 set result [dict create corner $corner database $database estimate $estimate \
     problems $problems root $root_arrival stages $stages heads $figures groups $groups \
-    ln [stats $ln_all] ports $ports flops $flops gated $gated enables $enables]
+    ln [stats $ln_all] ports $ports flops [llength $flop_pins] gated $gated enables $enables]
 set out [open $figures_file.tmp w]
 puts $out $result
 close $out
