@@ -96,7 +96,7 @@ foreach corner $corners {
             expr {[dict get $data corner] eq $corner && [dict get $data database] eq $database
                   && [dict get $data estimate] == $estimate}
         } valid] || !$valid} {
-        lappend misses "unreadable figures in $file"
+        lappend misses "figures in $file are unreadable or not of this database and mode"
         continue
     }
     dict set figures $corner $data
@@ -127,6 +127,7 @@ proc slack {value} {
 if {$estimate} {
     line "Clock latency at the slow corner (SS), estimated at placement, late rising arrivals (ps)"
     line "  distribution at the trunk wire values, trees at the clock wire values (flow/settings.tcl)"
+    line "  enable slack with every clock net at the clock wire values"
 } else {
     line "Clock latency at the slow corner (SS), extracted, late rising arrivals (ps)"
 }
@@ -303,8 +304,10 @@ if {[dict exists $figures SS]} {
 }
 foreach corner $corners {
     if {[dict exists $worst $corner]} {
-        line [format "  %-38s %8s ps   hold %s ps" "worst enable slack at $corner, setup" \
-            [slack [dict get $worst $corner setup]] [slack [dict get $worst $corner hold]]]
+        set least [lmap check {setup hold} {
+            slack [expr {[dict exists $worst $corner $check] ? [dict get $worst $corner $check] : ""}]
+        }]
+        line [format "  %-38s %8s ps   hold %s ps" "worst enable slack at $corner, setup" {*}$least]
     }
 }
 line ""

@@ -473,7 +473,9 @@ dict for {name entry} $port_groups {
 # Gate enables
 # --------------------------------------------------------------------------
 # The clock-gating check of each gate and clone: its enable (ENA) against
-# its own clock pin, with the worst path's launching register.
+# its own clock pin, with the worst path's launching register. An estimate
+# times it with the distribution at the clock wire values, which moves the
+# launching and the gate's clock alike.
 set enables {}
 dict for {label head} $heads {
     if {[dict get $head group] eq "ungated"} {
