@@ -86,7 +86,7 @@ own-checks:
 clock-latency: $(FLOW_RESULTS)/6_final.odb
 	OPENROAD=$(OPENROAD) LATENCY_THREADS=4 tclsh scripts/clock_latency.tcl \
 	    > $(FLOW_LOGS)/clock_latency.log 2>&1; status=$$?; \
-	    grep -v '^\[' $(FLOW_LOGS)/clock_latency.log | tail -20; exit $$status
+	    grep -v '^\[' $(FLOW_LOGS)/clock_latency.log | tail -40; exit $$status
 
 cell-mix: $(FLOW_RESULTS)/6_final.odb
 	$(OPENROAD) -exit -no_init scripts/cell_mix.tcl > $(FLOW_LOGS)/cell_mix.log 2>&1; status=$$?; \

@@ -392,6 +392,7 @@ if {[llength $unclocked]} {
     lappend problems [format "no clock arrival at %d sinks (%s)" [llength $unclocked] \
         [join [lrange $unclocked 0 2] {, }]]
 }
+
 # A flop that a removed head or a broken net leaves without a clock is
 # below no head and no longer below the root mux.
 set stopped [lmap pin $flop_pins {expr {[arrival $pin] eq "" ? $pin : [continue]}}]
@@ -456,8 +457,12 @@ dict for {name entry} $port_groups {
     foreach inst [lsort -unique $registers] {
         set pin   "[$inst getName]/CLK"
         set value [arrival $pin]
-        if {$value eq "" || ![dict exists $sink_head $pin]} {
-            lappend problems "port register $pin has no clock arrival below a head"
+        if {$value eq ""} {
+            lappend problems "no clock arrival at port register $pin"
+            continue
+        }
+        if {![dict exists $sink_head $pin] || ![dict exists $offsets [dict get $sink_head $pin]]} {
+            lappend problems "port register $pin lies below no timed head"
             continue
         }
         lappend values [expr {$value + [dict get $offsets [dict get $sink_head $pin]]}]
