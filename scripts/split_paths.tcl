@@ -31,55 +31,59 @@ if {[info exists ::env(SPLIT_SPEF)]} {
 }
 
 # --------------------------------------------------------------------------
-# Flops on each side of the middle
+# Worst path to every endpoint, by the sides of its ends
 # --------------------------------------------------------------------------
+# The worst path to each endpoint is taken, and it counts as crossing when
+# its launch and capture flops stand on either side of the core's middle.
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_clocks {}
-set east_clocks {}
-set west_data {}
-set east_data {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
-        continue
+
+proc side {pin} {
+    set name [get_full_name [get_property $pin instance]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        return port
     }
-    set box  [$inst getBBox]
-    set side [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "west" : "east"}]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+    set box [$inst getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2 < $::middle ? "west" : "east"}]
+}
+
+set figures {}
+foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        puts "no $delay paths"
+        puts "SPLIT PATHS FAIL"
+        exit 1
+    }
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        if {[get_property $start is_port] || [get_property $end is_port]} {
             continue
         }
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend ${side}_clocks $pin
-        } elseif {[[$iterm getMTerm] getName] in {D SI SE}} {
-            lappend ${side}_data $pin
+        set key "[side $start] to [side $end]"
+        set slack [get_property $path slack]
+        if {![dict exists $figures $key $delay] || $slack < [dict get $figures $key $delay]} {
+            dict set figures $key $delay $slack
+        }
+        dict incr figures $key ${delay}_count
+    }
+}
+
+puts [format "Worst path to each endpoint, by the sides of the middle at x %.1f um (%s)" \
+    [expr {double($middle) / [$block getDbUnitsPerMicron]}] [file tail $database]]
+puts [format "  %-14s %10s %10s %10s %10s" sides setup paths hold paths]
+foreach key {"west to west" "west to east" "east to west" "east to east"} {
+    set values {}
+    foreach delay {max min} {
+        if {[dict exists $figures $key $delay]} {
+            lappend values [format %.1f [dict get $figures $key $delay]] [dict get $figures $key ${delay}_count]
+        } else {
+            lappend values - 0
         }
     }
-}
-if {![llength $west_clocks] || ![llength $east_clocks]} {
-    puts "no flops on one side of x [expr {$middle / 1000.0}] um"
-    puts "SPLIT PATHS FAIL"
-    exit 1
-}
-
-# --------------------------------------------------------------------------
-# Worst setup and hold slack in each direction
-# --------------------------------------------------------------------------
-proc worst {from to delay} {
-    set paths [find_timing_paths -from [get_pins $from] -to [get_pins $to] \
-        -path_delay $delay -group_path_count 1]
-    if {![llength $paths]} {
-        return "none"
-    }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-
-puts [format "Paths across the middle split at x %.1f um (%s)" [expr {$middle / 1000.0}] [file tail $database]]
-puts [format "  %-14s %8s %8s" direction setup hold]
-foreach {label from to} [list "west to east" $west_clocks $east_data "east to west" $east_clocks $west_data] {
-    puts [format "  %-14s %8s %8s" $label [worst $from $to max] [worst $from $to min]]
+    puts [format "  %-14s %10s %10s %10s %10s" $key {*}$values]
 }
 puts "SPLIT PATHS DONE"
