@@ -1110,9 +1110,10 @@ most pins, and a delay cell is added where they do not.
 
 The fakeregfile_128x64 Liberty view is typical only. Its timing carries the
 10% derate for a typical-only view, and every figure in this section that
-rests on it is an estimate. Both clock pins of each macro hang on a BUFx16f
-leaf fed from region B's tree (planned at 285 ps, section 10.4), like the
-staging registers, and the leaf's delay is the 20 ps of skew budgeted below.
+rests on it is an estimate. Each clock pin of a macro hangs on a BUFx16f
+leaf of its own, fed at leaf depth from its band's region B tree (planned
+at 315 ps like every sink, section 10.5), like the staging registers, and
+the leaf's delay is the 20 ps of skew budgeted below.
 
 The read path starts at rclk with 218 ps of clock-to-output, 240 ps with the
 derate. A staging register in the channel then leaves about 600 ps for the
