@@ -12,20 +12,20 @@ if {![file exists $database]} {
 }
 
 # --------------------------------------------------------------------------
-# Corners, database and parasitics
+# Corner, database and parasitics
 # --------------------------------------------------------------------------
-define_corners slow fast
+# One corner a session (SPLIT_CORNER slow or fast): with both loaded, the
+# path search returned the worst paths of about a hundred endpoints only.
+set corner [expr {[info exists ::env(SPLIT_CORNER)] ? $::env(SPLIT_CORNER) : "slow"}]
 foreach lib $lib_files {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
 }
 read_db $database
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPLIT_SPEF)]} {
-    read_spef -corner slow $::env(SPLIT_SPEF)
-    read_spef -corner fast $::env(SPLIT_SPEF)
+    read_spef $::env(SPLIT_SPEF)
 } else {
     estimate_parasitics -placement
 }
@@ -40,16 +40,16 @@ set core   [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 proc side {pin} {
-    set name [get_full_name [get_property $pin instance]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
+    if {[get_property $pin is_port]} {
         return port
     }
-    set box [$inst getBBox]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box  [$inst getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2 < $::middle ? "west" : "east"}]
 }
 
 set figures {}
+set counts  {}
 foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $paths]} {
@@ -60,26 +60,26 @@ foreach delay {max min} {
     foreach path $paths {
         set start [get_property $path startpoint]
         set end   [get_property $path endpoint]
-        if {[get_property $start is_port] || [get_property $end is_port]} {
+        set key "[side $start] to [side $end]"
+        if {[string match *port* $key]} {
             continue
         }
-        set key "[side $start] to [side $end]"
         set slack [get_property $path slack]
         if {![dict exists $figures $key $delay] || $slack < [dict get $figures $key $delay]} {
             dict set figures $key $delay $slack
         }
-        dict incr figures $key ${delay}_count
+        dict incr counts "$key $delay"
     }
 }
 
-puts [format "Worst path to each endpoint, by the sides of the middle at x %.1f um (%s)" \
-    [expr {double($middle) / [$block getDbUnitsPerMicron]}] [file tail $database]]
+puts [format "Worst path to each endpoint, by the sides of the middle at x %.1f um (%s, %s corner)" \
+    [expr {double($middle) / [$block getDbUnitsPerMicron]}] [file tail $database] $corner]
 puts [format "  %-14s %10s %10s %10s %10s" sides setup paths hold paths]
 foreach key {"west to west" "west to east" "east to west" "east to east"} {
     set values {}
     foreach delay {max min} {
         if {[dict exists $figures $key $delay]} {
-            lappend values [format %.1f [dict get $figures $key $delay]] [dict get $figures $key ${delay}_count]
+            lappend values [format %.1f [dict get $figures $key $delay]] [dict get $counts "$key $delay"]
         } else {
             lappend values - 0
         }
