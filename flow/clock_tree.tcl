@@ -333,7 +333,7 @@ set dist_nets {}
 set source $root_net
 for {set index 0} {$index < $express} {incr index} {
     set x [expr {$index == 0 ? $root_x + [um 2.0] : $root_x + $index * ($middle - $root_x) / $express}]
-    set buffer [new_buffer [lindex $express_masters $index] clk_express_$index $x $tree_y]
+    set buffer [new_buffer [lindex $express_masters $index] clk_express_buffer_$index $x $tree_y]
     [$buffer findITerm A] connect $source
     set source [new_clock_net clk_express_$index]
     [$buffer findITerm Y] connect $source
@@ -352,10 +352,10 @@ proc split {level center half source} {
             set net $source
         } else {
             set width  [[[ord::get_db] findMaster $master] getWidth]
-            set name   clk_split_${level}_[expr {int(($child - $::core_x0) / $::band_width)}]
-            set buffer [new_buffer $master $name [expr {$center + $side * $width}] $::tree_y]
+            set name   ${level}_[expr {int(($child - $::core_x0) / $::band_width)}]
+            set buffer [new_buffer $master clk_split_buffer_$name [expr {$center + $side * $width}] $::tree_y]
             [$buffer findITerm A] connect $source
-            set net [new_clock_net $name]
+            set net [new_clock_net clk_split_$name]
             [$buffer findITerm Y] connect $net
             lappend ::dist_nets $net
         }
@@ -742,7 +742,7 @@ for {set round 0} {$round < 8} {incr round} {
         if {$master ne "" && $short > $clock_balance_step} {
             set count [expr {[dict exists $delays $label] ? [llength [dict get $delays $label]] : 0}]
             lassign [center [expr {$first eq "" ? $inst : [$first getInst]}]] hx hy
-            set delay [new_buffer $master clk_delay_${label}_$count $hx [expr {$hy + [um 0.27]}]]
+            set delay [new_buffer $master clk_delay_buffer_${label}_$count $hx [expr {$hy + [um 0.27]}]]
             set net   [new_clock_net clk_delay_${label}_$count]
             $output disconnect
             $output connect $net
@@ -840,6 +840,7 @@ utl::info FLW 82 [format "clk_ln over %d sinks (estimate): mean %.1f, earliest %
     $count $mean $low $high [expr {$high - $low}]]
 
 if {$trial ne ""} {
+    check_names
     write_db $results_dir/4_2_cts_$trial.odb
     exit
 }

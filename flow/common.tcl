@@ -141,8 +141,26 @@ proc load_stage {name} {
 # main figures to its log, so that two builds of the same inputs show the
 # first stage whose result differs (scripts/stage_hashes.sh lists them).
 proc save_stage {name} {
+    check_names
     write_db $::results_dir/$name.odb
     stage_hash $name
+}
+
+# A net and an instance of one name make the written netlist unreadable
+# (yosys: "Cannot add cell ... a signal with the same name"), so a stage
+# that made one stops.
+proc check_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        puts "name clashes: [lrange $clashes 0 9]"
+        utl::error FLW 89 "[llength $clashes] nets share their name with an instance"
+    }
 }
 
 proc stage_hash {name} {
