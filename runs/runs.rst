@@ -27,6 +27,7 @@ r08  455da43  GDS        2      -35.4   -276.1      -41.3    0         0    111,
 r09  0f1907a  ECO, GDS   2      +2.9    0.0         +2.8     0         0    111,433            16,066
 r10  46c84f7  ECO stop   2      \-      \-          \-       0         \-   \-                 \-
 r11  4da55f5  ECO, GDS   2      +22.3   0.0         +6.7     0         0    110,951            16,030
+r12  5bd64a3  sign-off   2      +24.2*  0.0         +9.6*    0         0    110,817            15,999
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -38,4 +39,8 @@ flow from a clean checkout; its stages differ from run r08's and its
 shift-mode ECO stopped in detailed routing, so it has no sign-off figures),
 r11_clean_checkout_signoff.rst (run r10's layout through ECO stages that
 route in sessions of their own, and two more ECO stages; the row gives
-try t6, which is signed off).
+try t6, which is signed off), r12_balanced_distribution.rst (the whole flow
+from an empty build folder with the balanced clock distribution; every
+stage met its targets in one pass, and sign-off failed on a netlist in
+which 19 nets shared instance names, so the starred figures were read
+without those nets' parasitics and are not valid).

@@ -25,12 +25,26 @@ of the same kind did not reach GDS: it stopped after 4 h 16 min in
 5_6_eco_vt with setup at -2.81 ps and hold at -100.77 ps. Two scan chains
 there ended on clk_mac flops while scan_out carries a clk_ln budget in the
 func mode, and the ECO stages passed their misses on. Both are fixed in the
-flow (runs/r12_balanced_distribution.rst), and global placement, which gave
-different results from the same inputs, now repeats.
+flow, and global placement, which gave different results from the same
+inputs, now repeats (runs/r12_balanced_distribution.rst).
+
+Run r12 rebuilt the block from an empty build folder on this machine with
+those fixes and a balanced clock distribution (plan section 10, commits
+9f7086a to e6f1b10). At its clock stage every group lay within 6.2 ps of
+the one planned latency (315 ps), with 24.9 ps of skew and the latest sink
+at 330.3 ps, against run r11's serial trunk (routed: 365.3 ps, 130.9 ps).
+Every stage met its targets in one pass, and global routing repaired setup
+to +10.5 ps where run r11's stopped at -108.7 ps. Its sign-off failed
+(SIGNOFF FAIL, 19 passed): the clock stage had named 19 cells like their
+nets, so the written netlist cannot be read (gatesim, equiv, rtl,
+structure, crossings, power, ir) and those nets had no parasitics, and 23
+clock pins were over the 60 ps slew limit at TT. Both are fixed in the
+flow (commits 1a3f87a and the one after it), which needs a rebuild to
+show them.
 Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
-was not signed off. Figures below come from run r11 unless a row names
-another source.
+was not signed off. Figures below come from run r11, the last signed-off
+layout, unless a row names another source.
 
 ## Targets and results
 
@@ -54,11 +68,12 @@ The targets of the requirements and the locked limits, against run r11:
 | VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
 | No control output unknown after reset | none | none | make fourstate |
 | Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r11, make scan-shift |
-| clk_ln insertion | 350 ps | 365.3 ps (miss) | r11, make clock-latency |
-| clk_cfg insertion | 420 ps | 333.9 ps | r11, make clock-latency |
-| clk_ln skew, every sink | 80 ps | 130.9 ps (miss) | r11, make clock-latency |
-| Region latency against the trunk plan | within 25 ps of plan | -13.1 to +31.0 ps (D +31.0, cfg +26.4, ungated +30.2: miss) | r11, make clock-latency |
+| clk_ln insertion | 350 ps | 365.3 ps (miss); 330.3 ps at r12's clock stage (target 325) | r11, make clock-latency; r12 4_2_cts.log |
+| clk_cfg insertion | 420 ps | 333.9 ps; 323.5 ps at r12's clock stage | r11, make clock-latency; r12 4_2_cts.log |
+| clk_ln skew, every sink | 80 ps | 130.9 ps (miss); 24.9 ps at r12's clock stage (target 65) | r11, make clock-latency; r12 4_2_cts.log |
+| Region latency against the plan | within 25 ps of plan | -13.1 to +31.0 ps (D +31.0, cfg +26.4, ungated +30.2: miss); -0.5 to +6.2 ps of one 315 ps plan at r12's clock stage (target 10) | r11, make clock-latency; r12 4_2_cts.log |
 | Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 40.6 to 43.1 ps (plan missed); sign-off 46.0 ps passes | r11 |
+| Gate enable slack, SS TT FF | not negative | setup 213.3 ps (SS), hold 112.1 ps (FF) on r12, read with the distribution ideal | r12, make clock-latency |
 | Flops behind regional gates | at least 85% | 89.6% | r11, make clock-latency |
 | Clock-pin slew at TT | 60 ps | 48.4 ps | r11 sign-off |
 | Static IR drop | 3% per rail | 2.17% VDD, 2.77% VSS | r11 sign-off |
@@ -76,9 +91,9 @@ doc/design_review.rst, doc/integration.rst), the reference model, the RTL of
 every unit at full size, the self-checking bench, the constraints of both
 modes, a flow from RTL to GDS (synthesis that keeps register names,
 floorplan, macro row, power grid, region-guided placement, scan stitching,
-the project's own clock trunk with gate clones, repair at both corners and
-in shift mode, global and detailed routing, four post-route ECO stages on
-the extracted layout, fillers, GDS) and the hand-off views (`make views`,
+the balanced clock distribution with gate clones, repair at both corners
+and in shift mode, global and detailed routing, four post-route ECO stages
+that judge their own extraction in both modes, fillers, GDS) and the hand-off views (`make views`,
 written for run r09's layout and not yet again for run r11's). In run r11
 every sign-off check passes or is not applicable (SIGNOFF PASS, 28
 checks): setup +22.3 ps and hold +6.7 ps over both modes and the SS, TT and
@@ -106,29 +121,35 @@ saved database in a clean session:
   left over a slew or load limit, without routing (one driver in run r11).
 
 Open, listed in signoff/pending with its figures and cause:
-- The own clock latency report: clk_ln insertion 365.3 ps (limit 350), skew
-  130.9 ps over every sink (limit 80), regions D, cfg and ungated 31.0, 26.4
-  and 30.2 ps over their plans (window 25), and the port registers 40.6 to
-  43.1 ps from the mean (plan 35; sign-off's 48 ps check passes at 46.0
-  ps). Three trunk designs (runs r06, r07 and r08, whose tree runs r09 and
-  r11 keep) have missed it; each region tree spreads its sinks over 40 to 70
-  ps.
+- The own clock latency report. Run r11's serial trunk missed it (clk_ln
+  insertion 365.3 ps, skew 130.9 ps, three groups 26 to 31 ps over plan,
+  port registers 40.6 to 43.1 ps from the mean). The balanced distribution
+  of run r12 meets the plan at the clock stage (groups within 6.2 ps, skew
+  24.9 ps) and misses its 325 ps clock-stage target for the latest sink by
+  5.3 ps; its routed report read 19 distribution nets without parasitics,
+  so the routed limits are not yet shown.
 
 Open, not in signoff/pending:
-- Hold closes with 6.7 ps to spare (an AXI address input in shift mode at
-  FF). The flow's stages before routing time the ICG cells with a when
-  condition that hides the gated registers in shift mode, and the signal
-  wires with the platform's values, which read setup about 45 ps better
-  than extraction; the ECO stages close that gap on this layout.
-- The stages do not repeat across machines: run r10 rebuilt the stages up
-  to detailed routing with run r08's inputs and got other results (5,140
-  hold buffers at the clock stage against 5,599). Where they part was not
-  found. A rebuild from an empty build folder on another machine may need
-  other ECO work than run r11's.
+- No layout of the current flow is signed off. Run r12's sign-off failed
+  on 19 nets named like instances and 23 clock pins over the slew limit at
+  TT; both are fixed in the flow and need a rebuild from an empty build
+  folder (about 4 h 30 min to GDS on this machine, and sign-off).
+- The ECO stages' later rounds have run only against CI's stand-in router;
+  every real stage of run r12 met its targets in its first round.
+- Repeatability across machines: two runs of each stage on this machine
+  give the same databases since the fix to global placement (stage hashes
+  in each log, scripts/stage_hashes.sh); another machine was not tried.
+- The hand-off views (`make views`), the abstract comparison,
+  doc/integration.rst and release 1.2 wait for a signed-off layout.
+- Hold closed with 6.7 ps to spare in run r11 (an AXI address input in
+  shift mode at FF). The stages before routing now read the ICG views
+  without the when condition; they keep the platform's wire values, which
+  read within 9 ps of extraction on run r11's routed database, where the
+  ECO stages' factors read 215 ps worse.
 - The detailed router stops on pins without an access point when it keeps
-  the wires of untouched nets (DRT-1231: six routings on this layout
-  stopped so, at four different pins); why was not found. The stages route in full
-  where it stopped, which costs about 45 minutes a stage.
+  the wires of untouched nets (DRT-1231: six routings of run r10's layout
+  stopped so); why was not found. The shift and setup ECO stages route in
+  full, which costs about 40 minutes a stage.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
