@@ -257,9 +257,9 @@ RV-25   The fast corner was not covered: the balance  medium    Hold is repaired
         cells mix threshold voltages (SLVT, LVT,                modes by the repair stages, the ECO judge     sign-off hold at FF
         RVT), which scale differently at FF.                    and sign-off. Balance cells in one threshold
                                                                 voltage are listed as a later change.
-RV-26   Moving 1,194 sinks from upper tree nets to    medium    Sign-off's clock-pin slew check judges it at  run r12 sign-off slew
-        leaves loads some leaves with more than 20              every corner, and the repair stages repair    and clocks
-        sinks, which could break the clock slew                 slew on every net.
+RV-26   Moving 1,194 sinks from upper tree nets to    medium    Confirmed by run r12's sign-off: 23 clock     run r12 sign-off
+        leaves loads some leaves with more than 20              pins at up to 73.7 ps at TT (limit 60). A     clocks; next run's
+        sinks, which could break the clock slew                 leaf now takes moved sinks only up to 24.     sign-off
         limit.
 RV-27   The VGA register at the plan latency seems    medium    None needed: port budgets count from the      sign-off port budgets
         to leave 58 ps for the wire to the pin.                 mean clock arrival at the port registers
@@ -274,6 +274,33 @@ RV-29   Small figures: the middle of the core is at   low       Corrected in sec
         x 209.1 um, the enable setup arithmetic
         could not be reproduced, and the 1,200-sink
         limit was cited to the wrong table.
+======  ============================================  ========  ============================================  ======================
+
+1.3 Rebuild findings
+--------------------
+
+A rebuild of the flow from an empty build folder on another machine, and
+run r12's sign-off, showed the following faults of the flow. They are
+listed in the following table.
+
+======  ============================================  ========  ============================================  ======================
+Id      Failing case                                  Severity  Fix, or reason for none                       Covered by
+======  ============================================  ========  ============================================  ======================
+RV-30   A rebuild ended scan chains 3 and 4 on        high      The stitch stage ends every chain on a        make scan-rules-test,
+        clk_mac flops (u_mac_if.desc_port_data),                clk_ln flop, moving a band's eastmost clk_ln  run r12 stitch stage
+        while scan_out carries the FEC budget on                flop to the end where needed, and stops with  and sign-off slack
+        clk_ln in the func mode: scan_out[3] read               FLW-64 otherwise (flow/scan_rules.tcl). Seen
+        -100.3 ps of hold, which no ECO can mend.               to fail with SCAN_BREAK_CHAIN=3 and in CI on
+                                                                bad chain orders.
+RV-31   The ECO stages handed misses on: 5_3 passed   high      Each ECO stage judges its own extraction in   make eco-stage-test,
+        shift hold at -9.41 ps and 17 pins over the             both modes, one corner a session, repeats     run r12 ECO judges
+        slew limit, 5_4 and 5_5 passed setup misses,            repair and routing from its routed result
+        and nothing after 5_3 judged the shift mode.            while it improves (at most three rounds),
+                                                                and stops make with the figures.
+RV-32   The clock stage named 19 distribution and     high      Cells are named apart from their nets, and    run r12 sign-off
+        delay cells like their output nets; the                 every stage stops with FLW-89 before it       (failed), next run's
+        written netlist cannot be read (yosys) and              saves a database with such a clash (seen to   sign-off
+        the nets lose their parasitics.                         fail on run r12's 4_2_cts).
 ======  ============================================  ========  ============================================  ======================
 
 2 Suspicions
