@@ -851,8 +851,10 @@ clusters of up to 20 sinks within 25 um. The builder moves each head to the
 middle of its tree, which stretches the tap's net over its band, so the
 heads go back to their tap points afterwards. It also leaves some sinks on
 the nets above its leaves which would see the edge 20
-to 30 ps early; each moves to the nearest leaf of its own tree (1,361 sinks
-in run r12). Each clock
+to 30 ps early; each moves to the nearest leaf of its own tree that drives
+fewer than 24 sinks and stands within 25 um, since leaves loaded beyond
+that (run r12) put clock pins over the 60 ps slew limit at the typical
+corner. Each clock
 pin of an SRAM (25 fF) gets a BUFx16f leaf of its own, fed from the net that
 feeds the nearest leaf of its band's region B head, so the pins sit at that
 tree's leaf depth and behind region B's gate.
@@ -954,9 +956,7 @@ registers. clk_cfg is planned at the same figure, inside its 420 ps cap. A
 head whose sinks' mean lies short of the plan by more than 12 ps gets a
 BUFx2 delay cell (22, 27 or 33 ps in SLVT, LVT or RVT) between its output
 and its tree. A smaller shortfall of more than 4 ps is taken up by a weaker
-first buffer in its tree, one size a round. Within a tree, a leaf whose
-sinks see the edge more than 5 ps before the tree's mean is weakened one
-size a round, over three rounds.
+first buffer in its tree, one size a round.
 
 The test_mode net reaches every gate's test enable and both root muxes.
 Unbuffered, it gives the root mux a 159 ps edge in the estimate, so the

@@ -18,13 +18,13 @@ set clock_cluster_size     20
 set clock_cluster_diameter 25
 set clock_trial_band       5
 set clock_sram_reach       40.0
+set clock_leaf_sinks       24
 
 # Delay cells after a head that falls short of the plan, with their delay
 # at the slow corner into a tree's first buffer, and the shortfall below
 # which a weaker first buffer serves instead.
 set clock_balance_step     12
 set clock_fine_step        4
-set clock_trim_step        5
 set clock_delay_estimate {
     BUFx2_ASAP7_75t_R   33
     BUFx2_ASAP7_75t_L   27

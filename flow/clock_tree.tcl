@@ -538,13 +538,22 @@ proc tree_nets_below {net} {
     return $nets
 }
 
+# A leaf takes moved sinks only up to clock_leaf_sinks and within a
+# cluster's diameter, since run r12's leaves that took more drove 23 clock
+# pins over the 60 ps slew limit at the typical corner; a sink with no such
+# leaf stays where the tree builder put it.
 set moved 0
+set fullest 0
 dict for {label head} $heads {
     lassign $head inst in_pin out_pin
     set root  [[$inst findITerm $out_pin] getNet]
     set leafs [leaf_buffers $root]
     if {![llength $leafs]} {
         continue
+    }
+    set load {}
+    foreach leaf $leafs {
+        dict set load $leaf [llength [net_loads [[$leaf findITerm Y] getNet]]]
     }
     foreach net [tree_nets_below $root] {
         set buffers 0
@@ -563,20 +572,31 @@ dict for {label head} $heads {
             lassign [center [$iterm getInst]] sx sy
             set best ""
             foreach leaf $leafs {
+                if {[dict get $load $leaf] >= $clock_leaf_sinks} {
+                    continue
+                }
                 lassign [center $leaf] lx ly
                 set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+                if {$distance > [um $clock_cluster_diameter]} {
+                    continue
+                }
                 if {$best eq "" || $distance < $best_distance} {
                     set best $leaf
                     set best_distance $distance
                 }
             }
+            if {$best eq ""} {
+                continue
+            }
             $iterm disconnect
             $iterm connect [[$best findITerm Y] getNet]
+            dict incr load $best
+            set fullest [expr {max($fullest, [dict get $load $best])}]
             incr moved
         }
     }
 }
-utl::info FLW 86 "$moved sinks moved from upper tree nets to leaf nets"
+utl::info FLW 86 "$moved sinks moved from upper tree nets to leaf nets, at most $fullest on a leaf"
 
 # The tree builder moves each head to the middle of its tree, which
 # stretches the tap's net over the band; the heads go back to the tap point,
@@ -664,52 +684,6 @@ dict for {macro pins} $macros {
     }
 }
 utl::info FLW 75 "[llength $macro_pins] SRAM clock pins on leaves of region B"
-
-# --------------------------------------------------------------------------
-# Tree trim
-# --------------------------------------------------------------------------
-# The tree builder loads the branches of one tree unevenly, and a branch
-# with more leaves sees the edge up to 10 ps late. A leaf buffer whose
-# sinks' mean lies more than clock_trim_step before its tree's mean is
-# weakened one step, over a few rounds; a leaf that falls late again is
-# strengthened, up to the tree's own size.
-set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-           BUFx16f_ASAP7_75t_SL}
-set members [head_sinks]
-for {set round 0} {$round < 3} {incr round} {
-    set latency [head_latency $members]
-    set changed 0
-    dict for {label pairs} $latency {
-        set value {}
-        foreach pair $pairs {
-            dict set value {*}$pair
-        }
-        set mean [lindex [stats [latency_values $pairs]] 0]
-        lassign [dict get $heads $label] inst in_pin out_pin
-        foreach buffer [leaf_buffers [[$inst findITerm $out_pin] getNet]] {
-            set net    [[$buffer findITerm Y] getNet]
-            set size   [lsearch -exact $sizes [[$buffer getMaster] getName]]
-            set pins   [lmap iterm [tree_sinks $net] {
-                expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
-            }]
-            if {$size < 0 || ![llength $pins]} {
-                continue
-            }
-            set below [lindex [stats [lmap pin $pins {dict get $value $pin}]] 0]
-            if {$below - $mean > $clock_trim_step && $size < [llength $sizes] - 1} {
-                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
-                incr changed
-            } elseif {$mean - $below > $clock_trim_step && $size > 0} {
-                $buffer swapMaster [$db findMaster [lindex $sizes [expr {$size - 1}]]]
-                incr changed
-            }
-        }
-    }
-    utl::info FLW 88 "tree trim round $round: $changed buffers resized"
-    if {!$changed} {
-        break
-    }
-}
 
 # --------------------------------------------------------------------------
 # Balance

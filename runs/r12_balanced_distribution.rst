@@ -341,6 +341,30 @@ missing parasitics above. The gate enables' slack, read on that SPEF, was
 positive at every corner (worst setup 213.3 ps at SS, hold 112.1 ps at FF),
 with the distribution ideal.
 
+Trials after the run
+====================
+
+The fixes were tried at the clock stage on run r12's own 4_1_scan database
+(CLOCK_TRIAL=full), against run r12's stage (latest sink 330.3 ps, skew
+24.9 ps):
+
+=====  ==============================================  =================  ===================================================
+Trial  Change                                          Result             Reading
+=====  ==============================================  =================  ===================================================
+t15    Cells named apart from their nets               same figures as    The stage repeats exactly; the name check passes.
+                                                       run r12's stage
+t16    A leaf takes moved sinks up to 24               latest 350.1,      948 sinks moved. A sink whose near leaves were
+                                                       skew 47.3          full went to a far one: free7 spread 38.7 ps.
+t17    Leaf trim taken out (it oscillated in t13,      latest 350.2,      The trim gave nothing in t13 and t14; the late
+       t14 and t16)                                    skew 44.9          sink comes from the far leaf, not the trim.
+t18    Moved sinks only to a leaf within 25 um         latest 330.1,      875 sinks moved, at most 24 on a leaf; every group
+                                                       skew 24.8          within 7.8 ps of the plan. Kept for the next run.
+=====  ==============================================  =================  ===================================================
+
+The next run's sign-off shows whether the cap keeps every clock pin under
+the 60 ps slew limit at TT; the clock stage cannot read the typical
+corner's slew.
+
 Pictures
 ========
 
