@@ -39,8 +39,10 @@ to +10.5 ps where run r11's stopped at -108.7 ps. Its sign-off failed
 nets, so the written netlist cannot be read (gatesim, equiv, rtl,
 structure, crossings, power, ir) and those nets had no parasitics, and 23
 clock pins were over the 60 ps slew limit at TT. Both are fixed in the
-flow (commits 1a3f87a and the one after it), which needs a rebuild to
-show them.
+flow (commits 1a3f87a and 48a5283; the clock stage on run r12's placement
+then gives the latest sink at 330.1 ps and 24.8 ps of skew), and a rebuild
+must show them. The README's figures and the run records name the commit
+that made each.
 Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
 was not signed off. Figures below come from run r11, the last signed-off
