@@ -66,6 +66,7 @@ Three causes were found, and each is fixed at its cause.
    from run r12's 2_6 gave the same database (sha256 db46a929...). Whether
    the other machine's vector unit changes any later stage could not be
    tried here; the stage hashes in the logs will show it.
+
 Balanced distribution
 =====================
 
@@ -255,7 +256,7 @@ Stage                                r12 setup / hold    r11 setup / hold
 5_3_eco_shift, func on its extract.  -21.0 / +7.3        -150.8 / +10.2
 5_4_eco_func                         +9.3 / +10.2        -134.6 / +10.2
 5_5_eco_setup                        +24.2 / +9.6        +22.3 / +10.1
-Sign-off (worst over modes, corners) +24.2 / +9.6 (*)   +22.3 / +6.7
+Sign-off, worst mode and corner      +24.2 / +9.6 (*)    +22.3 / +6.7
 ===================================  ==================  ==================
 
 Run r11's ECO figures are its repair sessions' (before the judge existed),
