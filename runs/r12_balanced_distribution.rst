@@ -63,7 +63,10 @@ Three causes were found, and each is fixed at its cause.
    Tcl arrays keyed by database handles, whose text is a memory address, so
    the order of its sums and ties changed from run to run. It now keys
    cells by name and visits them in sorted order; two runs of the new 3_1
-   from run r12's 2_6 gave the same database (sha256 db46a929...). Whether
+   from run r12's 2_6 gave the same database (sha256 db46a929...), and a
+   second build from an empty folder at commit 48a5283 (r13) gave the same
+   stage hashes as run r12 for every stage from 1_synth to 4_1_scan
+   (scripts/stage_hashes.sh on the two log folders). Whether
    the other machine's vector unit changes any later stage could not be
    tried here; the stage hashes in the logs will show it.
 

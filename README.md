@@ -138,9 +138,10 @@ Open, not in signoff/pending:
   folder (about 4 h 30 min to GDS on this machine, and sign-off).
 - The ECO stages' later rounds have run only against CI's stand-in router;
   every real stage of run r12 met its targets in its first round.
-- Repeatability across machines: two runs of each stage on this machine
-  give the same databases since the fix to global placement (stage hashes
-  in each log, scripts/stage_hashes.sh); another machine was not tried.
+- Repeatability across machines: two builds from an empty folder on this
+  machine (runs r12 and r13) gave the same stage hashes from 1_synth to
+  4_1_scan since the fix to global placement (scripts/stage_hashes.sh);
+  another machine was not tried.
 - The hand-off views (`make views`), the abstract comparison,
   doc/integration.rst and release 1.2 wait for a signed-off layout.
 - Hold closed with 6.7 ps to spare in run r11 (an AXI address input in
