@@ -280,7 +280,7 @@ RV-29   Small figures: the middle of the core is at   low       Corrected in sec
 --------------------
 
 A rebuild of the flow from an empty build folder on another machine, and
-run r12's sign-off, showed the following faults of the flow. They are
+run r12's and run r14's sign-off, showed the following faults of the flow. They are
 listed in the following table.
 
 ======  ============================================  ========  ============================================  ======================
@@ -301,6 +301,12 @@ RV-32   The clock stage named 19 distribution and     high      Cells are named 
         delay cells like their output nets; the                 every stage stops with FLW-89 before it       (failed), next run's
         written netlist cannot be read (yosys) and              saves a database with such a clash (seen to   sign-off
         the nets lose their parasitics.                         fail on run r12's 4_2_cts).
+RV-33   The cap on moved sinks did not cure the       high      Not fixed. Run r14's sign-off: 41 clock pins  run r14 sign-off
+        clock slew at TT: run r14 has 41 clock pins             over at TT, worst on a BUFx16f leaf of head   clocks (failed)
+        at up to 82.9 ps (run r12: 23 at 73.7 ps).              B3 with 24 loads spread over 32 x 29 um
+                                                                among the south row's SRAMs. A bound on a
+                                                                leaf's span in the macro channels is needed;
+                                                                listed in signoff/pending.
 ======  ============================================  ========  ============================================  ======================
 
 2 Suspicions

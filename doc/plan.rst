@@ -931,6 +931,15 @@ misses its budget by 5.3 ps, in head B2, whose tree's branches differ by
 about 10 ps, and the heads' own delays run up to 8 ps over their budget
 where a head drives the long wire to its tree from the tap point.
 
+Run r14, on the same placement, repeated this clock stage's figures
+(latest sink 330.1 ps, skew 24.8 ps) and was routed and extracted. Its own
+latency report (make clock-latency) gives the taps at 195.3 to 212.2 ps,
+10 to 13 ps later than the estimate, every group 11.9 to 19.6 ps over the
+plan, skew 44.7 ps and the latest sink at 357.8 ps, in head B2, whose tree
+spreads 37.9 ps. The routed insertion limit of 350 ps is therefore missed
+by 7.8 ps, and the skew and group limits are met
+(runs/r14_clean_rebuild_signoff.rst).
+
 10.4 Wire estimate
 ------------------
 

@@ -28,6 +28,7 @@ r09  0f1907a  ECO, GDS   2      +2.9    0.0         +2.8     0         0    111,
 r10  46c84f7  ECO stop   2      \-      \-          \-       0         \-   \-                 \-
 r11  4da55f5  ECO, GDS   2      +22.3   0.0         +6.7     0         0    110,951            16,030
 r12  5bd64a3  sign-off   2      +24.2*  0.0         +9.6*    0         0    110,817            15,999
+r14  db316b0  sign-off   2      +19.0   0.0         +10.4    0         0    111,182            16,033
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -43,4 +44,7 @@ try t6, which is signed off), r12_balanced_distribution.rst (the whole flow
 from an empty build folder with the balanced clock distribution; every
 stage met its targets in one pass, and sign-off failed on a netlist in
 which 19 nets shared instance names, so the starred figures were read
-without those nets' parasitics and are not valid).
+without those nets' parasitics and are not valid), r14_clean_rebuild_signoff.rst (runs r13 and r14: the
+whole flow from an empty build folder with the fixed clock stage; sign-off
+failed only on clock-pin slew at TT, 41 pins up to 82.9 ps; routed clk_ln
+insertion 357.8 ps, skew 44.7 ps).

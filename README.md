@@ -8,83 +8,73 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r11, each unit's flops coloured from ingress in the west to the east units](runs/img/r11_overview.png)
+![placed and routed strip of run r14, each unit's flops coloured from ingress in the west to the east units](runs/img/r14_overview.png)
 
-The design is routed to a GDS and **signed off**: run r11, made by the flow at
-commit 4da55f5 from a clean checkout, ends SIGNOFF PASS in both modes at SS,
-TT and FF (`signoff run --record`, figures in runs/signoff.csv). `make signoff` in a clean clone of commit cfcbbf9 (that commit adds the record figures and pictures to 4da55f5; build/ linked to the same build folder, so no stage ran again) gave SIGNOFF PASS bwr: 29 passed, with the record comparison (17 of 17 figures) passing, and then failed only on the own clock latency report, which signoff/pending lists.
-Its stages up to detailed routing are those that run r10 built from an
-empty build folder in a clean checkout of commit 46c84f7; no file that they
-read has changed since, so `make` reused them by their content keys and ran
-the post-route ECO stages, the finish, the GDS and sign-off. The project's
-own clock latency report still fails (clk_ln insertion and skew, section
-"What is closed and what is open"), and is listed in signoff/pending.
-The sign-off of run r11 rests on run r10's stages up to detailed routing.
-A rebuild of commit f32820f from an empty build folder on another machine
-of the same kind did not reach GDS: it stopped after 4 h 16 min in
-5_6_eco_vt with setup at -2.81 ps and hold at -100.77 ps. Two scan chains
-there ended on clk_mac flops while scan_out carries a clk_ln budget in the
-func mode, and the ECO stages passed their misses on. Both are fixed in the
-flow, and global placement, which gave different results from the same
-inputs, now repeats (runs/r12_balanced_distribution.rst).
+The last layout that sign-off passed is run r11 (commit 4da55f5, SIGNOFF
+PASS in both modes at SS, TT and FF). runs/signoff.csv now holds run r14's
+figures, written by `signoff run --record`. Its stages up to detailed routing are those that run r10 built from
+an empty build folder at commit 46c84f7, with the serial clock trunk that
+the current flow has replaced; a rebuild of that flow on another machine
+stopped in 5_6_eco_vt (scan chains ending on clk_mac flops, ECO stages
+passing misses on), and both causes are fixed (runs/r12_balanced_distribution.rst).
 
-Run r12 rebuilt the block from an empty build folder on this machine with
-those fixes and a balanced clock distribution (plan section 10, commits
-9f7086a to e6f1b10). At its clock stage every group lay within 6.2 ps of
-the one planned latency (315 ps), with 24.9 ps of skew and the latest sink
-at 330.3 ps, against run r11's serial trunk (routed: 365.3 ps, 130.9 ps).
-Every stage met its targets in one pass, and global routing repaired setup
-to +10.5 ps where run r11's stopped at -108.7 ps. Its sign-off failed
-(SIGNOFF FAIL, 19 passed): the clock stage had named 19 cells like their
-nets, so the written netlist cannot be read (gatesim, equiv, rtl,
-structure, crossings, power, ir) and those nets had no parasitics, and 23
-clock pins were over the 60 ps slew limit at TT. Both are fixed in the
-flow (commits 1a3f87a and 48a5283; the clock stage on run r12's placement
-then gives the latest sink at 330.1 ps and 24.8 ps of skew), and a rebuild
-must show them. The README's figures and the run records name the commit
-that made each.
+**The current flow is not signed off.** Run r14 (runs/r14_clean_rebuild_signoff.rst)
+built the block from an empty build folder with the current flow: run r13
+ran 1_synth to 4_1_scan at commit 48a5283, and run r14 ran the rest to GDS
+in a clean clone of commit db316b0 on the same build folder (only documents
+differ between the two commits, so every stage key was the same). Every
+ECO stage met its targets (5_3 in its second round), and sign-off ended
+SIGNOFF FAIL on one check, clocks: 41 of 14,879 clock pins over the 60 ps
+slew limit at TT (worst 82.9 ps, a leaf of head B3 whose sinks spread over
+32 x 29 um among the SRAM macros). Every other check passed, slack included
+(42 of 42 items; worst setup +19.0 ps and hold +10.4 ps on the ECO judge of
+the final extraction). The own checks pass except the clock latency report,
+which misses only the clk_ln insertion (357.8 ps against 350); skew is
+44.7 ps (80), and every group lies within 19.6 ps of its plan (25).
+
 Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
-was not signed off. Figures below come from run r11, the last signed-off
-layout, unless a row names another source.
+was not signed off. Release 1.2 is not made. Figures below come from run
+r14 where a row names it, and otherwise from run r11.
 
 ## Targets and results
 
-The targets of the requirements and the locked limits, against run r11:
+The targets of the requirements and the locked limits, against run r14 (the
+row's last column names the run):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 samples per cycle | 48 (bench workload run) | r11 sign-off |
-| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r11 sign-off |
-| Line and branch coverage | 90% | 98.8% and 96.7% | r11 sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r11 sign-off |
-| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 110,951 placed standard cells at FFE_TAPS = 2 | r11 sign-off, make cell-mix |
-| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r11 sign-off |
-| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r11 sign-off |
-| Setup slack, both modes, SS/TT/FF | 0 ps | +22.3 ps (func SS); shift +4,818 ps | r11 sign-off |
-| Hold slack, both modes, SS/TT/FF | 0 ps | +6.7 ps (shift FF, an AXI address input); func +10.1 ps (FF) | r11 sign-off |
-| Slew, capacitance | Liberty's | 0 pins over; worst slew 295.4 ps (320), worst load 20.0 fF (23.04) | r11 sign-off |
-| Starting utilization | 54% | 54.0% floorplan, 58.5% routed | r11, make cell-mix |
-| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r11 sign-off |
-| SLVT share | at most 25% | 1.5% | r11, make cell-mix |
+| Throughput | 48 samples per cycle | 48 (bench workload run) | r14 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12, and 24 of 24 gate-level runs | r14 sign-off |
+| Line and branch coverage | 90% | 98.8% and 96.7% | r14 sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | r14 sign-off |
+| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,182 placed standard cells at FFE_TAPS = 2 | r14 sign-off, make cell-mix |
+| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r14 sign-off |
+| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r14 sign-off |
+| Setup slack, both modes, SS/TT/FF | 0 ps | +19.0 ps; r11 +22.3 ps (func SS) | r14 sign-off |
+| Hold slack, both modes, SS/TT/FF | 0 ps | +10.4 ps; r11 +6.7 ps (shift FF, an AXI address input) | r14 sign-off |
+| Slew, capacitance | Liberty's | 0 pins over; worst slew 292.1 ps (320), worst load 20.0 fF (23.04) | r14 sign-off |
+| Starting utilization | 54% | 54.0% floorplan, 58.5% routed | r14, make cell-mix |
+| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r14 sign-off |
+| SLVT share | at most 25% | 1.4% | r14, make cell-mix |
 | VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
 | No control output unknown after reset | none | none | make fourstate |
 | Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r11, make scan-shift |
-| clk_ln insertion | 350 ps | 365.3 ps (miss); 330.3 ps at r12's clock stage (target 325) | r11, make clock-latency; r12 4_2_cts.log |
-| clk_cfg insertion | 420 ps | 333.9 ps; 323.5 ps at r12's clock stage | r11, make clock-latency; r12 4_2_cts.log |
-| clk_ln skew, every sink | 80 ps | 130.9 ps (miss); 24.9 ps at r12's clock stage (target 65) | r11, make clock-latency; r12 4_2_cts.log |
-| Region latency against the plan | within 25 ps of plan | -13.1 to +31.0 ps (D +31.0, cfg +26.4, ungated +30.2: miss); -0.5 to +6.2 ps of one 315 ps plan at r12's clock stage (target 10) | r11, make clock-latency; r12 4_2_cts.log |
-| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | 40.6 to 43.1 ps (plan missed); sign-off 46.0 ps passes | r11 |
-| Gate enable slack, SS TT FF | not negative | setup 213.3 ps (SS), hold 112.1 ps (FF) on r12, read with the distribution ideal | r12, make clock-latency |
-| Flops behind regional gates | at least 85% | 89.6% | r11, make clock-latency |
-| Clock-pin slew at TT | 60 ps | 48.4 ps | r11 sign-off |
-| Static IR drop | 3% per rail | 2.17% VDD, 2.77% VSS | r11 sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too; 0 of 112,084 signal nets open | r11 |
-| DRC | no rule beyond a stock block's | none | r11 sign-off |
-| LVS | clean | passes | r11 sign-off |
-| Equivalence with synthesis | proved | proved | r11 sign-off |
-| Equivalence with the RTL | proved | proved: every register, output and SRAM input | r11 sign-off |
-| Power (TT, workload) | - | 170.5 mW | r11 sign-off |
+| clk_ln insertion | 350 ps | 357.8 ps (miss by 7.8 ps); r11 365.3 ps; 330.1 ps at r14's clock stage (target 325) | r14, make clock-latency; 4_2_cts.log |
+| clk_cfg insertion | 420 ps | 341.3 ps; r11 333.9 ps | r14, make clock-latency |
+| clk_ln skew, every sink | 80 ps | 44.7 ps; r11 130.9 ps (miss); 24.8 ps at r14's clock stage (target 65) | r14, make clock-latency; 4_2_cts.log |
+| Region latency against the plan | within 25 ps of plan | +11.9 to +19.6 ps of one 315 ps plan (cfg +19.6); r11 -13.1 to +31.0 ps (miss); +1.5 to +7.8 ps at r14's clock stage (target 10) | r14, make clock-latency; 4_2_cts.log |
+| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | +0.7 to +2.1 ps; sign-off 10.1 ps (FF); r11 40.6 to 43.1 ps (plan missed) | r14, make clock-latency, sign-off |
+| Gate enable slack, SS TT FF | not negative | setup 171.1 / 378.1 / 488.4 ps, hold 190.5 / 139.8 / 109.4 ps | r14, make clock-latency |
+| Flops behind regional gates | at least 85% | 89.6% | r14, make clock-latency |
+| Clock-pin slew at TT | 60 ps | 82.9 ps, 41 of 14,879 pins over (miss); r11 48.4 ps | r14 sign-off |
+| Static IR drop | 3% per rail | 2.15% VDD, 2.71% VSS | r14 sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too; sign-off routing check passes | r14 |
+| DRC | no rule beyond a stock block's | none | r14 sign-off |
+| LVS | clean | passes | r14 sign-off |
+| Equivalence with synthesis | proved | proved | r14 sign-off |
+| Equivalence with the RTL | proved | proved | r14 sign-off |
+| Power (TT, workload) | - | 170.5 mW | r14 sign-off |
 
 ## What is closed and what is open
 
@@ -95,16 +85,19 @@ modes, a flow from RTL to GDS (synthesis that keeps register names,
 floorplan, macro row, power grid, region-guided placement, scan stitching,
 the balanced clock distribution with gate clones, repair at both corners
 and in shift mode, global and detailed routing, four post-route ECO stages
-that judge their own extraction in both modes, fillers, GDS) and the hand-off views (`make views`,
-written for run r09's layout and not yet again for run r11's). In run r11
-every sign-off check passes or is not applicable (SIGNOFF PASS, 28
-checks): setup +22.3 ps and hold +6.7 ps over both modes and the SS, TT and
-FF corners, no slew or load over Liberty's limits, static drop 2.17% and
-2.77%, DRC, LVS, equivalence with synthesis and the RTL, and the clock
-checks. antenna is not applicable (the kit has no antenna rules).
-The own scan-shift (16 chains, every flop held), four-state, cell-mix
-(SLVT 1.5%, utilization 58.5%) and VGA-latency (12 cycles) checks pass
-(`make signoff` at commit cfcbbf9).
+that judge their own extraction in both modes, fillers, GDS) and the
+hand-off views (`make views`, last written for run r09's layout as a
+release, and run on run r14's database, which is not signed off). In run
+r11 every sign-off check passes or is not applicable (SIGNOFF PASS, 28
+checks; setup +22.3 ps, hold +6.7 ps). In run r14, built from an empty
+build folder with the current flow, every check passes except clocks
+(clock-pin slew at TT): setup +19.0 ps and hold +10.4 ps over both modes
+and the SS, TT and FF corners, no slew or load over Liberty's limits,
+static drop 2.15% and 2.71%, DRC, LVS, equivalence with synthesis and the
+RTL, gate-level simulation, crossings, routing, power. antenna is not
+applicable (the kit has no antenna rules). Run r14's own scan-shift (16
+chains, every flop held), four-state, cell-mix (SLVT 1.4%, utilization
+58.5%) and VGA-latency (12 cycles) checks pass.
 
 The post-route ECO stages (runs/r11_clean_checkout_signoff.rst) each repair
 in one session and route in others (flow/eco_stage.sh), so that a router
@@ -123,36 +116,42 @@ saved database in a clean session:
   left over a slew or load limit, without routing (one driver in run r11).
 
 Open, listed in signoff/pending with its figures and cause:
-- The own clock latency report. Run r11's serial trunk missed it (clk_ln
-  insertion 365.3 ps, skew 130.9 ps, three groups 26 to 31 ps over plan,
-  port registers 40.6 to 43.1 ps from the mean). The balanced distribution
-  of run r12 meets the plan at the clock stage (groups within 6.2 ps, skew
-  24.9 ps) and misses its 325 ps clock-stage target for the latest sink by
-  5.3 ps; its routed report read 19 distribution nets without parasitics,
-  so the routed limits are not yet shown.
+- Clock-pin slew at TT (sign-off's clocks check): run r14 has 41 of 14,879
+  clock pins over the 60 ps limit, up to 82.9 ps, on leaves whose sinks
+  spread among the SRAM macros of the south row (worst: a BUFx16f leaf of
+  head B3 with 24 loads over 32 x 29 um). The cap on sinks moved to a leaf
+  (24 within 25 um, commit 48a5283) did not cure it: run r12 had 23 pins
+  over at up to 73.7 ps. A bound on a leaf's span there is not yet built,
+  and it needs the stages from 4_2_cts on again.
+- The own clock latency report: run r14 misses only the clk_ln insertion,
+  357.8 ps against 350 (5.1 ps over the clock stage's 325 ps target in the
+  estimate, and the distribution routed 10 to 13 ps later than estimated;
+  the latest sink is in head B2, whose tree spreads 37.9 ps). Run r11's
+  serial trunk missed insertion (365.3 ps), skew (130.9 ps) and three
+  groups.
 
 Open, not in signoff/pending:
-- No layout of the current flow is signed off. Run r12's sign-off failed
-  on 19 nets named like instances and 23 clock pins over the slew limit at
-  TT; both are fixed in the flow and need a rebuild from an empty build
-  folder (about 4 h 30 min to GDS on this machine, and sign-off).
-- The ECO stages' later rounds have run only against CI's stand-in router;
-  every real stage of run r12 met its targets in its first round.
-- Repeatability across machines: two builds from an empty folder on this
-  machine (runs r12 and r13) gave the same stage hashes from 1_synth to
-  4_1_scan since the fix to global placement (scripts/stage_hashes.sh);
+- No layout of the current flow is signed off (above), so `make views`
+  output of run r14 is not handed off, doc/integration.rst still carries
+  runs r08 and r09's figures, the abstract comparison was not brought to
+  run r14, and release 1.2 is not made.
+- Run r14's 5_3_eco_shift was the first real ECO stage to need a second
+  round (two pins over the slew limit after routing in full); its second
+  round met every target. Stages 5_4 and 5_5 met theirs in one round.
+- Repeatability across machines: three builds from an empty folder on this
+  machine (runs r12, r13 and r14) gave the same stage hashes from 1_synth
+  to 4_1_scan since the fix to global placement (scripts/stage_hashes.sh);
   another machine was not tried.
-- The hand-off views (`make views`), the abstract comparison,
-  doc/integration.rst and release 1.2 wait for a signed-off layout.
-- Hold closed with 6.7 ps to spare in run r11 (an AXI address input in
-  shift mode at FF). The stages before routing now read the ICG views
-  without the when condition; they keep the platform's wire values, which
-  read within 9 ps of extraction on run r11's routed database, where the
-  ECO stages' factors read 215 ps worse.
+- Hold closes with 10.4 ps to spare in run r14 (6.7 ps in run r11). The
+  stages before routing read the ICG views without the when condition and
+  keep the platform's wire values, which read within 9 ps of extraction on
+  run r11's routed database. Run r14's global route repaired setup only to
+  -21.3 ps (run r12: +10.5 ps) after inserting 1,345 hold buffers; the ECO
+  stages closed it.
 - The detailed router stops on pins without an access point when it keeps
   the wires of untouched nets (DRT-1231: six routings of run r10's layout
   stopped so); why was not found. The shift and setup ECO stages route in
-  full, which costs about 40 minutes a stage.
+  full, which cost 54 minutes each in run r14.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
