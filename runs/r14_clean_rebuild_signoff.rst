@@ -215,6 +215,29 @@ misses its limit by 7.8 ps: 5.1 ps of it was already in the clock stage's
 estimate (RV-20), and the rest is the routing drift of the distribution and
 the B2 tree.
 
+Hand-off views
+==============
+
+``make views`` ran on run r14's database after the own checks and ended
+without error (log views.log): GDS 158.8 MB, LEF 0.16 MB, netlist 13.8 MB,
+SPEF 159.7 MB a corner, Liberty 0.55 MB a corner, SDC of both modes, and
+the latency report (the same CLOCK LATENCY FAIL as the own check). They
+are not a release, since the layout is not signed off. The abstract
+against the full layout (abstract_compare.rpt, eleven port paths, abstract
+slack less layout slack) gives, in ps:
+
+======  ================  ================
+Corner  Setup (ps)        Hold (ps)
+======  ================  ================
+SS      -27.8 to +31.2    -16.8 to +46.5
+TT      -18.1 to +22.9    -14.7 to +34.6
+FF      -12.6 to +18.4    -14.0 to +27.8
+======  ================  ================
+
+The largest hold difference, 46.5 ps (fec_hard[0] at SS), is 1.7 ps over
+run r09's 44.8 ps, which doc/integration.rst gives as the margin for port
+paths timed on the abstract; that document was not brought to this run.
+
 Pictures
 ========
 
@@ -239,8 +262,8 @@ Not run or open
   60). The cause is named above; the fix is not built.
 - The clk_ln insertion misses its 350 ps limit by 7.8 ps; skew, groups,
   clk_cfg, port registers and enables meet theirs.
-- ``make views`` ran on this database after the own checks; the abstract
-  comparison and doc/integration.rst were not brought to this run, and no
-  release 1.2 is made, since the layout is not signed off.
+- ``make views`` ran on this database (section "Hand-off views");
+  doc/integration.rst was not brought to this run, and no release 1.2 is
+  made, since the layout is not signed off.
 - Repeatability across machines was not tried; on this machine run r13 and
   r14 repeat run r12 up to 4_1_scan.

@@ -131,10 +131,10 @@ Open, listed in signoff/pending with its figures and cause:
   groups.
 
 Open, not in signoff/pending:
-- No layout of the current flow is signed off (above), so `make views`
-  output of run r14 is not handed off, doc/integration.rst still carries
-  runs r08 and r09's figures, the abstract comparison was not brought to
-  run r14, and release 1.2 is not made.
+- No layout of the current flow is signed off (above), so the `make views`
+  output of run r14 is not handed off (its abstract comparison: hold up to
+  46.5 ps optimistic at SS, against run r09's 44.8 ps), doc/integration.rst
+  still carries runs r08 and r09's figures, and release 1.2 is not made.
 - Run r14's 5_3_eco_shift was the first real ECO stage to need a second
   round (two pins over the slew limit after routing in full); its second
   round met every target. Stages 5_4 and 5_5 met theirs in one round.
