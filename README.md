@@ -11,12 +11,13 @@ level records. The block is one flat level, `bwr`.
 ![placed and routed strip of run r14, each unit's flops coloured from ingress in the west to the east units](runs/img/r14_overview.png)
 
 The last layout that sign-off passed is run r11 (commit 4da55f5, SIGNOFF
-PASS in both modes at SS, TT and FF). runs/signoff.csv now holds run r14's
-figures, written by `signoff run --record`. Its stages up to detailed routing are those that run r10 built from
-an empty build folder at commit 46c84f7, with the serial clock trunk that
-the current flow has replaced; a rebuild of that flow on another machine
-stopped in 5_6_eco_vt (scan chains ending on clk_mac flops, ECO stages
-passing misses on), and both causes are fixed (runs/r12_balanced_distribution.rst).
+PASS in both modes at SS, TT and FF). Its stages up to detailed routing are
+those that run r10 built from an empty build folder at commit 46c84f7, with
+the serial clock trunk that the current flow has replaced; a rebuild of
+that flow on another machine stopped in 5_6_eco_vt (scan chains ending on
+clk_mac flops, ECO stages passing misses on), and both causes are fixed
+(runs/r12_balanced_distribution.rst). runs/signoff.csv now holds run r14's
+figures, written by `signoff run --record`.
 
 **The current flow is not signed off.** Run r14 (runs/r14_clean_rebuild_signoff.rst)
 built the block from an empty build folder with the current flow: run r13
@@ -27,8 +28,8 @@ ECO stage met its targets (5_3 in its second round), and sign-off ended
 SIGNOFF FAIL on one check, clocks: 41 of 14,879 clock pins over the 60 ps
 slew limit at TT (worst 82.9 ps, a leaf of head B3 whose sinks spread over
 32 x 29 um among the SRAM macros). Every other check passed, slack included
-(42 of 42 items; worst setup +19.0 ps and hold +10.4 ps on the ECO judge of
-the final extraction). The own checks pass except the clock latency report,
+(42 of 42 items; worst setup +19.0 ps and hold +10.4 ps, the same as the
+ECO judge of the final extraction). The own checks pass except the clock latency report,
 which misses only the clk_ln insertion (357.8 ps against 350); skew is
 44.7 ps (80), and every group lies within 19.6 ps of its plan (25).
 
