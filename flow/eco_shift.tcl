@@ -10,10 +10,16 @@ if {[info exists ::env(ECO_REPAIR_MODE)]} {
 }
 set eco_input  5_2_route
 set eco_output 5_3_eco_shift
-# The shift-mode repair touches about 1,300 nets; routed incrementally on
-# run r10's layout it stopped on a pin without access point in each of six
-# attempts (flow/eco_route.tcl), so its first round routes every net again.
-set eco_route_first full
+# The first attempt routes only the nets that the repair touched. On run
+# r16's layout the repair changed 65 cells and 117 nets, and routing every
+# signal net again had run 1 h 34 min, through two passes of the router,
+# when the run was stopped; on run r10's layout the repair touched
+# about 1,300 nets, and routed incrementally it stopped on a pin without
+# access point (DRT-1231) in each of six attempts. A stop on DRT-1231 now
+# leads to attempts that route every net again (flow/eco_route.tcl,
+# flow/eco_stage.sh), and the judge reads the extraction of whichever
+# attempt routed.
+set eco_route_first incremental
 
 # flow/eco_stage.sh runs this script for the repair (eco.tcl), then once
 # for each routing attempt (eco_route.tcl, with ECO_ROUTE_ATTEMPT set).

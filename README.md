@@ -114,10 +114,11 @@ The post-route ECO stages (runs/r11_clean_checkout_signoff.rst) each repair
 in one session and route in others (flow/eco_stage.sh), so that a router
 stop on a pin without an access point (DRT-1231) is tried again from the
 saved database in a clean session:
-- 5_3_eco_shift: shift-mode hold at both corners; every signal net is
-  routed again from its guides, since routing with the kept wires stopped
-  in all six attempts on this layout (five times on DRT-1231, once on the
-  router's connectivity check after retries in one session).
+- 5_3_eco_shift: shift-mode hold and slew at both corners, routed
+  incrementally; a stop on DRT-1231 leads to attempts that route every
+  signal net again from its guides (routing with the kept wires stopped in
+  all six attempts on run r10's layout, where the repair touched about
+  1,300 nets; on run r16's it touched 117).
 - 5_4_eco_func: functional slew, setup and hold, routed incrementally.
 - 5_5_eco_setup: functional repair in rounds that give the resized cells'
   nets their extracted parasitics back (the Steiner estimate of those nets
@@ -251,7 +252,7 @@ slew at the typical corner.
 | `make bench` | the bench through signoff |
 | `make cases` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing report and picture |
-| `make route` | scan stitching, clock trunk, repair, global and detailed routing, three post-route ECO stages on the extracted layout (shift-mode hold, routed again in full; functional slew, setup and hold; functional slew, setup and hold on restored extracted parasitics), each repaired in one session and routed in others with a retry after a router stop on a pin without access point (flow/eco_stage.sh), fillers |
+| `make route` | scan stitching, clock trunk, repair, global and detailed routing, three post-route ECO stages on the extracted layout (shift-mode hold and slew; functional slew, setup and hold; functional slew, setup and hold on restored extracted parasitics), each repaired in one session and routed in others with a retry after a router stop on a pin without access point (flow/eco_stage.sh), fillers |
 | `make gds` | the GDS of the routed database |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency report |
 | `make route-images` | pictures of the routed strip, its clock nets and the congestion map |
