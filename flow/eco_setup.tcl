@@ -11,14 +11,12 @@ if {[info exists ::env(ECO_REPAIR_MODE)]} {
 }
 set eco_input  5_4_eco_func
 set eco_output 5_5_eco_setup
-# Few nets change, so the first attempt routes only those. In run r11 the
-# incremental routing of this stage stopped on a pin without access point
-# (DRT-1231) in its fourth pass, on a net that it had not touched, and the
-# routing in full that followed ended clean with setup +26.9 ps and hold
-# +8.2 ps on its extraction; flow/eco_stage.sh follows such a stop with
-# attempts in full (flow/eco_route.tcl). Run r16's detailed routing of
-# the whole layout (5_2_route) took 1 h 45 min.
-set eco_route_first incremental
+# Few nets change, but in run r11 the incremental routing of this stage
+# stopped on a pin without access point (DRT-1231) in its fourth pass, on a
+# net that it had not touched, and the routing in full that followed ended
+# clean with setup +26.9 ps and hold +8.2 ps on its extraction. So its
+# first round routes in full (flow/eco_route.tcl).
+set eco_route_first full
 
 # flow/eco_stage.sh runs this script for the repair (eco_setup_repair.tcl,
 # or eco.tcl in a shift-mode round), then once for each routing attempt

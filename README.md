@@ -123,7 +123,7 @@ saved database in a clean session:
 - 5_5_eco_setup: functional repair in rounds that give the resized cells'
   nets their extracted parasitics back (the Steiner estimate of those nets
   read +30.4 ps where extraction read -134.6 ps), a 10% load margin, and
-  incremental routing, in full after a stop on DRT-1231.
+  routing in full.
 - 5_6_eco_vt: SLVT swaps of the drivers of any pin that the routing in full
   left over a slew or load limit, without routing (one driver in run r11).
 
