@@ -311,14 +311,18 @@ RV-33   The cap on moved sinks did not cure the       high      The clock stage 
                                                                 signoff/pending. Run r16's extraction of
                                                                 its detailed routing, read at the typical
                                                                 corner, puts every flop pin at or under
-                                                                35.4 ps and every SRAM pin at or under 17.6 ps.
+                                                                35.4 ps and every SRAM pin at or under
+                                                                17.6 ps.
 RV-47   The heads' clock pins on a long split net:    high      A third pair of split buffers stands at the   next run's sign-off
         run r16's extraction of its detailed                    middle of each pair of bands, so each head's  clocks
         routing, read at the typical corner, puts 9             net is a 26 um spur (section 10.1). The
         of the 21 gate heads' clock pins over 60 ps             clock stage's estimate of the heads' pins
         (up to 84.7 ps, the heads of tap 7), on                 falls to at most 29.5 ps; the latest sink
-        second-pair nets of 123 um routed mostly on             rises from 341.1 to 349.1 ps in the estimate.
-        M4 (2.7 kohm).
+        second-pair nets of 123 um routed mostly on             rises from 341.1 to 349.1 ps (estimate).
+        M4 (2.7 kohm).                                          Run r17's extraction of its detailed
+                                                                routing, read the same way, puts every head
+                                                                at or under 27.4 ps and every flop at or
+                                                                under 37.0 ps; sign-off has not yet run.
 ======  ============================================  ========  ============================================  ======================
 
 1.4 Burst state revision

@@ -70,7 +70,7 @@ Clock-pin slew at TT (limit 60 ps)       154.5 ps        56.6 ps
 Judged DRC markers                       397             0
 Static IR drop, VDD and VSS              17.0%, 23.5%    12.2%, 18.8%
 Placed standard cells                    115,883         117,513
-Hold buffers (clock stage, global route) 12,122, 1,157   12,995, 1,661
+Hold buffers (clock stage, global rte)   12,122, 1,157   12,995, 1,661
 Utilization (sign-off)                   58.5%           59.1%
 Wire length                              572,914 um      540,295 um
 Power at TT, workload run                167.5 mW        170.6 mW

@@ -261,7 +261,8 @@ commit a4e738b (/work/r17) with build/ linked to /var/cache/bwr-r17, a copy
 of run r16's build folder, so make reused 1_synth to 4_1_scan by their
 content keys and ran 4_2_cts to 5_1_grt with the third pair of split
 buffers. Its 4_2_cts is the trial above to the hash (4157ef57). Its record
-comes with its sign-off; the figures so far, against run r16:
+is r17_third_split_layout.rst; its figures to global routing, against run
+r16:
 
 ===================================  ==================  ==================
 Stage                                r17 setup / hold    r16 setup / hold

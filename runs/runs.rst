@@ -31,6 +31,7 @@ r12  5bd64a3  sign-off   2      +24.2*  0.0         +9.6*    0         0    110,
 r14  db316b0  sign-off   2      +19.0   0.0         +10.4    0         0    111,182            16,033
 r15  f9b9744  glob. rte  2      \-      \-          \-       0         \-   \-                 \-
 r16  ed7eb21  det. rte   2      \-      \-          \-       0         \-   110,935            16,055
+r17  8738b6b  ECO 5_3    2      \-      \-          \-       0         \-   110,466            16,027
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -55,4 +56,9 @@ detailed routing with no violation, and a reading of its extraction at TT
 with 9 gate heads over the clock slew limit, which a third pair of split
 buffers in the clock stage answers; not yet signed off; it also gives run
 r15, the previous RTL with the leaf split, which reached detailed routing
-before its machine was shut down and its build folder lost).
+before its machine was shut down and its build folder lost),
+r17_third_split_layout.rst (run r17: run r16's RTL with the third pair of
+split buffers from 4_2_cts on; detailed routing with no violation, every
+clock pin of a sink at or under 37.0 ps at TT on its extraction, the
+shift-mode ECO stage met, functional setup -42.9 ps before the functional
+ECO stages; not yet signed off).

@@ -8,26 +8,28 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r16 after detailed routing, each unit's flops coloured from ingress in the west to the east units](runs/img/r16_overview.png)
+![placed and routed strip of run r17 after its shift-mode ECO stage, each unit's flops coloured from ingress in the west to the east units](runs/img/r17_overview.png)
 
 The RTL changed after run r14 to mend three defects that directed bench
 runs showed (doc/design_review.rst RV-34 to RV-36): per-burst state found by
 a 2-bit burst number while about 36 bursts can be in flight, a head left
 late behind one that was stale at a burst's end, and status words lost
 while the MAC takes every word. **No layout of the current RTL is signed
-off.** Run r16 (runs/r16_burst_state_layout.rst) lays it out from an empty
-build folder with the flow of commit ed7eb21, whose clock stage splits
-clock leaves by SRAM channel (RV-33). It passed detailed routing with no
-violation. Its extraction, read at TT as a diagnostic, puts every flop and
-SRAM clock pin at or under 35.4 ps, but 9 of the 21 gate heads over the
-60 ps limit (up to 84.7 ps) on long split nets of the distribution, and
-its functional setup reads -66.1 ps before the ECO stages. Commit 2ede962
-adds a third pair of split buffers for the heads (doc/plan.rst 10.1,
-RV-47), so run r16 was stopped in its first ECO stage, and run r17 builds
-the current flow's layout from 4_2_cts on. Run r17 has reached global
-routing (no overflow, setup -33.0 ps and hold +2.0 ps after repair; its
-figures are in run r16's record, and its own record comes with its
-sign-off).
+off.** Run r16 (runs/r16_burst_state_layout.rst) laid it out from an empty
+build folder through detailed routing with no violation; its extraction,
+read at TT as a diagnostic, put 9 of the 21 gate heads over the 60 ps
+clock-slew limit (up to 84.7 ps) on long split nets of the distribution.
+Run r17 (runs/r17_third_split_layout.rst) builds the same RTL with the
+third pair of split buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47)
+from 4_2_cts on. Its detailed routing ended with no violation, and its
+extraction, read the same way, puts every flop clock pin at or under
+37.0 ps, every SRAM pin at or under 17.6 ps and every gate head at or
+under 27.4 ps. Its shift-mode ECO stage met its targets (shift hold
++10.21 ps at FF); functional setup on that stage's extraction reads
+-42.88 ps on 17 u_record group sums, which the functional ECO stages
+(5_4, 5_5) have yet to close. At this commit run r17 was in
+5_4_eco_func, with its stages through 5_3_eco_shift kept in its build
+folder; it has no GDS and no sign-off.
 
 The last layout that sign-off passed is run r11 (commit 4da55f5, SIGNOFF
 PASS in both modes at SS, TT and FF), of the RTL before these fixes and
@@ -134,9 +136,10 @@ Open, listed in signoff/pending with its figures and cause:
   channel (commit 5dd5286), and run r16's routed extraction, read at TT as
   a diagnostic, has no flop or SRAM pin over (at most 35.4 ps), but 9 of the
   21 gate heads over, up to 84.7 ps, on second-pair split nets of up to
-  123 um routed mostly on M4. The third pair of split buffers of commit
-  2ede962 (RV-47) cuts the heads to at most 29.5 ps in the clock stage's
-  estimate; no layout with it is routed or signed off yet.
+  123 um routed mostly on M4. With the third pair of split buffers of
+  commit 2ede962 (RV-47), run r17's routed extraction, read the same way,
+  has no sink's clock pin over (flops at most 37.0 ps, SRAMs 17.6 ps, gate
+  heads 27.4 ps). Sign-off has not yet read it.
 - The own clock latency report: run r14 misses only the clk_ln insertion,
   357.8 ps against 350 (the distribution routed 10 to 13 ps later than
   estimated; the latest sink is in head B2, whose tree spreads 37.9 ps).
@@ -154,10 +157,11 @@ Open, not in signoff/pending:
   output of run r14 is not handed off (its abstract comparison: hold up to
   46.5 ps optimistic at SS, against run r09's 44.8 ps), doc/integration.rst
   still carries runs r08 and r09's figures, and release 1.2 is not made.
-- Run r16 on this machine (Intel Xeon at 2.0 GHz) took 1 h 45 min in
-  detailed routing, where run r14 (AMD EPYC) took 45 min, so a build from
-  4_2_cts to sign-off would take about 8 h here (an estimate from these
-  stage times); the stages are kept by content
+- Runs r16 and r17 on this machine (Intel Xeon at 2.0 GHz) took 1 h 45 min
+  and 1 h 37 min in detailed routing, where run r14 (AMD EPYC) took 45 min,
+  so a build from 4_2_cts to sign-off takes more than one 8 h session here
+  (run r17 took about 5 h from 5_1_grt through 5_3_eco_shift); the stages
+  are kept by content
   key in the build folder, so a build that is stopped goes on from its last
   finished stage.
 - Repeatability: run r16 and an earlier attempt of the same stages, in a
@@ -178,11 +182,16 @@ Open, not in signoff/pending:
   -38.9 ps after 1,347 hold buffers and its detailed routing read -66.1 ps
   (u_record group sums fed from u_ingress.ing_data, through weak drivers on
   long wires, with the capture clocked 45.5 ps before the launch); run r17's
-  global route ended at -33.0 ps. The ECO stages have yet to close it.
+  global route ended at -33.0 ps and its shift-mode ECO stage's extraction
+  reads -42.88 ps on 17 u_record group sums. The functional ECO stages
+  have yet to close it.
 - The detailed router stops on pins without an access point when it keeps
   the wires of untouched nets (DRT-1231: six routings of run r10's layout
-  stopped so); why was not found. The shift and setup ECO stages route in
-  full, which cost 54 minutes each in run r14.
+  stopped so, and run r17's shift-mode stage, at an SE pin, 62 min into its
+  incremental first attempt); why was not found. The shift-mode stage tries
+  an incremental routing first (commit 8738b6b) and the setup stage routes
+  in full; a routing in full took 54 minutes in run r14 and 1 h 52 min in
+  run r17's shift-mode stage.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
