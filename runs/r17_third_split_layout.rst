@@ -163,11 +163,21 @@ the clock nets and cells; img/r17_overview.png colours each unit's cells.
 Where the run stands
 ====================
 
-At the commit of this record, 5_4_eco_func was repairing the functional
-mode on 5_3_eco_shift's extraction (setup -42.88 ps on 17 endpoints, hold
-+10.21 ps). The stages through 5_3_eco_shift, with its extraction, are kept
-by content key in /var/cache/bwr-r17, so ``make signoff`` on that folder
-goes on from 5_4_eco_func; 5_5_eco_setup routes in full (about 1 h 50 min
+At the commit of this record, 5_4_eco_func was in its first routing
+attempt. Its repair session read the functional mode on 5_3_eco_shift's
+extraction (setup -42.88 ps on 17 endpoints, hold +10.21 ps) and, against
+its 30 ps setup margin, resized 242 cells (43 larger, 199 to a faster
+threshold voltage) and inserted 22 buffers, after 2 for slew; the
+repair's best pass read -18.04 ps and its last -25.48 ps, so its
+estimate ended at -25.48 ps with 3 endpoints under 0 ps
+(u_record.group_high_sum[75] the worst) and hold +10.21 ps after one hold
+buffer (232 new or resized cells, 483 nets touched). Whether the routed
+result of 5_4, and the rounds of 5_5 on restored extracted parasitics,
+close the u_record group sums is not yet known.
+
+The stages through 5_3_eco_shift, with its extraction, are kept by content
+key in /var/cache/bwr-r17, so ``make signoff`` on that folder goes on from
+5_4_eco_func; 5_5_eco_setup routes in full (about 1 h 50 min
 on this machine), then 5_6_eco_vt, 6_final and sign-off. Not yet run on
 this layout: the functional ECO stages, the GDS, sign-off and the own
 checks.
