@@ -20,8 +20,8 @@ build folder through detailed routing with no violation; its extraction,
 read at TT as a diagnostic, put 9 of the 21 gate heads over the 60 ps
 clock-slew limit (up to 84.7 ps) on long split nets of the distribution.
 Run r17 (runs/r17_third_split_layout.rst) builds the same RTL with the
-third pair of split buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47)
-from 4_2_cts on. Its detailed routing ended with no violation, and its
+flow of commit 8738b6b, whose clock stage adds the third pair of split
+buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47), from 4_2_cts on. Its detailed routing ended with no violation, and its
 extraction, read the same way, puts every flop clock pin at or under
 37.0 ps, every SRAM pin at or under 17.6 ps and every gate head at or
 under 27.4 ps. Its shift-mode ECO stage met its targets (shift hold
