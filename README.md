@@ -21,10 +21,10 @@ read at TT as a diagnostic, put 9 of the 21 gate heads over the 60 ps
 clock-slew limit (up to 84.7 ps) on long split nets of the distribution.
 Run r17 (runs/r17_third_split_layout.rst) builds the same RTL with the
 flow of commit 8738b6b, whose clock stage adds the third pair of split
-buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47), from 4_2_cts on. Its detailed routing ended with no violation, and its
-extraction, read the same way, puts every flop clock pin at or under
-37.0 ps, every SRAM pin at or under 17.6 ps and every gate head at or
-under 27.4 ps. Its shift-mode ECO stage met its targets (shift hold
+buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47), from 4_2_cts on.
+Its detailed routing ended with no violation, and its extraction, read
+the same way, puts every flop clock pin at or under 37.0 ps, every SRAM
+pin at or under 17.6 ps and every gate head at or under 27.4 ps. Its shift-mode ECO stage met its targets (shift hold
 +10.21 ps at FF); functional setup on that stage's extraction reads
 -42.88 ps on 17 u_record group sums, which the functional ECO stages
 (5_4, 5_5) have yet to close. At this commit run r17 was in
@@ -187,11 +187,13 @@ Open, not in signoff/pending:
   have yet to close it.
 - The detailed router stops on pins without an access point when it keeps
   the wires of untouched nets (DRT-1231: six routings of run r10's layout
-  stopped so, and run r17's shift-mode stage, at an SE pin, 62 min into its
-  incremental first attempt); why was not found. The shift-mode stage tries
-  an incremental routing first (commit 8738b6b) and the setup stage routes
-  in full; a routing in full took 54 minutes in run r14 and 1 h 52 min in
-  run r17's shift-mode stage.
+  stopped so, and so did the incremental first attempt of run r17's
+  shift-mode stage, at an SE pin, ending 62 min after it started); why was
+  not found. The shift-mode stage tries an incremental routing first
+  (commit 8738b6b), which cost run r17 those 62 min; the script stays so,
+  since a change would make the finished 5_3 stage of run r17 run again.
+  The setup stage routes in full. A routing in full took 54 minutes in run
+  r14 and 1 h 52 min in run r17's shift-mode stage.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
