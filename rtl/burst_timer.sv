@@ -257,6 +257,7 @@ module burst_timer #(
 
   logic       busy;
   logic       head_check;
+  logic       head_waited;
   logic       end_passed;
   logic       timed;
   logic       queue_room;
@@ -280,12 +281,17 @@ module burst_timer #(
   // can never start.
   assign end_passed = busy & ~since_close[19] & (since_close[18:0] >= (end_event ? 19'd4 : 19'd3));
 
-  // A head that becomes head after its S + W is retired at once. One that
-  // arrives while a burst runs is checked for its arrival cycle as well,
-  // since the end it waits for may already be past. A head queued behind a
-  // burst becomes head in the port cycle after the burst's end, and it is
-  // retired while the burst runs as soon as that is certain.
-  assign expire = timed & ~start_event & ((head_check & close_reached) | end_passed);
+  // A head that arrives after its S + W, or in the cycle T = S + W, is
+  // retired at once; one that arrives while a burst runs is checked for its
+  // arrival cycle as well, since the end it waits for may already be past.
+  // A descriptor that waited behind a head retired without a burst became
+  // the head before its S + W: it is retired at once only when its S + W
+  // lies before the first cycle in which it is offered, and it may start in
+  // that cycle when it is the window's last. A head queued behind a burst
+  // becomes head in the port cycle after the burst's end, and it is retired
+  // while the burst runs as soon as that is certain.
+  assign expire = timed & ~start_event &
+                  ((head_check & close_reached & ~(head_waited & window_last)) | end_passed);
 
   // S + W + 8 is reached in the next port cycle, and the next head is
   // offered for the cycle after it.
@@ -311,6 +317,7 @@ module burst_timer #(
       head_id      <= 1'b0;
       head_armed   <= 1'b0;
       head_check   <= 1'b0;
+      head_waited  <= 1'b0;
       busy         <= 1'b0;
       burst_number <= 2'd0;
     end else begin
@@ -333,7 +340,8 @@ module burst_timer #(
       // a check waits for the head's times, and an expiry that a full status
       // queue held back is made again, S + W staying reached
       if (head_load) begin
-        head_check <= ~start_event;
+        head_check  <= ~start_event;
+        head_waited <= retire;
       end else begin
         head_check <= (head_check & ~timed) | (expire & ~queue_room);
       end
