@@ -1084,7 +1084,8 @@ module bwr_tb;
   localparam logic [31:0] STATUS_NO_BURST_ND = 32'hFFFF_F8FB;
 
   function automatic bit has_directed_phase();
-    return test_name inside {"guards", "fifo_full", "ln_reset", "mac_reset", "both_resets", "late_head"};
+    return test_name inside {"guards", "fifo_full", "ln_reset", "mac_reset", "both_resets", "late_head",
+                             "stale_chain"};
   endfunction
 
   function automatic logic [31:0] burst_word(logic [6:0] tag, logic [1:0] number, bit short_start);
@@ -1100,6 +1101,7 @@ module bwr_tb;
       "mac_reset":   reset_phase(RESET_MAC);
       "both_resets": reset_phase(RESET_BOTH);
       "late_head":   late_head_rounds();
+      "stale_chain": stale_chain_rounds();
       default:       ;
     endcase
     if (status_missing() != 0)
@@ -1597,6 +1599,231 @@ module bwr_tb;
     while (line_time < time_value)
       @(tick);
   endtask
+
+  // ==========================================================================
+  // Chains of heads retired at once behind a burst
+  // ==========================================================================
+
+  localparam int         CHAIN_ROUNDS    = 8;
+  localparam int         CHAIN_STALE_MAX = 2;
+  localparam int         CHAIN_AHEAD     = 400;
+  localparam int         CHAIN_QUEUED    = 100;
+  localparam logic [5:0] CHAIN_A_CODE    = 6'd30;
+  localparam logic [5:0] CHAIN_C_CODE    = 6'd44;
+
+  // Per round: stale heads, the first one's S + W against ke, its half
+  // window, the lengths of A and C, C's half window, and how many cycles
+  // C's S + W lies before the first cycle from which it can start.
+  localparam int CHAIN_STALE    [CHAIN_ROUNDS] = '{1, 1, 1, 2, 2, 2, 1, 2};
+  localparam int CHAIN_REACH    [CHAIN_ROUNDS] = '{-1, 0, 1, 1, -1, 0, 1, 1};
+  localparam int CHAIN_B_HALF   [CHAIN_ROUNDS] = '{3, 3, 3, 1, 1, 2, 3, 1};
+  localparam int CHAIN_A_LENGTH [CHAIN_ROUNDS] = '{46, 46, 46, 80, 60, 60, 46, 80};
+  localparam int CHAIN_C_LENGTH [CHAIN_ROUNDS] = '{54, 54, 54, 25, 30, 30, 54, 25};
+  localparam int CHAIN_C_HALF   [CHAIN_ROUNDS] = '{1, 1, 1, 3, 2, 2, 1, 2};
+  localparam int CHAIN_EARLY    [CHAIN_ROUNDS] = '{0, 0, 0, 0, 0, 0, 1, 1};
+
+  // second stale head
+  localparam int CHAIN_LATER_REACH = -18;
+  localparam int CHAIN_LATER_HALF  = 2;
+
+  bit         chain_watch       = 1'b0;
+  int         chain_window      = 64;
+  int         chain_start_time  [$];
+  int         chain_end_time    [$];
+  int         chain_update_time [$];
+  logic [5:0] chain_update_code [$];
+
+  always @(tick) begin
+    if (chain_watch && fec_valid && fec_sob)
+      chain_start_time.push_back(line_time - LAT);
+    if (chain_watch && fec_valid && fec_eob)
+      chain_end_time.push_back(line_time - LAT);
+    if (chain_watch && vga_update) begin
+      chain_update_time.push_back(line_time);
+      chain_update_code.push_back(vga_code);
+    end
+  end
+
+  task automatic stale_chain_rounds();
+    logic [31:0] window;
+    read_register(REG_GAIN_WINDOW, window);
+    chain_window = (window[9:0] < 10'd16) ? 16 : int'(window[9:0]);
+    for (int round = 0; round < CHAIN_ROUNDS; round++)
+      stale_chain_round(round);
+  endtask
+
+  // Burst A with every descriptor of the round queued behind it long before
+  // its samples: one or two stale heads, whose ONUs are silent, then C. The
+  // first stale head's S + W is T_K, and the second one's lies well before
+  // ke. C's S + W is the first cycle from which it can start, and its
+  // samples begin in its window's first cycle, so its burst must start in
+  // the window's last cycle. In the last two rounds C's S + W is one cycle
+  // earlier, and C must be retired at once with all its samples counted
+  // without a descriptor.
+  //
+  // The block takes four descriptors while A is the head, so a round has
+  // at most two stale heads, and each round checks that every word was
+  // taken. K stays within a cycle of ke. With an earlier K both stale heads
+  // can be retired while A runs, which leaves C's first cycle undefined.
+  task automatic stale_chain_round(input int round);
+    logic [31:0] bursts;
+    logic [31:0] no_bursts;
+    logic [31:0] nodesc_before;
+    logic [31:0] nodesc_after;
+    logic [6:0]  tag;
+    logic [6:0]  c_tag;
+    logic [5:0]  stale_code [CHAIN_STALE_MAX];
+    logic [5:0]  code;
+    string       step;
+    string       starts;
+    string       ends;
+    int          stale;
+    int          reach;
+    int          half;
+    int          a_start;
+    int          a_end;
+    int          first;
+    int          c_reach;
+    int          c_half;
+    int          c_open;
+    int          c_end;
+    int          a_result;
+    int          c_result;
+    int          update;
+    int          nodesc_expected;
+    bit          c_starts;
+    bit          c_shown;
+    bit          known;
+
+    stale    = CHAIN_STALE[round];
+    c_starts = CHAIN_EARLY[round] == 0;
+    tag      = 7'h40 + 7'(6 * round);
+    c_tag    = tag + 7'(stale + 1);
+    a_start  = line_time + CHAIN_AHEAD;
+    a_end    = a_start + CHAIN_A_LENGTH[round] - 1;
+    reach    = a_end + CHAIN_REACH[round];
+    first    = (reach + 4 > a_end + 1 ? reach + 4 : a_end + 1) + 2 * (stale - 1);
+    c_reach  = first - CHAIN_EARLY[round];
+    c_half   = CHAIN_C_HALF[round];
+    c_open   = c_reach - 2 * c_half;
+    c_end    = c_open + CHAIN_C_LENGTH[round] - 1;
+    a_result = (a_start + chain_window - 1 < a_end ? a_start + chain_window - 1 : a_end) + VGA_LATENCY;
+    c_result = (first + chain_window - 1 < c_end ? first + chain_window - 1 : c_end) + VGA_LATENCY;
+    step = $sformatf("stale chain, round %0d (%0d stale, K = ke %s %0d, C's S + W = ke + %0d, first allowed ke + %0d)",
+                     round, stale, CHAIN_REACH[round] < 0 ? "-" : "+",
+                     CHAIN_REACH[round] < 0 ? -CHAIN_REACH[round] : CHAIN_REACH[round],
+                     c_reach - a_end, first - a_end);
+
+    $display("%s: A from T %0d to %0d, C's window T %0d to %0d", step, a_start, a_end, c_open, c_reach);
+    read_register(REG_BURST_COUNT, bursts);
+    read_register(REG_NOBURST_COUNT, no_bursts);
+    read_register(REG_NODESC_COUNT, nodesc_before);
+
+    // descriptors and their status words
+    offer_descriptor(tag, CHAIN_A_CODE, 1'b0, 17'(CHAIN_A_LENGTH[round]), 20'(a_start), 11'd2);
+    expect_status(burst_word(tag, bursts[1:0], 1'b0), STATUS_BURST);
+    for (int i = 0; i < stale; i++) begin
+      stale_code[i] = 6'(16 + i);
+      half = (i == 0) ? CHAIN_B_HALF[round] : CHAIN_LATER_HALF;
+      offer_descriptor(tag + 7'(i + 1), stale_code[i], 1'b0, 17'd200,
+                       20'((i == 0 ? reach : a_end + CHAIN_LATER_REACH) - half), 11'(half));
+      expect_status(no_burst_word(tag + 7'(i + 1), stale_code[i], 1'b0), STATUS_NO_BURST_ND);
+    end
+    offer_descriptor(c_tag, CHAIN_C_CODE, 1'b0, 17'(CHAIN_C_LENGTH[round]), 20'(c_reach - c_half), 11'(c_half));
+    if (c_starts)
+      expect_status(burst_word(c_tag, bursts[1:0] + 2'd1, 1'b1), STATUS_BURST);
+    else
+      expect_status(no_burst_word(c_tag, CHAIN_C_CODE, 1'b0), STATUS_NO_BURST_ND);
+
+    chain_start_time.delete();
+    chain_end_time.delete();
+    chain_update_time.delete();
+    chain_update_code.delete();
+    directed_bursts = 1'b1;
+
+    // every word in the block before A's samples
+    wait_line(a_start - CHAIN_QUEUED, step);
+    if (mac_desc_valid || mac_next != mac_total)
+      fail($sformatf("%s: %0d descriptor words not yet taken %0d cycles before A's start",
+                     step, mac_total - mac_next, CHAIN_QUEUED));
+
+    // samples of A, then C's from its window's first cycle
+    chain_watch = 1'b1;
+    wait_line(a_start, step);
+    send_samples(CHAIN_A_LENGTH[round]);
+    wait_line(c_open, step);
+    send_samples(CHAIN_C_LENGTH[round]);
+    idle(LAT + 40);
+    wait_status(step);
+    chain_watch     = 1'b0;
+    directed_bursts = 1'b0;
+
+    // bursts delivered
+    starts = "";
+    foreach (chain_start_time[i])
+      starts = {starts, $sformatf(" %0d", chain_start_time[i])};
+    ends = "";
+    foreach (chain_end_time[i])
+      ends = {ends, $sformatf(" %0d", chain_end_time[i])};
+    if (chain_start_time.size() == 0 || chain_start_time[0] != a_start)
+      fail($sformatf("%s: burst A from T %0d not delivered first; bursts delivered from T%s",
+                     step, a_start, starts));
+    else if (c_starts && (chain_start_time.size() != 2 || chain_start_time[1] != first))
+      fail($sformatf("%s: bursts delivered from T%s, C's expected from T %0d, the last cycle of its window T %0d to %0d",
+                     step, starts, first, c_open, c_reach));
+    else if (!c_starts && chain_start_time.size() != 1)
+      fail($sformatf("%s: bursts delivered from T%s, only A's expected, since C's S + W T %0d comes before T %0d",
+                     step, starts, c_reach, first));
+    if (chain_end_time.size() != chain_start_time.size() || chain_end_time.size() == 0 || chain_end_time[0] != a_end ||
+        (c_starts && chain_end_time.size() == 2 && chain_end_time[1] != c_end))
+      fail($sformatf("%s: bursts delivered up to T%s, A's last cycle T %0d%s expected", step, ends, a_end,
+                     c_starts ? $sformatf(" and C's T %0d", c_end) : ""));
+
+    // VGA updates after A's burst: gain results and C's starting code only
+    c_shown = 1'b0;
+    foreach (chain_update_time[i]) begin
+      update = chain_update_time[i];
+      code   = chain_update_code[i];
+      known  = 1'b0;
+      if (update <= a_end || update == a_result || (c_starts && update == c_result))
+        known = 1'b1;
+      else if (c_starts && !c_shown && code == CHAIN_C_CODE && update < c_result) begin
+        c_shown = 1'b1;
+        known   = 1'b1;
+      end
+      for (int s = 0; s < stale && !known; s++)
+        if (code == stale_code[s]) begin
+          fail($sformatf("%s: vga_update shows starting code %0d of stale head tag 0x%02h in T %0d (ke + %0d), but a head retired at once is not armed",
+                         step, code, tag + 7'(s + 1), update, update - a_end));
+          known = 1'b1;
+        end
+      if (!known)
+        fail($sformatf("%s: vga_update with code %0d in T %0d (ke + %0d) is neither a gain result due nor C's starting code",
+                       step, code, update, update - a_end));
+    end
+    if (a_result > a_end && !chain_update_seen(a_result))
+      fail($sformatf("%s: no vga_update for A's gain result in T %0d", step, a_result));
+    if (c_starts && !c_shown)
+      fail($sformatf("%s: starting code %0d of C not shown between ke and T %0d", step, CHAIN_C_CODE, c_result));
+    if (c_starts && !chain_update_seen(c_result))
+      fail($sformatf("%s: no vga_update for C's gain result in T %0d", step, c_result));
+
+    // counters
+    nodesc_expected = c_starts ? first - c_open : CHAIN_C_LENGTH[round];
+    read_register(REG_NODESC_COUNT, nodesc_after);
+    if (nodesc_after - nodesc_before != 32'(nodesc_expected))
+      fail($sformatf("%s: NODESC_COUNT grew by %0d, %0d expected", step,
+                     nodesc_after - nodesc_before, nodesc_expected));
+    expect_register(REG_BURST_COUNT, bursts + (c_starts ? 32'd2 : 32'd1), RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, no_bursts + 32'(stale) + (c_starts ? 32'd0 : 32'd1), RESP_OKAY);
+  endtask
+
+  function automatic bit chain_update_seen(int time_value);
+    foreach (chain_update_time[i])
+      if (chain_update_time[i] == time_value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Register helpers

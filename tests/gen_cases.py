@@ -450,6 +450,15 @@ RUNS = {
         Burst(start=330, cycles=36, half=8, amplitude=12, code=36, offer=240),
     ]),
 
+    # Burst A, two stale heads queued behind it, the first with S + W at
+    # ke + 1, and burst C behind them
+    "stale_chain": Run(seed=32, items=[
+        Burst(start=150, cycles=60, half=2, amplitude=14, code=30, offer=0),
+        Descriptor(start=209, half=1, length=200, code=16, offer=0),
+        Descriptor(start=189, half=2, length=200, code=17, offer=0),
+        Burst(start=300, cycles=40, half=8, amplitude=12, code=44, offer=0),
+    ]),
+
     # Status words of stale heads retired at once behind a burst
     "status_rounds": Run(seed=23, items=[
         item
