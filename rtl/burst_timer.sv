@@ -258,6 +258,7 @@ module burst_timer #(
   logic       busy;
   logic       head_check;
   logic       head_waited;
+  logic       head_vacated;
   logic       end_passed;
   logic       timed;
   logic       queue_room;
@@ -287,7 +288,9 @@ module burst_timer #(
   // A descriptor that waited behind a head retired without a burst became
   // the head before its S + W: it is retired at once only when its S + W
   // lies before the first cycle in which it is offered, and it may start in
-  // that cycle when it is the window's last. A head queued behind a burst
+  // that cycle when it is the window's last. One still being assembled at
+  // the retirement is loaded into the empty head in the next cycle, and
+  // counts as waiting as well. A head queued behind a burst
   // becomes head in the port cycle after the burst's end, and it is retired
   // while the burst runs as soon as that is certain.
   assign expire = timed & ~start_event &
@@ -318,6 +321,7 @@ module burst_timer #(
       head_armed   <= 1'b0;
       head_check   <= 1'b0;
       head_waited  <= 1'b0;
+      head_vacated <= 1'b0;
       busy         <= 1'b0;
       burst_number <= 2'd0;
     end else begin
@@ -341,10 +345,12 @@ module burst_timer #(
       // queue held back is made again, S + W staying reached
       if (head_load) begin
         head_check  <= ~start_event;
-        head_waited <= retire;
+        head_waited <= retire | head_vacated;
       end else begin
         head_check <= (head_check & ~timed) | (expire & ~queue_room);
       end
+
+      head_vacated <= retire & ~head_load;
 
       busy <= start_event | (busy & ~end_event);
 
