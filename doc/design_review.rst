@@ -395,9 +395,10 @@ RV-46   Small figures: the first burst's number       low       Corrected in sec
 1.5 Late head revision
 ----------------------
 
-A fourth defect of the burst timer concerns a descriptor that reaches the
+Two more defects of the burst timer concern a descriptor that reaches the
 timer in the last cycles of a burst, before the burst's end has reached
-it. It is listed in the following table.
+it, and the descriptor behind heads retired at once. They are listed in
+the following table.
 
 ======  ============================================  ========  ============================================  ======================
 Id      Failing case                                  Severity  Fix, or reason for none                       Covered by
@@ -407,6 +408,11 @@ RV-48   A head that arrived while a burst ran was     high      Every head not l
         one that became the head at its S + W or                be armed, also while a burst runs (section
         later was armed, its starting code shown,               3.3).
         and the descriptor behind it lost.
+RV-49   The descriptor behind one or more heads       high      A descriptor taken because the head ahead of  bench stale_chain
+        retired at once was judged as if it had                 it was retired is retired at once only when
+        become the head in its first cycle, so one              its S + W lies before its first cycle, and
+        whose S + W was that cycle was retired                  can start in its window's last cycle
+        instead of starting there.                              (section 3.3).
 ======  ============================================  ========  ============================================  ======================
 
 2 Suspicions

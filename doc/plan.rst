@@ -114,7 +114,11 @@ in ke + 1 is retired while the burst may still run, as soon as no later end
 could leave its S + W unreached. The descriptor behind it can start a burst
 from port cycle max(ke + 1, K + 4), where T_K is the retired head's S + W, so
 from ke + 5 at the latest. Each further head retired at once in a row adds two
-cycles while its descriptor is already in the block.
+cycles to K + 4 while its descriptor is already in the block. Such a
+descriptor became the head before its S + W, so it is retired at once only
+when its S + W lies before the first cycle from which it can start. Otherwise
+its burst can start in any cycle of its window from that cycle on, the
+window's last included.
 
 A descriptor that reaches the burst timer after ke + 1 (section 8, second
 word to arm) becomes the head in the first cycle in which it can be armed,
