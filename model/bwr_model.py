@@ -438,6 +438,7 @@ class BurstTimer:
         last_start = None
         free_lo, free_hi = 0, 0
         handoff = None
+        after_end = False
         reset_until = -1
         quiet_until = -1
 
@@ -488,6 +489,7 @@ class BurstTimer:
                         head = None
                         free_lo, free_hi = k, k - 1
                         handoff = k
+                        after_end = True
 
                 # No burst in the arrival window
                 if head is not None and head.armed and not head.started:
@@ -511,7 +513,14 @@ class BurstTimer:
                             free_lo, free_hi = k + 1, head.promote_hi
                             if head.queued:
                                 handoff = head.promote_hi + HANDOFF_SLACK
+                                # The head behind the first one after a burst
+                                # can start from max(ke + 1, K + 4), T_K being
+                                # this head's S + W.
+                                if after_end:
+                                    reach = k - (t - head.start - head.half) % LINE_TIME_MOD
+                                    handoff = max(handoff, reach + 3)
                             head = None
+                        after_end = False
 
                 # Arming
                 if head is not None and not head.armed and reached(t, head.start - head.half - 4):
