@@ -166,6 +166,14 @@ removed, -or_seed 2), then the extraction, the four judge sessions and
 flow/eco_judge.py, each as flow/eco_stage.sh runs it. A rebuild with the
 committed flow runs these steps itself after the first attempt's break.
 
-At the commit of this record, attempt 2 was routing, so 5_3_eco_shift had
-no routed result, and the functional ECO stages, 6_final, the GDS and
-sign-off had not run on this layout.
+Attempt 2 passed 23,798 violations after the first pass, 2,940 after the
+second (49 min 34 s) and 1,694 after the third (24 min 33 s), and was in
+its fourth pass when the machine's session ended at 00:25 UTC on 28
+December, which stopped it. 5_3_eco_shift has no routed result, and the
+functional ECO stages, 6_final, the GDS and sign-off did not run on this
+layout.
+
+Run r18 was not continued. Bench stale_chain (commit 28666fb) showed that
+the RTL of commit ec59bac retires the descriptor behind one or two heads
+retired at once when its S + W is the first cycle from which it can start
+(RV-49), so run r19 lays out the mended RTL from an empty build folder.

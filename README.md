@@ -10,25 +10,28 @@ level records. The block is one flat level, `bwr`.
 
 ![placed and routed strip of run r18 after detailed routing, each unit's flops coloured from ingress in the west to the east units](runs/img/r18_overview.png)
 
-The RTL changed after run r14 to mend four defects that directed bench
-runs showed (doc/design_review.rst RV-34 to RV-36 and RV-48): per-burst
-state found by a 2-bit burst number while about 36 bursts can be in
-flight, a head left late behind one that was stale at a burst's end,
-status words lost while the MAC takes every word, and a head that reached
-the burst timer in a burst's last cycles judged against its S + W too
-early (commit ec59bac). **No layout of the current RTL is signed off.**
-Run r18 (runs/r18_late_head_layout.rst) lays out the RTL of commit ec59bac
-from an empty build folder with the flow of commit 4ac5c72. At this commit
-its detailed routing had ended with no violation (setup -25.5 ps on a
-u_record group sum at the slow corner on its extraction, before any ECO
-stage). Its shift-mode ECO stage then failed: the routing in full ended
-with the router's connectivity check broken on the clk_mac net
-(DRT-0206), which the stage driver then did not try again. Since commit
-821042f the driver tries another attempt with the broken net routed anew,
-and that attempt was running by hand with the driver's commands at this
-commit. Run r18 has no routed ECO result, no GDS and no sign-off yet.
+The RTL changed after run r14 to mend five defects that directed bench
+runs showed (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
+per-burst state found by a 2-bit burst number while about 36 bursts can be
+in flight, a head left late behind one that was stale at a burst's end,
+status words lost while the MAC takes every word, a head that reached the
+burst timer in a burst's last cycles judged against its S + W too early
+(commit ec59bac), and the descriptor behind heads retired at once retired
+when its S + W was the first cycle from which it could start (commits
+36c7886 and ba6ff04). **No layout of the current RTL is signed off.**
+Run r19 (runs/r19_stale_chain_layout.rst) lays out the RTL of commit
+ba6ff04 from an empty build folder, with the flow of commit 821042f, in a
+clean clone of commit 927bce5. At this commit it is in placement.
 
-Runs r16 and r17 laid out the RTL before the last mend. Run r16
+Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
+and routed with no violation (setup -25.5 ps on a u_record group sum at
+the slow corner on its extraction, before any ECO stage). Its shift-mode
+ECO stage's routing in full ended with the router's connectivity check
+broken on the clk_mac net (DRT-0206), which the stage driver now tries
+again (commit 821042f). The run was stopped in that second attempt and
+not continued, since its RTL has the defect of RV-49.
+
+Runs r16 and r17 laid out the RTL before the last two mends. Run r16
 (runs/r16_burst_state_layout.rst) routed with no violation, and its
 extraction, read at TT as a diagnostic, put 9 of the 21 gate heads over the
 60 ps clock-slew limit (up to 84.7 ps) on long split nets of the
@@ -68,7 +71,7 @@ and mutants check of this commit (`make function`):
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 samples per cycle | 48 (bench workload run) | function check |
-| Bench runs passing | 12 of 12 | 12 of 12 (20 cases, chained); gate-level runs not yet made on the current RTL (r14: 24 of 24) | function check |
+| Bench runs passing | 12 of 12 | 12 of 12 (22 cases, chained); gate-level runs not yet made on the current RTL (r14: 24 of 24) | function check |
 | Line and branch coverage | 90% | 99.4% and 97.7% | function check |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | function check |
 | Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,182 placed standard cells at FFE_TAPS = 2 | r14 sign-off, make cell-mix |
@@ -211,6 +214,15 @@ Open, not in signoff/pending:
   first round of every ECO stage routes in full; later rounds still start
   incrementally. A routing in full took 54 minutes in run r14 and 1 h
   52 min in run r17's shift-mode stage.
+- The reference model takes the descriptor behind heads retired at once
+  after a burst no earlier than ke + 2 (ke + 3 behind two such heads).
+  Plan 3.3 lets it start from max(ke + 1, K + 4), so when the first stale
+  head's S + W lies at ke - 3 or earlier (ke - 4 or earlier with two), a
+  sample in that descriptor's window before the model takes it is counted
+  without a descriptor where the RTL starts the burst. The model refuses
+  samples between that cycle and its bound of max(ke + 3, K + 3) as
+  ambiguous (commit df1cc34). No vector run places samples there, and bench
+  stale_chain tests the rule directly for K from ke - 1 to ke + 1.
 - The design is twice the first instance estimate; the specification
   (section 9.1.1) corrects the planned size to the first synthesis.
 
@@ -224,8 +236,8 @@ utilization), and the floorplan stage keeps its 306 rows. After the freeze
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
-Four such changes followed, each with the directed bench runs that fail
-without it (doc/design_review.rst RV-34 to RV-36 and RV-48):
+Six such changes followed, each with the directed bench runs that fail
+without it (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
 
 | Commit | Change | Runs |
 |---|---|---|
@@ -233,10 +245,11 @@ without it (doc/design_review.rst RV-34 to RV-36 and RV-48):
 | 9b9307b | a head stale at a burst's end retired while the burst runs, and a new head timed from its load cycle | stale_head, stale_window |
 | e0abcb8 | status words wait for room in the status FIFO; STATUS_DROP counts words lost to a MAC-side reset | status_rounds, status_long, fifo_full, mac_reset |
 | ec59bac | a head that reaches the timer while a burst runs is judged against its S + W for the first cycle in which it can be armed | late_head (chained behind stale_window) |
+| 36c7886, ba6ff04 | a descriptor that waited behind one or two heads retired at once is retired only when its S + W lies before the first cycle from which it can start, and can start in its window's last cycle | stale_chain (chained behind late_head) |
 
-At synthesis they add 0.2% of cells (101,125 against 100,919) and leave
-the area within 0.1% (17,228.4 um2 with the macros, against 17,237.9 um2),
-so the floorplan's utilization stays at 54.0% (runs r16 and r15). No ECO
+At synthesis they add 0.3% of cells (101,172 against 100,919) and leave
+the area within 0.1% (17,224.2 um2 with the macros, against 17,237.9 um2),
+so the floorplan's utilization stays at 54.0% (run r19). No ECO
 script or patch of an earlier layout exists: the post-route ECO stages are
 part of the flow, and the changed RTL is laid out again from synthesis.
 
