@@ -26,9 +26,67 @@ Synthesis and floorplan
 
 Synthesis gave 101,172 cells and 17,224.2 um2 with the macros (run r18:
 101,493 cells, 17,263.8 um2). The floorplan stage kept the frozen outline
-(413.10 x 82.62 um core, 306 rows) at 54.0% utilization.
+(413.10 x 82.62 um core, 306 rows) at 54.0% utilization. Scan swapping
+made 14,935 scan flops and kept 34 synchronizer flops; stitching made 16
+chains of at most 934 flops with 33 lockup latches, each ending on a
+clk_ln flop.
+
+Stage hashes
+============
+
+scripts/stage_hashes.sh on this build's logs (first 16 digits), with the
+figures that each stage's log gives of its own result (setup and hold in
+ps, at the stage's own parasitics):
+
+.. code-block:: text
+
+   1_synth                6a5b23a884ec420a  (netlist)
+   3_3_place              15deee14ca513cc5  cells 101,471  setup  -13.95  hold +12.59
+   4_1_scan               5a50dcc0bc6c1d86  cells 101,520
+   4_2_cts                32a9b9fc5840a48b  cells 102,708  setup  -99.04  hold -67.96
+   4_3_repair             885bfe077ddac759  cells 108,314  setup   +9.62  hold +12.60
+   4_4_shift              ba44ee006f4d102a  cells 108,597  shift hold +14.00
+   5_1_grt                9023d5f4278c52c2  cells 110,664  setup  -11.87  hold  -6.96
+
+Clock stage
+===========
+
+The clock stage split 28 leaves by SRAM channel or span (32 leaves added)
+and put clk_ln over 14,621 sinks at a mean of 322.5 ps in its estimate,
+earliest 305.7 ps, latest 337.0 ps, skew 31.3 ps (run r18: 338.6 ps and
+34.8 ps). Its groups against the 315 ps plan:
+
+=========  ======  ======  ===============  =========
+Group      Sinks   Mean    Range            From plan
+=========  ======  ======  ===============  =========
+A          2,061   325.9   321.3 to 332.7   +10.9
+sram       28      322.9   309.5 to 333.1   +7.9
+B          2,421   321.0   305.7 to 331.6   +6.0
+C          8,379   321.6   312.4 to 334.1   +6.6
+D          639     323.6   310.9 to 331.1   +8.6
+cfg        176     312.7   309.1 to 315.6   -2.3
+ungated    1,093   325.2   314.7 to 337.0   +10.2
+=========  ======  ======  ===============  =========
+
+Stages after the clock stage
+============================
+
+4_3_repair took setup from -99.04 to +9.62 ps and hold from -68.07 to
++12.60 ps with 5,591 hold buffers, and 4_4_shift took shift-mode hold from
+-10.08 to +14.00 ps with 283 hold buffers (run r18: 5,595 and 320).
+
+Global routing ended with no overflow and 842,432 um of wire (run r18:
+838,834 um). Its repair found 511 slew violations (735 buffers on 407
+nets, 288 resized), then repaired setup from -241.67 ps to -9.77 ps on 3
+endpoints in its estimate (352 resized, 288 of them to a faster threshold
+voltage, 46 buffers, 7 clones), the worst
+u_wander_restore.u_wander.u_record.group_low_sum[93]. Hold repair found
+1,213 endpoints and inserted 1,279 buffers (run r18: 16; run r16: 1,347).
+After the incremental global route the stage read setup -11.87 ps and
+hold -6.96 ps (run r18: -11.32 ps and -4.85 ps), which the ECO stages
+repair on the extraction.
 
 Where the run stands
 ====================
 
-At the commit of this record the run is in placement.
+Detailed routing (5_2_route) started at 02:30 UTC.

@@ -33,7 +33,7 @@ r15  f9b9744  glob. rte  2      \-      \-          \-       0         \-   \-  
 r16  ed7eb21  det. rte   2      \-      \-          \-       0         \-   110,935            16,055
 r17  8738b6b  ECO 5_3    2      \-      \-          \-       0         \-   110,466            16,027
 r18  ec59bac  det. rte   2      \-      \-          \-       0         \-   110,936            16,096
-r19  ba6ff04  synthesis  2      \-      \-          \-       \-        \-   101,172            17,224
+r19  ba6ff04  glob. rte  2      \-      \-          \-       0         \-   110,664            16,049
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,

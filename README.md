@@ -21,7 +21,9 @@ when its S + W was the first cycle from which it could start (commits
 36c7886 and ba6ff04). **No layout of the current RTL is signed off.**
 Run r19 (runs/r19_stale_chain_layout.rst) lays out the RTL of commit
 ba6ff04 from an empty build folder, with the flow of commit 821042f, in a
-clean clone of commit 927bce5. At this commit it is in placement.
+clean clone of commit 927bce5. At this commit its global routing has
+ended with no overflow (setup -11.87 ps, hold -6.96 ps in its estimate)
+and detailed routing runs.
 
 Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
 and routed with no violation (setup -25.5 ps on a u_record group sum at
