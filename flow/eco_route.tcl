@@ -20,9 +20,10 @@
 # was not found.
 #
 # So a stage routes either incrementally (only the nets that the repair
-# touched are without wires), or in full: every signal net loses its wire
-# and is routed again from its global-route guides, and only the clock
-# nets keep theirs, so that the tree's delays stay as extracted. The stage
+# touched are without wires), or in full: every signal net and every net
+# from a clock port loses its wire and is routed again from its
+# global-route guides, and only the nets of the clock tree keep theirs, so
+# that the tree's delays stay as extracted. The stage
 # script sets eco_route_first, the way of the first attempt of the first
 # round; later rounds start incrementally. When an attempt stops on
 # DRT-1231, flow/eco_stage.sh starts another from the same saved
@@ -82,9 +83,18 @@ set route_full [expr {$eco_attempt > 1 || ($eco_round == 1 && $eco_route_first e
 
 set block [ord::get_db_block]
 set freed [dict create]
+# The nets from the clock ports to their muxes are routed again as well.
+# In run r18's shift-mode stage, the repair passes of a routing in full
+# changed the kept clk_mac wire and left its piece at the east-edge port
+# unconnected (DRT-0206) after 2 h 12 min. These nets are a few microns
+# long, so the tree's delays stay as extracted.
 if {$route_full} {
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set type [$net getSigType]
+        if {$type eq "SIGNAL" || ($type eq "CLOCK" && [llength [$net getBTerms]] > 0)} {
             dict set freed [$net getName] $net
         }
     }
