@@ -11,8 +11,8 @@ Run r19 lays out the RTL of commit ba6ff04, which adds to run r18's RTL
 the burst timer mend of RV-49: a descriptor that waited behind one or two
 heads retired at once is retired only when its S + W lies before the
 first cycle from which it can start, and can start in its window's last
-cycle. The flow is that of commit 821042f, as in run r18 from
-5_3_eco_shift on. It runs ``make signoff`` in a clean clone of commit
+cycle. The flow is that of commit 821042f, as in run r18, up to detailed
+routing. It runs ``make signoff`` in a clean clone of commit
 927bce5 (/work/r19) with build/ linked to the empty folder
 /var/cache/bwr-r19, on a machine of the project's kind (15 cores of an
 Intel Xeon at 2.0 GHz, 47 GB), from 01:28 UTC on 28 December.
@@ -90,3 +90,12 @@ Where the run stands
 ====================
 
 Detailed routing (5_2_route) started at 02:30 UTC.
+
+While it ran, commit dd3205c was pulled into the clone, and the hash file
+of flow/eco_route.tcl was written again from its new content, as make
+writes it: a routing in full of an ECO stage now frees the nets from the
+clock ports to their muxes (clk_ln, clk_mac, clk_shift) as well, so that
+the router does not keep the clk_mac wire that it broke in run r18's
+shift-mode stage. Every other hash file matched the clone's content, and
+the commits between 927bce5 and dd3205c change otherwise only the
+reference model and documents.

@@ -20,8 +20,9 @@ burst timer in a burst's last cycles judged against its S + W too early
 when its S + W was the first cycle from which it could start (commits
 36c7886 and ba6ff04). **No layout of the current RTL is signed off.**
 Run r19 (runs/r19_stale_chain_layout.rst) lays out the RTL of commit
-ba6ff04 from an empty build folder, with the flow of commit 821042f, in a
-clean clone of commit 927bce5. At this commit its global routing has
+ba6ff04 from an empty build folder, with the flow of commit 821042f up to
+detailed routing and that of commit dd3205c after it, in a clean clone of
+commit 927bce5. At this commit its global routing has
 ended with no overflow (setup -11.87 ps, hold -6.96 ps in its estimate)
 and detailed routing runs.
 
@@ -140,7 +141,9 @@ saved database in a clean session:
 - In every routed stage, an attempt that the router stops on a pin without
   access point (DRT-1231) or ends on a net whose connectivity it names as
   broken (DRT-0206) is followed by another that routes in full with that
-  net's wire removed and a shuffled net order, up to four attempts.
+  net's wire removed and a shuffled net order, up to four attempts. A
+  routing in full frees every signal net and the nets from the clock ports
+  to their muxes, and keeps the wires of the clock tree.
 - 5_5_eco_setup: functional repair in rounds that give the resized cells'
   nets their extracted parasitics back (the Steiner estimate of those nets
   read +30.4 ps where extraction read -134.6 ps), a 10% load margin, and
