@@ -86,10 +86,13 @@ After the incremental global route the stage read setup -11.87 ps and
 hold -6.96 ps (run r18: -11.32 ps and -4.85 ps), which the ECO stages
 repair on the extraction.
 
-Where the run stands
-====================
+Detailed routing
+================
 
-Detailed routing (5_2_route) started at 02:30 UTC.
+Detailed routing (5_2_route) ran from 02:30 UTC and ended with no
+violation after 1 h 48 min 32 s (659,661 um, 1,058,753 vias; 24,119
+violations after the first pass, 3,065 after the second, 1,872 after the
+third; peak memory 40.9 GB at 12 threads).
 
 While it ran, commit dd3205c was pulled into the clone, and the hash file
 of flow/eco_route.tcl was written again from its new content, as make
@@ -99,3 +102,33 @@ the router does not keep the clk_mac wire that it broke in run r18's
 shift-mode stage. Every other hash file matched the clone's content, and
 the commits between 927bce5 and dd3205c change otherwise only the
 reference model and documents.
+
+Its extraction (results/5_2_route.spef), read at the slow corner in a
+scratch OpenSTA session with the ECO stages' views and func constraints (a
+diagnostic, not a judge or sign-off run), puts the worst setup path at
+-32.9 ps, on u_record.group_high_sum[61] (then group_high_sum[67] at
+-32.4 ps and group_low_sum[77] at -28.7 ps; run r18: -25.5 ps). The path
+has the shape of runs r17 and r18's, from u_ingress.ing_data[155] to the
+sum, captured on a gate B leaf (clock pin at 272.9 ps after the edge, with
+31.8 ps of reconvergence pessimism credited).
+
+.. image:: img/r19_route.png
+
+.. image:: img/r19_clock.png
+
+The pictures are of 5_2_route.odb, from a copy of
+flow/save_route_images.tcl that reads that database in place of
+6_final.odb, scaled to 1,600 pixels and 256 colours: the routed strip, and
+the clock nets and cells; img/r19_overview.png colours each unit's cells.
+
+Where the run stands
+====================
+
+5_3_eco_shift's repair session read the shift mode on the extraction of
+detailed routing: setup +258.81 ps, hold -3.83 ps at the fast corner (3
+endpoints under 0 ps, 9 under the 10 ps target). It inserted 36 buffers on
+23 nets and resized 4 cells for slew, which left no pin over the 288 ps
+slew repair margin, and inserted 13 hold buffers, which left hold at
++10.03 ps in its estimate (53 new or resized cells, 90 nets touched; run
+r18: -10.04 ps before, 68 cells). Its first routing attempt, in full with
+111,654 wires removed, started at 04:33 UTC.

@@ -8,7 +8,7 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r18 after detailed routing, each unit's flops coloured from ingress in the west to the east units](runs/img/r18_overview.png)
+![placed and routed strip of run r19 after detailed routing, each unit's flops coloured from ingress in the west to the east units](runs/img/r19_overview.png)
 
 The RTL changed after run r14 to mend five defects that directed bench
 runs showed (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
@@ -22,9 +22,10 @@ when its S + W was the first cycle from which it could start (commits
 Run r19 (runs/r19_stale_chain_layout.rst) lays out the RTL of commit
 ba6ff04 from an empty build folder, with the flow of commit 821042f up to
 detailed routing and that of commit dd3205c after it, in a clean clone of
-commit 927bce5. At this commit its global routing has
-ended with no overflow (setup -11.87 ps, hold -6.96 ps in its estimate)
-and detailed routing runs.
+commit 927bce5. At this commit its detailed routing has ended with no
+violation (setup -32.9 ps on a u_record group sum at the slow corner on
+its extraction, before any ECO stage), and its shift-mode ECO stage routes
+in full.
 
 Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
 and routed with no violation (setup -25.5 ps on a u_record group sum at
