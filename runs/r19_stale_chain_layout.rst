@@ -131,4 +131,12 @@ endpoints under 0 ps, 9 under the 10 ps target). It inserted 36 buffers on
 slew repair margin, and inserted 13 hold buffers, which left hold at
 +10.03 ps in its estimate (53 new or resized cells, 90 nets touched; run
 r18: -10.04 ps before, 68 cells). Its first routing attempt, in full with
-111,654 wires removed, started at 04:33 UTC.
+111,654 wires removed (the three clock port nets among them), ran from
+04:33 UTC and ended with no violation after 2 h 2 min: 23,728 violations
+after the first pass, 2,743 after the second, 1,637 after the third, 38
+after the fourth, then 3, 3 and 0 (657,738 um, 1,044,753 vias, peak
+memory 42.9 GB). No connectivity break was reported.
+
+At the commit of this record, the stage's extraction and its judge of both
+modes were running, so 5_3_eco_shift had no judged result, and the
+functional ECO stages, 6_final, the GDS and sign-off had not run.

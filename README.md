@@ -24,8 +24,9 @@ ba6ff04 from an empty build folder, with the flow of commit 821042f up to
 detailed routing and that of commit dd3205c after it, in a clean clone of
 commit 927bce5. At this commit its detailed routing has ended with no
 violation (setup -32.9 ps on a u_record group sum at the slow corner on
-its extraction, before any ECO stage), and its shift-mode ECO stage routes
-in full.
+its extraction, before any ECO stage), and its shift-mode ECO stage's
+routing in full has ended with no violation and no connectivity break; its
+judge was running at this commit.
 
 Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
 and routed with no violation (setup -25.5 ps on a u_record group sum at
