@@ -137,6 +137,25 @@ after the first pass, 2,743 after the second, 1,637 after the third, 38
 after the fourth, then 3, 3 and 0 (657,738 um, 1,044,753 vias, peak
 memory 42.9 GB). No connectivity break was reported.
 
-At the commit of this record, the stage's extraction and its judge of both
-modes were running, so 5_3_eco_shift had no judged result, and the
-functional ECO stages, 6_final, the GDS and sign-off had not run.
+The judge of the stage's extraction met the shift mode's targets in the
+first round (reports/5_3_eco_shift_judge.txt), and make went on to
+5_4_eco_func at 06:53 UTC:
+
+.. code-block:: text
+
+   # mode   corner check            slack  misses  target
+   # func   slow   setup           -31.36      31  not judged
+   # func   fast   hold             +8.54       0  not judged
+   # shift  slow   setup          +256.38       0  met
+   # shift  slow   hold            +33.66       0  met
+   # shift  fast   hold             +8.54       0  met
+   # verdict pass: 0 endpoints and pins miss in no mode
+   # func slow setup: u_wander_restore.u_wander.u_record.group_high_sum[61]$_DFF_P_/D -31.36,
+     ...group_low_sum[74] -26.00, ...group_low_sum[77] -25.99, ... and 26 more
+
+No pin is over a slew or load limit in either mode. Functional setup at
+the slow corner misses on 31 u_record group sums, which the functional
+ECO stages repair. At the commit of this record, 5_4_eco_func was
+repairing; its routing in full (about 2 h here) cannot end before this
+session's machine time runs out, so 5_4 and the later stages, 6_final, the
+GDS and sign-off have not run on this layout.

@@ -33,7 +33,7 @@ r15  f9b9744  glob. rte  2      \-      \-          \-       0         \-   \-  
 r16  ed7eb21  det. rte   2      \-      \-          \-       0         \-   110,935            16,055
 r17  8738b6b  ECO 5_3    2      \-      \-          \-       0         \-   110,466            16,027
 r18  ec59bac  det. rte   2      \-      \-          \-       0         \-   110,936            16,096
-r19  ba6ff04  det. rte   2      \-      \-          \-       0         \-   110,664            16,049
+r19  ba6ff04  ECO 5_3    2      \-      \-          \-       0         \-   110,664            16,049
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -71,4 +71,6 @@ in full stopped on a broken clk_mac net, DRT-0206, and its second attempt
 was stopped by the end of a session; not continued, since its RTL has the
 defect of RV-49), r19_stale_chain_layout.rst (run r19: the RTL with the
 stale-chain mend from an empty build folder; detailed routing with no
-violation, setup -32.9 ps on its extraction before the ECO stages).
+violation, setup -32.9 ps on its extraction before the ECO stages; the
+shift-mode ECO stage met its targets in one round with its routing in
+full ending clean, functional setup -31.36 ps on its extraction).

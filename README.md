@@ -24,9 +24,11 @@ ba6ff04 from an empty build folder, with the flow of commit 821042f up to
 detailed routing and that of commit dd3205c after it, in a clean clone of
 commit 927bce5. At this commit its detailed routing has ended with no
 violation (setup -32.9 ps on a u_record group sum at the slow corner on
-its extraction, before any ECO stage), and its shift-mode ECO stage's
-routing in full has ended with no violation and no connectivity break; its
-judge was running at this commit.
+its extraction, before any ECO stage). Its shift-mode ECO stage routed in
+full with no violation and no connectivity break, and met the shift
+mode's targets in one round (hold +8.54 ps at FF); functional setup on its
+extraction reads -31.36 ps on 31 u_record group sums. At this commit
+5_4_eco_func runs, and 5_4 to sign-off have yet to run.
 
 Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
 and routed with no violation (setup -25.5 ps on a u_record group sum at
