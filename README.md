@@ -211,9 +211,11 @@ Open, not in signoff/pending:
   long wires, with the capture clocked 45.5 ps before the launch); run r17's
   global route ended at -33.0 ps and its shift-mode ECO stage's extraction
   reads -42.88 ps on 17 u_record group sums, which launch paths with at
-  least +362.6 ps. Run r18's global route ends at -11.32 ps and its
-  detailed routing reads -25.5 ps; whether its ECO stages close setup is
-  not yet known.
+  least +362.6 ps. Run r18's global route ended at -11.32 ps and its
+  detailed routing read -25.5 ps. Run r19's global route ends at
+  -11.87 ps, its detailed routing reads -32.9 ps and its shift-mode ECO
+  stage's extraction -31.36 ps on 31 u_record group sums; whether its
+  functional ECO stages close setup is not yet known.
 - The detailed router stops on pins without an access point when it keeps
   the wires of untouched nets (DRT-1231: six routings of run r10's layout
   stopped so, and so did the incremental first attempt of run r17's
