@@ -12,7 +12,24 @@
 # neither routes nor extracts, and is judged on INPUT.spef.
 # Environment: FLOW_BUILD (default build/flow), OPENROAD (default openroad),
 # ECO_ROUNDS (default 3), ECO_ROUTE_ATTEMPTS (default 4), ECO_PROGRESS_PS
-# (default 1.0).
+# (default 1.0), ECO_SWAP_SCRIPT (optional, see below).
+#
+# Round 0 judges the input itself. An input that already meets MODES'
+# targets becomes the stage's output unchanged (odb and SPEF copied), with
+# no repair and no routing. Each routing in full costs about 2 h on this
+# layout (runs r17 to r19), and with three routed stages after detailed
+# routing the flow outran a working day, so a stage routes only where its
+# input misses.
+#
+# ECO_SWAP_SCRIPT names a same-layout script (flow/eco_vt_setup.tcl) that a
+# routed stage tries after round 0 misses: it changes only threshold
+# voltages, saves results/STAGE_swap.odb, and is judged on INPUT.spef,
+# since the kit's L, R and SL cells share their layout. A try that meets
+# the targets becomes the output with INPUT.spef; one that misses is the
+# repair input of round 1, still with INPUT.spef as its parasitics.
+#
+# The four judge sessions of a round (two modes, two corners) run side by
+# side, each with a quarter of THREADS; the judge only reads the layout.
 set -u -o pipefail
 
 if [ $# -lt 5 ] || [ $# -gt 6 ] || { [ $# -eq 6 ] && [ "$6" != same-layout ]; }; then
@@ -60,6 +77,7 @@ for mode in ${modes//,/ }; do
 done
 mkdir -p "$results" "$reports" "$logs"
 rm -f "$results/$stage.odb" "$results/$stage.spef" "$results/${stage}_groute.odb" \
+      "$results/${stage}_swap.odb" "$logs/${stage}_swap.log" \
       "$results/${stage}"_round*.odb "$results/${stage}"_round*.spef \
       "$reports/${stage}"_route_pins.txt "$reports/${stage}"*_judge* \
       "$logs/${stage}".log "$logs/${stage}"_route*.log "$logs/${stage}"_extract.log \
@@ -72,9 +90,113 @@ session() {
     env FLOW_THREADS="$threads" "$@" "$openroad" -exit -no_init -threads "$threads" "$tcl" > "$log" 2>&1
 }
 
+judge_threads=$((threads / 4))
+[ "$judge_threads" -ge 1 ] || judge_threads=1
+
+# judge ROUND NAME STAGE PARASITICS [PREVIOUS]: the four judge sessions of
+# results/STAGE.odb on results/PARASITICS.spef, side by side, then the
+# verdict of flow/eco_judge.py on MODES, against PREVIOUS's figures where
+# given. Sets figures and verdict; a session that fails fails the stage
+# (the caller names what to set aside first, in set_aside_name).
+judge() {
+    local label=$1 jname=$2 jstage=$3 jparasitics=$4 jprevious=${5:-}
+    local mode corner report log pids=() logs_run=() reports_run=() i
+    for mode in func shift; do
+        for corner in slow fast; do
+            report=$reports/${jname}_judge_${mode}_$corner.rpt
+            log=$logs/${jname}_judge_${mode}_$corner.log
+            rm -f "$report"
+            env FLOW_THREADS="$judge_threads" ECO_ROUND="$label" JUDGE_STAGE="$jstage" \
+                JUDGE_PARASITICS="$jparasitics" JUDGE_MODE="$mode" JUDGE_CORNER="$corner" \
+                JUDGE_REPORT="$report" \
+                "$openroad" -exit -no_init -threads "$judge_threads" flow/eco_judge.tcl > "$log" 2>&1 &
+            pids+=($!)
+            logs_run+=("$log")
+            reports_run+=("$report")
+        done
+    done
+    local failed=""
+    for i in "${!pids[@]}"; do
+        if ! wait "${pids[$i]}"; then
+            [ -n "$failed" ] || failed=${logs_run[$i]}
+        fi
+    done
+    if [ -n "$failed" ]; then
+        tail -20 "$failed" >&2
+        [ -n "$set_aside_name" ] && set_aside "$set_aside_name"
+        local what
+        what=$(basename "$failed" .log)
+        what=${what##*_judge_}
+        fail "judge session of round $label, mode ${what%_*}, corner ${what##*_} failed ($failed)"
+    fi
+    local previous=()
+    [ -n "$jprevious" ] && previous=(--previous "$jprevious")
+    figures=$reports/${jname}_judge.txt
+    python3 flow/eco_judge.py --modes "$modes" --figures "$figures" --progress "$progress" \
+        "${previous[@]}" "${reports_run[@]}" | tee "$logs/${jname}_judge.log"
+    verdict=${PIPESTATUS[0]}
+}
+
+# --------------------------------------------------------------------------
+# Round 0: the input as it is
+# --------------------------------------------------------------------------
+set_aside_name=""
+echo "eco_stage: $stage: round 0, judge of the input $input"
+judge 0 "${stage}_round0" "$input" "$input"
+case $verdict in
+    0)
+        cp -f "$results/$input.odb" "$results/$stage.odb"
+        [ "$routed" -eq 1 ] && cp -f "$results/$input.spef" "$results/$stage.spef"
+        echo "eco_stage: $stage: the input meets the targets; it is the output unchanged"
+        exit 0
+        ;;
+    10)
+        ;;
+    *)
+        fail "judge step of round 0 failed (exit $verdict, $logs/${stage}_round0_judge.log)"
+        ;;
+esac
+
 repair_input=$input
 parasitics=$input
-repair_mode=$own_mode
+# The stage's own mode is repaired first where it misses, else the other.
+missed=$(sed -n 's/^missed_modes //p' "$figures")
+case " $missed " in
+    *" $own_mode "*) repair_mode=$own_mode ;;
+    *) repair_mode=${missed%% *} ;;
+esac
+[ "$repair_mode" = func ] || [ "$repair_mode" = shift ] \
+    || fail "no mode to repair in $figures ('$missed')"
+
+# --------------------------------------------------------------------------
+# Same-layout try: threshold-voltage swaps on the input's extraction
+# --------------------------------------------------------------------------
+if [ "$routed" -eq 1 ] && [ -n "${ECO_SWAP_SCRIPT:-}" ]; then
+    [ -f "$ECO_SWAP_SCRIPT" ] || fail "no swap script $ECO_SWAP_SCRIPT"
+    echo "eco_stage: $stage: same-layout try ($ECO_SWAP_SCRIPT) on $input"
+    rm -f "$results/${stage}_swap.odb"
+    if ! session "$logs/${stage}_swap.log" "$ECO_SWAP_SCRIPT" ECO_ROUND=swap ECO_REPAIR_INPUT="$input" \
+            ECO_REPAIR_PARASITICS="$input" ECO_SWAP_OUTPUT="${stage}_swap"; then
+        tail -20 "$logs/${stage}_swap.log" >&2
+        fail "same-layout try failed ($logs/${stage}_swap.log)"
+    fi
+    [ -f "$results/${stage}_swap.odb" ] || fail "same-layout try saved no ${stage}_swap.odb"
+    judge swap "${stage}_swap" "${stage}_swap" "$input"
+    case $verdict in
+        0)
+            mv -f "$results/${stage}_swap.odb" "$results/$stage.odb"
+            cp -f "$results/$input.spef" "$results/$stage.spef"
+            echo "eco_stage: $stage: targets met by the same-layout try"
+            exit 0
+            ;;
+        10)
+            repair_input=${stage}_swap
+            ;;
+        *)
+            fail "judge step of the same-layout try failed (exit $verdict, $logs/${stage}_swap_judge.log)"
+            ;;
+    esac
+fi
 figures=""
 
 for round in $(seq 1 "$rounds"); do
@@ -168,27 +290,8 @@ for round in $(seq 1 "$rounds"); do
     # ----------------------------------------------------------------------
     judged=$stage
     [ "$routed" -eq 0 ] && judged=$input
-    judge_reports=()
-    for mode in func shift; do
-        for corner in slow fast; do
-            report=$reports/${name}_judge_${mode}_$corner.rpt
-            log=$logs/${name}_judge_${mode}_$corner.log
-            rm -f "$report"
-            if ! session "$log" flow/eco_judge.tcl JUDGE_STAGE="$stage" JUDGE_PARASITICS="$judged" \
-                    JUDGE_MODE="$mode" JUDGE_CORNER="$corner" JUDGE_REPORT="$report"; then
-                tail -20 "$log" >&2
-                set_aside "${stage}_round$round"
-                fail "judge session of round $round, mode $mode, corner $corner failed ($log)"
-            fi
-            judge_reports+=("$report")
-        done
-    done
-    previous=()
-    [ -n "$figures" ] && previous=(--previous "$figures")
-    figures=$reports/${name}_judge.txt
-    python3 flow/eco_judge.py --modes "$modes" --figures "$figures" --progress "$progress" \
-        "${previous[@]}" "${judge_reports[@]}" | tee "$logs/${name}_judge.log"
-    verdict=${PIPESTATUS[0]}
+    set_aside_name=${stage}_round$round
+    judge "$round" "$name" "$stage" "$judged" "$figures"
     case $verdict in
         0)
             echo "eco_stage: $stage: targets met in round $round"

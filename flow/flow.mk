@@ -97,8 +97,12 @@ $(eval $(call stage,4_4_shift,flow/shift_repair.tcl,4_3_repair.odb,$(ROUTE_THREA
 $(eval $(call stage,5_1_grt,flow/global_route.tcl,4_4_shift.odb,$(ROUTE_THREADS)))
 $(eval $(call stage,5_2_route,flow/detail_route.tcl,5_1_grt.odb,$(ROUTE_THREADS)))
 
-# $(call eco_stage,OUTPUT,SCRIPT,INPUT,MODES[,FILES]): a post-route ECO
-# stage in rounds (flow/eco_stage.sh). Each round repairs in one session,
+# $(call eco_stage,OUTPUT,SCRIPT,INPUT,MODES[,FILES[,SWAP]]): a post-route
+# ECO stage in rounds (flow/eco_stage.sh). Round 0 judges the input, and an
+# input that meets MODES' targets is the output unchanged. A stage with
+# SWAP then tries that same-layout script (threshold-voltage swaps, judged
+# on the input's extraction) before it repairs and routes. Each round
+# repairs in one session,
 # routes in others, extracts results/OUTPUT.spef in a session of its own,
 # since extraction drops the detailed router's patches, and judges the
 # extraction in both modes; a round that misses MODES' targets but
@@ -112,16 +116,16 @@ ECO_FILES        := flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(ECO_JUDGE
 ECO_STAGE         = FLOW_BUILD=$(FLOW_BUILD) OPENROAD=$(OPENROAD) ECO_ROUNDS=$(ECO_ROUNDS) \
                     ECO_PROGRESS_PS=$(ECO_PROGRESS_PS) bash flow/eco_stage.sh
 define eco_stage
-$(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef &: $(call hashes,$(2) $(ECO_FILES) $(5) $(COMMON_TCL) \
+$(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef &: $(call hashes,$(2) $(ECO_FILES) $(5) $(6) $(COMMON_TCL) \
         $(FLOW_RESULTS)/$(3).odb $(FLOW_RESULTS)/$(3).spef)
 	@mkdir -p $(FLOW_LOGS)
-	$(ECO_STAGE) $(1) $(2) $(3) $(4) $(ROUTE_THREADS)
+	ECO_SWAP_SCRIPT=$(6) $(ECO_STAGE) $(1) $(2) $(3) $(4) $(ROUTE_THREADS)
 	@test -f $(FLOW_RESULTS)/$(1).odb && test -f $(FLOW_RESULTS)/$(1).spef
 endef
 
 $(eval $(call eco_stage,5_3_eco_shift,flow/eco_shift.tcl,5_2_route,shift))
-$(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift,func$(COMMA)shift))
-$(eval $(call eco_stage,5_5_eco_setup,flow/eco_setup.tcl,5_4_eco_func,func$(COMMA)shift,flow/eco_setup_repair.tcl flow/spef_keep.py))
+$(eval $(call eco_stage,5_4_eco_func,flow/eco_func.tcl,5_3_eco_shift,func$(COMMA)shift,,flow/eco_vt_setup.tcl))
+$(eval $(call eco_stage,5_5_eco_setup,flow/eco_setup.tcl,5_4_eco_func,func$(COMMA)shift,flow/eco_setup_repair.tcl flow/spef_keep.py,flow/eco_vt_setup.tcl))
 
 # Threshold-voltage swaps keep the layout, so 5_6_eco_vt is judged on the
 # extraction of 5_5_eco_setup and has none of its own.

@@ -28,6 +28,22 @@ stage=5_3_eco_shift
 # or slew in ps for slew).
 misses() {
     local round=$1
+    # Round 0 judges the stage's input: it misses what the first round's
+    # repair starts from, except where the case passes the input through.
+    if [ "$round" = 0 ]; then
+        case $STUB in
+            through)          ;;
+            swap|swap_miss)   echo "func slow setup u_ffe.q[1]\$_DFF_P_/D -5.00" ;;
+            improve|stuck|limit) misses 1 ;;
+            *)                echo "shift fast hold u_x.q[0]\$_DFF_P_/D -3.83" ;;
+        esac
+        return
+    fi
+    # The same-layout try meets the targets, or mends only part of the miss.
+    if [ "$round" = swap ]; then
+        [ "$STUB" = swap_miss ] && echo "func slow setup u_ffe.q[1]\$_DFF_P_/D -1.20"
+        return
+    fi
     case $STUB in
         improve)
             [ "$round" -eq 1 ] && echo "shift fast hold u_wander_restore.u_delay_line.stage_word[116]\$_DFF_P_/D -9.41"
@@ -55,7 +71,7 @@ path_header() {
 
 judge_report() {
     local mode=$JUDGE_MODE corner=$JUDGE_CORNER round list side
-    round=$(cat "$FLOW_BUILD/round")
+    round=$ECO_ROUND
     list=$(misses "$round")
     echo "JUDGE STAGE $JUDGE_STAGE MODE $mode CORNER $corner PARASITICS $JUDGE_PARASITICS"
     for check in setup hold; do
@@ -105,7 +121,7 @@ judge_report() {
 
 # Judge session
 if [ -n "${JUDGE_MODE:-}" ]; then
-    echo "judge round $(cat "$FLOW_BUILD/round") mode $JUDGE_MODE corner $JUDGE_CORNER" \
+    echo "judge round $ECO_ROUND stage $JUDGE_STAGE mode $JUDGE_MODE corner $JUDGE_CORNER" \
         "parasitics $JUDGE_PARASITICS" >> "$FLOW_BUILD/sessions.txt"
     [ "$STUB" = crash ] && { echo "Error: eco_judge.tcl, 40 FLW-100"; exit 1; }
     [ "$STUB" = missing ] && exit 0
@@ -117,6 +133,14 @@ fi
 if [ -n "${EXTRACT_STAGE:-}" ]; then
     [ "$STUB" = no_spef ] && exit 0
     touch "$results/$EXTRACT_STAGE.spef"
+    exit 0
+fi
+
+# Same-layout try
+if [ -n "${ECO_SWAP_OUTPUT:-}" ]; then
+    echo "swap input $ECO_REPAIR_INPUT parasitics $ECO_REPAIR_PARASITICS output $ECO_SWAP_OUTPUT" \
+        >> "$FLOW_BUILD/sessions.txt"
+    touch "$results/$ECO_SWAP_OUTPUT.odb"
     exit 0
 fi
 
@@ -176,7 +200,9 @@ run_case() {
     local build=$work/$name
     mkdir -p "$build/results"
     touch "$build/results/5_2_route.odb" "$build/results/5_2_route.spef"
-    STUB=$name FLOW_BUILD=$build OPENROAD=$work/openroad ECO_ROUNDS=3 \
+    local swap=""
+    case $name in swap*) swap=flow/eco_vt_setup.tcl ;; esac
+    STUB=$name FLOW_BUILD=$build OPENROAD=$work/openroad ECO_ROUNDS=3 ECO_SWAP_SCRIPT=$swap \
         bash flow/eco_stage.sh $stage flow/eco_shift.tcl 5_2_route "$modes" 2 "$@" \
         > "$work/$name.out" 2>&1
     local rc=$?
@@ -227,7 +253,7 @@ run_case no_spef fail shift
 run_case improve pass func,shift
 expect improve "$work/improve/sessions.txt" \
     "repair round 2 input ${stage}_round1 parasitics ${stage}_round1 mode shift"
-expect improve "$work/improve/sessions.txt" "judge round 2 mode shift corner fast parasitics $stage"
+expect improve "$work/improve/sessions.txt" "judge round 2 stage $stage mode shift corner fast parasitics $stage"
 [ -e "$work/improve/results/$stage.spef" ] || problem improve "no results/$stage.spef"
 
 # The same misses twice: the stage stops after the second round with the
@@ -254,13 +280,37 @@ expect section "$work/section.out" "no section shift fast slew"
 run_case unparsed fail func,shift
 expect unparsed "$work/unparsed.out" "unparsed line in func slow setup violators: Warning"
 run_case crash fail func,shift
-expect crash "$work/crash.out" "judge session of round 1, mode func, corner slow failed"
+expect crash "$work/crash.out" "judge session of round 0, mode func, corner slow failed"
 
 # A stage that keeps the layout neither routes nor extracts, and is judged
 # on its input's parasitics.
 run_case layout pass func,shift same-layout
-expect layout "$work/layout/sessions.txt" "judge round 1 mode shift corner slow parasitics 5_2_route"
+expect layout "$work/layout/sessions.txt" "judge round 1 stage $stage mode shift corner slow parasitics 5_2_route"
 ls "$work/layout/logs/${stage}"_route*.log > /dev/null 2>&1 && problem layout "a routing session ran"
+
+# An input that meets the targets is the output, with its parasitics, and
+# nothing is repaired or routed.
+run_case through pass func,shift
+expect through "$work/through/sessions.txt" "judge round 0 stage 5_2_route mode shift corner fast parasitics 5_2_route"
+grep -q -E '^(repair|swap)' "$work/through/sessions.txt" && problem through "a repair or swap session ran"
+ls "$work/through/logs/${stage}"_route*.log > /dev/null 2>&1 && problem through "a routing session ran"
+[ -e "$work/through/results/$stage.spef" ] || problem through "no results/$stage.spef"
+
+# A same-layout try that meets the targets is the output, judged on the
+# input's parasitics, with no repair or routing.
+run_case swap pass func,shift
+expect swap "$work/swap/sessions.txt" "swap input 5_2_route parasitics 5_2_route output ${stage}_swap"
+expect swap "$work/swap/sessions.txt" "judge round swap stage ${stage}_swap mode func corner slow parasitics 5_2_route"
+grep -q '^repair' "$work/swap/sessions.txt" && problem swap "a repair session ran"
+[ -e "$work/swap/results/$stage.spef" ] || problem swap "no results/$stage.spef"
+[ -e "$work/swap/results/${stage}_swap.odb" ] && problem swap "results/${stage}_swap.odb left beside the output"
+
+# A try that misses is the first round's repair input, on the input's
+# parasitics.
+run_case swap_miss pass func,shift
+expect swap_miss "$work/swap_miss/sessions.txt" \
+    "repair round 1 input ${stage}_swap parasitics 5_2_route mode func"
+expect swap_miss "$work/swap_miss/sessions.txt" "judge round 1 stage $stage mode func corner slow parasitics $stage"
 
 if [ $failures -ne 0 ]; then
     echo "ECO STAGE TEST FAIL ($failures)"

@@ -135,7 +135,18 @@ chains, every flop held), four-state, cell-mix (SLVT 1.4%, utilization
 The post-route ECO stages (runs/r11_clean_checkout_signoff.rst) each repair
 in one session and route in others (flow/eco_stage.sh), so that a router
 stop on a pin without an access point (DRT-1231) is tried again from the
-saved database in a clean session:
+saved database in a clean session. Each stage first judges its input
+(round 0), and an input that meets the stage's targets is its output
+unchanged, with no repair and no routing. The functional stages 5_4 and
+5_5 then try threshold-voltage swaps alone on the input's extraction
+(flow/eco_vt_setup.tcl: every cell on a setup path under +5 ps moves one
+step from R to L or L to SL, except where its output has under 10 ps of
+hold slack), judged in both modes on that extraction since the kit's L, R
+and SL cells share their layout; only a miss after that is repaired and
+routed. The four judge sessions of a round run side by side. These steps
+came with run r20: each routing in full took about 2 h on the Xeon machine
+of runs r17 to r19, and three of them after detailed routing made the
+flow longer than a working session.
 - 5_3_eco_shift: shift-mode hold and slew at both corners, routing every
   signal net again from its guides in the first round (routing with the
   kept wires stopped on DRT-1231 in all six attempts on run r10's layout
@@ -305,7 +316,7 @@ slew at the typical corner.
 | `make bench` | the bench through signoff |
 | `make cases` | regenerates tests/cases from the model |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing report and picture |
-| `make route` | scan stitching, clock trunk, repair, global and detailed routing, three post-route ECO stages on the extracted layout (shift-mode hold and slew; functional slew, setup and hold; functional slew, setup and hold on restored extracted parasitics), each repaired in one session and routed in others with a retry after a router stop on a pin without access point (flow/eco_stage.sh), fillers |
+| `make route` | scan stitching, clock trunk, repair, global and detailed routing, four post-route ECO stages on the extracted layout (shift-mode hold and slew; functional slew, setup and hold; functional slew, setup and hold on restored extracted parasitics; SLVT swaps for slew), each first judging its input and passing it on where it meets the targets, the functional ones then trying threshold-voltage swaps without routing, each repair in one session and routed in others with a retry after a router stop on a pin without access point (flow/eco_stage.sh), fillers |
 | `make gds` | the GDS of the routed database |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency report |
 | `make route-images` | pictures of the routed strip, its clock nets and the congestion map |
