@@ -14,6 +14,10 @@
 # section without violators is told apart from one that is missing.
 
 source flow/common.tcl
+# flow/common.tcl has written the gate views (build/flow/lib); the stage
+# driver starts the next judge session only after this line, since each
+# session writes those files again and two writers at once collide.
+puts "judge: views ready"
 
 foreach name {JUDGE_STAGE JUDGE_PARASITICS JUDGE_MODE JUDGE_CORNER JUDGE_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

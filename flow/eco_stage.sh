@@ -30,6 +30,7 @@
 #
 # The four judge sessions of a round (two modes, two corners) run side by
 # side, each with a quarter of THREADS; the judge only reads the layout.
+# Each starts once the one before has written the gate views.
 set -u -o pipefail
 
 if [ $# -lt 5 ] || [ $# -gt 6 ] || { [ $# -eq 6 ] && [ "$6" != same-layout ]; }; then
@@ -111,6 +112,13 @@ judge() {
                 JUDGE_REPORT="$report" \
                 "$openroad" -exit -no_init -threads "$judge_threads" flow/eco_judge.tcl > "$log" 2>&1 &
             pids+=($!)
+            # Each session writes the gate views again as it starts (flow/
+            # common.tcl), so the next starts once this one has written them
+            # or has ended. Run r20's first parallel judges failed on a
+            # views file that another session had renamed.
+            while kill -0 "$!" 2> /dev/null && ! grep -q '^judge: views ready' "$log"; do
+                sleep 1
+            done
             logs_run+=("$log")
             reports_run+=("$report")
         done

@@ -121,6 +121,7 @@ judge_report() {
 
 # Judge session
 if [ -n "${JUDGE_MODE:-}" ]; then
+    echo "judge: views ready"
     echo "judge round $ECO_ROUND stage $JUDGE_STAGE mode $JUDGE_MODE corner $JUDGE_CORNER" \
         "parasitics $JUDGE_PARASITICS" >> "$FLOW_BUILD/sessions.txt"
     [ "$STUB" = crash ] && { echo "Error: eco_judge.tcl, 40 FLW-100"; exit 1; }
