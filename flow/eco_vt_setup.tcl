@@ -76,35 +76,41 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
         break
     }
     set worst [get_property [lindex $ends 0] slack]
-    set cells [dict create]
+    set count [llength $ends]
+    # The output pins of every path are listed before any hold slack is
+    # read: reading a pin's hold slack runs the hold search, after which
+    # the path ends found here are no longer valid (a pass that read them
+    # in turn crashed in PathExpanded on run r20's 5_2_route).
+    set outputs [dict create]
     foreach end $ends {
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+                dict set outputs [get_full_name $pin] $pin
             }
-            if {[get_property $pin is_clock]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
-            set name [get_full_name $inst]
-            if {[dict exists $cells $name] || [dict exists $guarded $name]} {
-                continue
-            }
-            set master [get_property $inst ref_name]
-            set faster [eco_vt_faster $master]
-            if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
-                continue
-            }
-            set hold [get_property $pin slack_min]
-            if {$hold ne "INF" && $hold < $eco_vt_hold_guard} {
-                dict set guarded $name $hold
-                continue
-            }
-            dict set cells $name [list $inst $master $faster]
         }
     }
-    puts "ECO VT setup pass $pass: [llength $ends] endpoints under $eco_vt_setup_margin ps,\
+    unset ends
+    set cells [dict create]
+    dict for {pin_name pin} $outputs {
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        if {[dict exists $cells $name] || [dict exists $guarded $name]} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        set faster [eco_vt_faster $master]
+        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold ne "INF" && $hold < $eco_vt_hold_guard} {
+            dict set guarded $name $hold
+            continue
+        }
+        dict set cells $name [list $inst $master $faster]
+    }
+    puts "ECO VT setup pass $pass: $count endpoints under $eco_vt_setup_margin ps,\
 worst [format %.2f $worst] ps, [dict size $cells] cells to swap, [dict size $guarded] held by the hold guard"
     if {[dict size $cells] == 0} {
         break
