@@ -11,8 +11,9 @@
 #
 # Each pass takes the functional setup paths under the margin at the slow
 # corner (one path per endpoint) and moves every cell on their data paths
-# one step faster (R to L, L to SL), the launching register included, unless
-# the cell's output has less than the hold guard of hold slack, or it is a
+# one step faster (R to L, L to SL), the launching and the capturing
+# register included, unless the cell's output (for the capturing register,
+# its data pin) has less than the hold guard of hold slack, or it is a
 # macro or a clock-tree cell. Passes end when no endpoint is under the
 # margin, when no path has a cell left to swap, or after the pass limit.
 # Run r19's extraction of detailed routing missed setup by up to 32.9 ps on
@@ -83,6 +84,13 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     # in turn crashed in PathExpanded on run r20's 5_2_route).
     set outputs [dict create]
     foreach end $ends {
+        # The capturing register too: its SL twin has a shorter setup time.
+        # Run r20's first try left group_low_sum[93] at -0.97 ps with every
+        # cell before it swapped.
+        set endpoint [get_property $end endpoint]
+        if {![get_property $endpoint is_port]} {
+            dict set outputs [get_full_name $endpoint] $endpoint
+        }
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
