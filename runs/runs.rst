@@ -34,6 +34,7 @@ r16  ed7eb21  det. rte   2      \-      \-          \-       0         \-   110,
 r17  8738b6b  ECO 5_3    2      \-      \-          \-       0         \-   110,466            16,027
 r18  ec59bac  det. rte   2      \-      \-          \-       0         \-   110,936            16,096
 r19  ba6ff04  ECO 5_3    2      \-      \-          \-       0         \-   110,664            16,049
+r20  aea07fb  sign-off   2      +2.3    0.0         +8.5     0         0    111,728            16,099
 ===  =======  =========  =====  ======  ==========  =======  ========  ===  =================  ================
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
@@ -73,4 +74,10 @@ defect of RV-49), r19_stale_chain_layout.rst (run r19: the RTL with the
 stale-chain mend from an empty build folder; detailed routing with no
 violation, setup -32.9 ps on its extraction before the ECO stages; the
 shift-mode ECO stage met its targets in one round with its routing in
-full ending clean, functional setup -31.36 ps on its extraction).
+full ending clean, functional setup -31.36 ps on its extraction),
+r20_eco_judge_first_signoff.rst (run r20: run r19's RTL and flow from an
+empty build folder on an AMD EPYC machine, every stage hash through
+detailed routing equal to run r19's, ECO stages that judge their input
+first and try threshold-voltage swaps before routing; one routing after
+detailed routing, SIGNOFF PASS; own clock-latency check fails on clk_ln
+insertion, 360.7 ps against 350, and group A, +26.1 ps against 25).

@@ -8,7 +8,21 @@ sign-data LMS, and sends 48 hard decisions and 48 three-bit soft values to the
 FEC decoder. Fourteen 128 x 64 SRAMs hold the 256-cycle sample delay line and the
 level records. The block is one flat level, `bwr`.
 
-![placed and routed strip of run r19 after detailed routing, each unit's flops coloured from ingress in the west to the east units](runs/img/r19_overview.png)
+![placed and routed strip of run r20, each unit's cells coloured from ingress in the west to the east units](runs/img/r20_overview.png)
+
+**Signed off: run r20** (runs/r20_eco_judge_first_signoff.rst) laid out
+the current RTL (commit ba6ff04) with the flow of commit aea07fb from an
+empty build folder, and `signoff run` ended SIGNOFF PASS (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable): setup +2.26 ps and hold +8.54 ps over both modes and the SS,
+TT and FF corners, clock-pin slew at TT 38.1 ps (60), static drop 2.16%
+and 2.72%, DRC, LVS, equivalence with synthesis and the RTL, gate-level
+runs, structure with the narrowed unread-input list, crossings, routing
+and power. runs/signoff.csv holds its figures (`--record`). Of the own
+checks, scan-shift, fourstate, cell-mix and vga-latency pass, and
+clock-latency fails: clk_ln's routed insertion is 360.7 ps against 350,
+and group A's mean 341.1 ps, 1.1 ps outside its 25 ps window from the
+315 ps plan (signoff/pending).
 
 The RTL changed after run r14 to mend five defects that directed bench
 runs showed (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
@@ -18,56 +32,20 @@ status words lost while the MAC takes every word, a head that reached the
 burst timer in a burst's last cycles judged against its S + W too early
 (commit ec59bac), and the descriptor behind heads retired at once retired
 when its S + W was the first cycle from which it could start (commits
-36c7886 and ba6ff04). **No layout of the current RTL is signed off.**
-Run r19 (runs/r19_stale_chain_layout.rst) lays out the RTL of commit
-ba6ff04 from an empty build folder, with the flow of commit 821042f up to
-detailed routing and that of commit dd3205c after it, in a clean clone of
-commit 927bce5. At this commit its detailed routing has ended with no
-violation (setup -32.9 ps on a u_record group sum at the slow corner on
-its extraction, before any ECO stage). Its shift-mode ECO stage routed in
-full with no violation and no connectivity break, and met the shift
-mode's targets in one round (hold +8.54 ps at FF); functional setup on its
-extraction reads -31.36 ps on 31 u_record group sums. At this commit
-5_4_eco_func runs, and 5_4 to sign-off have yet to run.
-
-Run r18 (runs/r18_late_head_layout.rst) laid out the RTL of commit ec59bac
-and routed with no violation (setup -25.5 ps on a u_record group sum at
-the slow corner on its extraction, before any ECO stage). Its shift-mode
-ECO stage's routing in full ended with the router's connectivity check
-broken on the clk_mac net (DRT-0206), which the stage driver now tries
-again (commit 821042f). The run was stopped in that second attempt and
-not continued, since its RTL has the defect of RV-49.
-
-Runs r16 and r17 laid out the RTL before the last two mends. Run r16
-(runs/r16_burst_state_layout.rst) routed with no violation, and its
-extraction, read at TT as a diagnostic, put 9 of the 21 gate heads over the
-60 ps clock-slew limit (up to 84.7 ps) on long split nets of the
-distribution. Run r17 (runs/r17_third_split_layout.rst), with the third
-pair of split buffers of commit 2ede962 (doc/plan.rst 10.1, RV-47) that
-run r18 keeps, routed with no violation, and its extraction, read the same
-way, puts every flop clock pin at or under 37.0 ps, every SRAM pin at or
-under 17.6 ps and every gate head at or under 27.4 ps. Its shift-mode ECO
-stage met its targets; functional setup on that stage's extraction read
--42.88 ps on 17 u_record group sums. Run r17 was stopped in 5_4_eco_func
-when the burst timer changed.
-
-The last layout that sign-off passed is run r11 (commit 4da55f5, SIGNOFF
-PASS in both modes at SS, TT and FF), of the RTL before these fixes and
-with the serial clock trunk that the current flow has replaced. Run r14
-(runs/r14_clean_rebuild_signoff.rst, commit db316b0, the same earlier RTL)
-built the block from an empty build folder with the flow before the leaf
-split, and sign-off ended SIGNOFF FAIL on one check, clocks: 41 of 14,879
-clock pins over the 60 ps slew limit at TT (worst 82.9 ps, a leaf whose
-sinks spread over 32 x 29 um among the SRAM macros). Every other check
-passed (setup +19.0 ps, hold +10.4 ps). runs/signoff.csv holds run r14's
-figures, written by `signoff run --record`.
+36c7886 and ba6ff04). Runs r16 to r19 laid out earlier states of this
+work and did not reach sign-off within their sessions: after detailed
+routing, three ECO stages each routed in full, about 2 h each on the Xeon
+machine of those runs. Run r20 gives every stage hash of run r19 through
+detailed routing, on an AMD EPYC machine, and its ECO stages judge their
+input first and try threshold-voltage swaps before they route, so that it
+routed once after detailed routing and reached the GDS 3 h 5 min after
+its first make.
 
 Release 1.1 is commit 23673af (run r09), recorded in
 runs/release-1.1.rst; release 1.0 (commit fa98adf) came from run r08, which
 was not signed off. Release 1.2 is not made. In the table below, the
-function rows come from this commit's bench, coverage and mutants check;
-layout rows come from run r14 (the earlier RTL) where a row names it, and
-otherwise from run r11.
+function rows come from this commit's bench, coverage and mutants check,
+and the layout rows from run r20 unless a row names another run.
 
 ## Targets and results
 
@@ -77,37 +55,37 @@ and mutants check of this commit (`make function`):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 48 samples per cycle | 48 (bench workload run) | function check |
-| Bench runs passing | 12 of 12 | 12 of 12 (22 cases, chained); gate-level runs not yet made on the current RTL (r14: 24 of 24) | function check |
-| Line and branch coverage | 90% | 99.4% and 97.7% | function check |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | function check |
-| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 100,905 synthesised, 111,182 placed standard cells at FFE_TAPS = 2 | r14 sign-off, make cell-mix |
-| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 100,905 | r14 sign-off |
-| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r14 sign-off |
-| Setup slack, both modes, SS/TT/FF | 0 ps | +19.0 ps; r11 +22.3 ps (func SS) | r14 sign-off |
-| Hold slack, both modes, SS/TT/FF | 0 ps | +10.4 ps; r11 +6.7 ps (shift FF, an AXI address input) | r14 sign-off |
-| Slew, capacitance | Liberty's | 0 pins over; worst slew 292.1 ps (320), worst load 20.0 fF (23.04) | r14 sign-off |
-| Starting utilization | 54% | 54.0% floorplan, 58.5% routed | r14, make cell-mix |
-| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r14 sign-off |
-| SLVT share | at most 25% | 1.4% | r14, make cell-mix |
-| VGA code latency | at most 12 cycles | 12 | make vga-latency (bench vectors of five runs) |
-| No control output unknown after reset | none | none | make fourstate |
-| Scan chains | 16 of at most 1,000 | 16 of 925 and 926, every chain shifts | r11, make scan-shift |
-| clk_ln insertion | 350 ps | 357.8 ps (miss by 7.8 ps); r11 365.3 ps; 330.1 ps at r14's clock stage (target 325) | r14, make clock-latency; 4_2_cts.log |
-| clk_cfg insertion | 420 ps | 341.3 ps; r11 333.9 ps | r14, make clock-latency |
-| clk_ln skew, every sink | 80 ps | 44.7 ps; r11 130.9 ps (miss); 24.8 ps at r14's clock stage (target 65) | r14, make clock-latency; 4_2_cts.log |
-| Region latency against the plan | within 25 ps of plan | +11.9 to +19.6 ps of one 315 ps plan (cfg +19.6); r11 -13.1 to +31.0 ps (miss); +1.5 to +7.8 ps at r14's clock stage (target 10) | r14, make clock-latency; 4_2_cts.log |
-| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | +0.7 to +2.1 ps; sign-off 10.1 ps (FF); r11 40.6 to 43.1 ps (plan missed) | r14, make clock-latency, sign-off |
-| Gate enable slack, SS TT FF | not negative | setup 171.1 / 378.1 / 488.4 ps, hold 190.5 / 139.8 / 109.4 ps | r14, make clock-latency |
-| Flops behind regional gates | at least 85% | 89.6% | r14, make clock-latency |
-| Clock-pin slew at TT | 60 ps | 82.9 ps, 41 of 14,879 pins over (miss); r11 48.4 ps; r16's routed extraction read at TT (not sign-off): flops 35.4 ps, SRAMs 17.6 ps, 9 of 21 gate heads over, up to 84.7 ps | r14 sign-off; r16 5_2_route |
-| Static IR drop | 3% per rail | 2.15% VDD, 2.71% VSS | r14 sign-off |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, after the ECO stages too; sign-off routing check passes | r14 |
-| DRC | no rule beyond a stock block's | none | r14 sign-off |
-| LVS | clean | passes | r14 sign-off |
-| Equivalence with synthesis | proved | proved | r14 sign-off |
-| Equivalence with the RTL | proved | proved | r14 sign-off |
-| Power (TT, workload) | - | 170.5 mW | r14 sign-off |
+| Throughput | 48 samples per cycle | 48 (bench workload run) | function check, r20 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12 (22 cases, chained); gate-level runs 24 of 24 | function check, r20 sign-off |
+| Line and branch coverage | 90% | 99.4% and 97.7% | function check, r20 sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | function check, r20 sign-off |
+| Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 101,158 synthesised, 111,728 placed standard cells at FFE_TAPS = 2 | r20 sign-off, make cell-mix |
+| Synthesised cells (size check) | 150,000 (1.5 x 100,000) | 101,158 | r20 sign-off |
+| Die area (frozen outline) | at most 35,028.5 um2 | 35,028.5 um2 (418.5 x 83.7 um) | r20 sign-off |
+| Setup slack, both modes, SS/TT/FF | 0 ps | +2.26 ps (func SS, a u_record group sum); r14 +19.0 ps | r20 sign-off |
+| Hold slack, both modes, SS/TT/FF | 0 ps | +8.54 ps (FF); r14 +10.4 ps | r20 sign-off |
+| Slew, capacitance | Liberty's | 0 pins over; worst slew 306.4 ps (320), worst load 19.81 fF (23.04) | r20 sign-off |
+| Starting utilization | 54% | 54.0% floorplan, 58.7% routed | r20, make cell-mix |
+| Aspect ratio | 5:1 | 413.10 x 82.62 um core | r20 sign-off |
+| SLVT share | at most 25% | 1.7% | r20, make cell-mix |
+| VGA code latency | at most 12 cycles | 12 | r20, make vga-latency (bench vectors of five runs) |
+| No control output unknown after reset | none | none | r20, make fourstate |
+| Scan chains | 16 of at most 1,000 | 16 of 933 and 934 flops, every chain shifts | r20, make scan-shift |
+| clk_ln insertion | 350 ps | 360.7 ps (miss by 10.7 ps); r14 357.8 ps; 337.0 ps at the clock stage | r20, make clock-latency; 4_2_cts.log |
+| clk_cfg insertion | 420 ps | 331.1 ps | r20, make clock-latency |
+| clk_ln skew, every sink | 80 ps | 44.4 ps; 31.3 ps at the clock stage | r20, make clock-latency; 4_2_cts.log |
+| Region latency against the plan | within 25 ps of plan | +10.5 to +26.1 ps of one 315 ps plan (group A +26.1, miss by 1.1 ps) | r20, make clock-latency |
+| Port registers against the clk_ln mean | 35 ps (plan), 48 ps (sign-off) | -3.3 to +8.7 ps; sign-off 10.4 ps (SS) | r20, make clock-latency, sign-off |
+| Gate enable slack, SS TT FF | not negative | setup 270.9 / 447.5 / 545.6 ps, hold 207.7 / 154.0 / 121.8 ps | r20, make clock-latency |
+| Flops behind regional gates | at least 85% | 90.2% | r20, make clock-latency |
+| Clock-pin slew at TT | 60 ps | 38.1 ps, 0 of 15,002 pins over; r14 82.9 ps (miss) | r20 sign-off |
+| Static IR drop | 3% per rail | 2.16% VDD, 2.72% VSS | r20 sign-off |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations in detailed routing and the ECO stage's routing; sign-off routing check passes | r20 |
+| DRC | no rule beyond a stock block's | none | r20 sign-off |
+| LVS | clean | passes | r20 sign-off |
+| Equivalence with synthesis | proved | proved | r20 sign-off |
+| Equivalence with the RTL | proved | proved | r20 sign-off |
+| Power (TT, workload) | - | 170.9 mW | r20 sign-off |
 
 ## What is closed and what is open
 
@@ -118,19 +96,14 @@ modes, a flow from RTL to GDS (synthesis that keeps register names,
 floorplan, macro row, power grid, region-guided placement, scan stitching,
 the balanced clock distribution with gate clones, repair at both corners
 and in shift mode, global and detailed routing, four post-route ECO stages
-that judge their own extraction in both modes, fillers, GDS) and the
-hand-off views (`make views`, last written for run r09's layout as a
-release, and run on run r14's database, which is not signed off). In run
-r11 every sign-off check passes or is not applicable (SIGNOFF PASS, 28
-checks; setup +22.3 ps, hold +6.7 ps). In run r14, built from an empty
-build folder with the current flow, every check passes except clocks
-(clock-pin slew at TT): setup +19.0 ps and hold +10.4 ps over both modes
-and the SS, TT and FF corners, no slew or load over Liberty's limits,
-static drop 2.15% and 2.71%, DRC, LVS, equivalence with synthesis and the
-RTL, gate-level simulation, crossings, routing, power. antenna is not
-applicable (the kit has no antenna rules). Run r14's own scan-shift (16
-chains, every flop held), four-state, cell-mix (SLVT 1.4%, utilization
-58.5%) and VGA-latency (12 cycles) checks pass.
+that judge their own extraction in both modes, fillers, GDS), and sign-off
+of the current RTL: run r20, built from an empty build folder with
+`make`, ends SIGNOFF PASS (28 checks; setup +2.26 ps, hold +8.54 ps),
+and its own scan-shift (16 chains, every flop held), four-state, cell-mix
+(SLVT 1.7%, utilization 58.7%) and VGA-latency (12 cycles) checks pass.
+The clock-pin slew at TT that run r14 missed (82.9 ps) is 38.1 ps in run
+r20, with the leaf split by SRAM channel and the third pair of split
+buffers (commits 5dd5286 and 2ede962).
 
 The post-route ECO stages (runs/r11_clean_checkout_signoff.rst) each repair
 in one session and route in others (flow/eco_stage.sh), so that a router
@@ -167,75 +140,49 @@ flow longer than a working session.
   left over a slew or load limit, without routing (one driver in run r11).
 
 Open, listed in signoff/pending with its figures and cause:
-- Clock-pin slew at TT (sign-off's clocks check): run r14 has 41 of 14,879
-  clock pins over the 60 ps limit, up to 82.9 ps, on leaves among the SRAM
-  macros of the south row. The clock stage now splits such leaves by SRAM
-  channel (commit 5dd5286), and run r16's routed extraction, read at TT as
-  a diagnostic, has no flop or SRAM pin over (at most 35.4 ps), but 9 of the
-  21 gate heads over, up to 84.7 ps, on second-pair split nets of up to
-  123 um routed mostly on M4. With the third pair of split buffers of
-  commit 2ede962 (RV-47), run r17's routed extraction, read the same way,
-  has no sink's clock pin over (flops at most 37.0 ps, SRAMs 17.6 ps, gate
-  heads 27.4 ps). Sign-off has not yet read it.
-- The own clock latency report: run r14 misses only the clk_ln insertion,
-  357.8 ps against 350 (the distribution routed 10 to 13 ps later than
-  estimated; the latest sink is in head B2, whose tree spreads 37.9 ps).
-  The clock stage of run r16 estimates the latest sink at 341.1 ps, and the
-  third split pair at 349.1 ps, so the routed insertion is expected to miss
-  350 again. Run r11's serial trunk missed insertion (365.3 ps), skew
-  (130.9 ps) and three groups.
+- The own clock latency report (make clock-latency) on run r20: clk_ln
+  insertion 360.7 ps against 350 (latest sink under head C4_0, whose sinks
+  spread 32.0 ps), and group A's mean 341.1 ps, +26.1 ps from the 315 ps
+  plan against a 25 ps window. The routed mean over every sink (337.2 ps)
+  lies about 15 ps after the clock stage's estimate (322.5 ps), as in run
+  r14 (10 to 13 ps); every other figure of the report is met. A fix
+  changes the clock stage and every stage after it.
 
 Open, not in signoff/pending:
-- No layout of the current RTL is signed off (above): gate-level runs,
-  equivalence with the RTL, the structure check with the narrowed
-  unread-input waiver (axi_wdata[24] to [31] and axi_wstrb[3]) and every
-  other sign-off check have yet to run on it. The structure check passed on
-  run r16's 4_1_scan netlist, which is not the final one. The `make views`
-  output of run r14 is not handed off (its abstract comparison: hold up to
-  46.5 ps optimistic at SS, against run r09's 44.8 ps), doc/integration.rst
-  still carries runs r08 and r09's figures, and release 1.2 is not made.
-- Runs r16 and r17 on this machine (Intel Xeon at 2.0 GHz) took 1 h 45 min
-  and 1 h 37 min in detailed routing, where run r14 (AMD EPYC) took 45 min,
-  so a build from synthesis to sign-off takes more than one 8 h session here
-  (run r18 took 1 h 7 min from synthesis through 5_1_grt, and run r17 about
-  5 h from 5_1_grt through 5_3_eco_shift); the stages
-  are kept by content
-  key in the build folder, so a build that is stopped goes on from its last
-  finished stage.
-- Repeatability: run r16 and an earlier attempt of the same stages, in a
-  clean clone of commit 6bd12cf on an earlier machine start, gave the same
-  4_1_scan and 4_2_cts hashes and the same figures at 4_3, 4_4 and
-  5_1_grt; the earlier
-  attempt's processor was not recorded, so this does not show
-  repeatability across machines.
-- Run r14's 5_3_eco_shift was the first real ECO stage to need a second
-  round (two pins over the slew limit after routing in full); its second
-  round met every target. Stages 5_4 and 5_5 met theirs in one round.
-- Hold closes with 10.4 ps to spare in run r14 (6.7 ps in run r11). The
-  stages before routing read the ICG views without the when condition and
-  keep the platform's wire values, which read within 9 ps of extraction on
-  run r11's routed database. Run r14's global route repaired setup only to
-  -21.3 ps (run r12: +10.5 ps) after inserting 1,345 hold buffers; the ECO
-  stages closed it. On the current RTL, run r16's global route ended at
-  -38.9 ps after 1,347 hold buffers and its detailed routing read -66.1 ps
-  (u_record group sums fed from u_ingress.ing_data, through weak drivers on
-  long wires, with the capture clocked 45.5 ps before the launch); run r17's
-  global route ended at -33.0 ps and its shift-mode ECO stage's extraction
-  reads -42.88 ps on 17 u_record group sums, which launch paths with at
-  least +362.6 ps. Run r18's global route ended at -11.32 ps and its
-  detailed routing read -25.5 ps. Run r19's global route ends at
-  -11.87 ps, its detailed routing reads -32.9 ps and its shift-mode ECO
-  stage's extraction -31.36 ps on 31 u_record group sums; whether its
-  functional ECO stages close setup is not yet known.
+- Functional setup closes with +2.26 ps at the slow corner (u_record group
+  sums fed from u_ingress.ing_data, captured on a gate B leaf clocked
+  before the launch). Run r20 reached it by threshold-voltage swaps alone
+  on the extraction of the shift-mode ECO stage (272 swaps, 44 of them
+  registers), with no routed functional repair. The swap stage stops at
+  +5 ps in its own session, where the judge and sign-off, one corner a
+  session, read 2.26 ps.
+- The guard of flow/eco_vt_setup.tcl, which fails the session if a cell
+  changed other than in threshold voltage, has not been seen to fail on a
+  bad input.
+- The `make views` output was last made on run r14's database and is not
+  handed off (its abstract comparison: hold up to 46.5 ps optimistic at SS,
+  against run r09's 44.8 ps); doc/integration.rst still carries runs r08
+  and r09's figures, and release 1.2 is not made.
+- `make signoff` exits with an error while the own clock-latency check
+  fails; its sign-off run itself passes (run r20 ran it, then
+  `signoff run --record` once the stale pending row was removed and
+  runs/signoff.csv was written, see the run record).
+- Build time: detailed routing took 46 min on run r20's AMD EPYC machine
+  and 1 h 48 min on run r19's Intel Xeon machine, and a routing in full of
+  an ECO stage 55 min against 2 h 2 min. Run r20 took 3 h 5 min from its
+  first make to the GDS and about 1 h more for sign-off and the own checks;
+  on a Xeon machine it would take about twice that. The stages are kept by
+  content key in the build folder, so a build that is stopped goes on from
+  its last finished stage.
+- Repeatability: runs r19 (Intel Xeon) and r20 (AMD EPYC) give the same
+  stage hashes from synthesis through detailed routing, and the same
+  routing of the shift-mode ECO stage (657,738 um, 1,044,753 vias).
 - The detailed router stops on pins without an access point when it keeps
   the wires of untouched nets (DRT-1231: six routings of run r10's layout
   stopped so, and so did the incremental first attempt of run r17's
   shift-mode stage, at an SE pin, ending 62 min after it started); why was
-  not found. Each pass of an incremental routing covers the whole die and
-  takes as long as a pass of routing in full, so since commit 4ac5c72 the
-  first round of every ECO stage routes in full; later rounds still start
-  incrementally. A routing in full took 54 minutes in run r14 and 1 h
-  52 min in run r17's shift-mode stage.
+  not found. So the first round of every routed ECO stage routes in full
+  (commit 4ac5c72); later rounds still start incrementally.
 - The reference model takes the descriptor behind heads retired at once
   after a burst no earlier than ke + 2 (ke + 3 behind two such heads).
   Plan 3.3 lets it start from max(ke + 1, K + 4), so when the first stale
@@ -271,7 +218,7 @@ without it (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
 
 At synthesis they add 0.3% of cells (101,172 against 100,919) and leave
 the area within 0.1% (17,224.2 um2 with the macros, against 17,237.9 um2),
-so the floorplan's utilization stays at 54.0% (run r19). No ECO
+so the floorplan's utilization stays at 54.0% (runs r19 and r20). No ECO
 script or patch of an earlier layout exists: the post-route ECO stages are
 part of the flow, and the changed RTL is laid out again from synthesis.
 
