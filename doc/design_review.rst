@@ -408,11 +408,17 @@ RV-48   A head that arrived while a burst ran was     high      Every head not l
         one that became the head at its S + W or                be armed, also while a burst runs (section
         later was armed, its starting code shown,               3.3).
         and the descriptor behind it lost.
-RV-49   The descriptor behind one or more heads       high      A descriptor taken because the head ahead of  bench stale_chain
-        retired at once was judged as if it had                 it was retired is retired at once only when
-        become the head in its first cycle, so one              its S + W lies before its first cycle, and
-        whose S + W was that cycle was retired                  can start in its window's last cycle
-        instead of starting there.                              (section 3.3).
+RV-49   The descriptor behind one or more heads       high      A descriptor taken because the heads ahead    bench stale_chain
+        retired at once was judged as if it had                 of it were retired at once behind a burst is
+        become the head in its first cycle, so one              retired at once only when its S + W lies
+        whose S + W was that cycle was retired                  before its first cycle, and can start in its
+        instead of starting there.                              window's last cycle (section 3.3).
+RV-50   A head that became the head at a time-out (S  medium    Only a retirement at once of a head queued    bench timeout_head
+        + W + 8 of the armed head ahead), or behind             behind a burst marks the descriptor behind
+        heads retired at once that no burst's end               it as waiting; any other head that becomes
+        started, in its own S + W was armed: its                the head in T = S + W is retired at once
+        starting code was shown, and the descriptor             (section 3.3).
+        behind it lost its first window cycles.
 ======  ============================================  ========  ============================================  ======================
 
 2 Suspicions

@@ -258,7 +258,9 @@ module burst_timer #(
   logic       busy;
   logic       head_check;
   logic       head_waited;
+  logic       head_behind;
   logic       head_vacated;
+  logic       chain_retire;
   logic       end_passed;
   logic       timed;
   logic       queue_room;
@@ -285,12 +287,14 @@ module burst_timer #(
   // A head that arrives after its S + W, or in the cycle T = S + W, is
   // retired at once; one that arrives while a burst runs is checked for its
   // arrival cycle as well, since the end it waits for may already be past.
-  // A descriptor that waited behind a head retired without a burst became
-  // the head before its S + W: it is retired at once only when its S + W
-  // lies before the first cycle in which it is offered, and it may start in
-  // that cycle when it is the window's last. One still being assembled at
-  // the retirement is loaded into the empty head in the next cycle, and
-  // counts as waiting as well. A head queued behind a burst
+  // A descriptor that waited behind heads retired at once behind a burst
+  // became the head before its S + W: it is retired at once only when its
+  // S + W lies before the first cycle in which it is offered, and it may
+  // start in that cycle when it is the window's last. One still being
+  // assembled at such a retirement is loaded into the empty head in the
+  // next cycle, and counts as waiting as well. A head behind a time-out, or
+  // behind heads retired at once that no burst's end started, is judged by
+  // the rule for T = S + W. A head queued behind a burst
   // becomes head in the port cycle after the burst's end, and it is retired
   // while the burst runs as soon as that is certain.
   assign expire = timed & ~start_event &
@@ -301,6 +305,11 @@ module burst_timer #(
   assign retire_expired = expire & queue_room;
   assign retire_late    = timed & head_armed & ~busy & ~start_event & retire_reached & queue_room;
   assign retire         = retire_expired | retire_late;
+
+  // A retirement at once of a head queued behind a burst (loaded while it
+  // ran or in its start, or behind such a retirement): the descriptor behind
+  // it waited.
+  assign chain_retire = retire_expired & (busy | head_behind);
 
   // A head started before the timer saw the previous burst's end is armed
   // with its start.
@@ -321,6 +330,7 @@ module burst_timer #(
       head_armed   <= 1'b0;
       head_check   <= 1'b0;
       head_waited  <= 1'b0;
+      head_behind  <= 1'b0;
       head_vacated <= 1'b0;
       busy         <= 1'b0;
       burst_number <= 2'd0;
@@ -345,12 +355,13 @@ module burst_timer #(
       // queue held back is made again, S + W staying reached
       if (head_load) begin
         head_check  <= ~start_event;
-        head_waited <= retire | head_vacated;
+        head_waited <= chain_retire | head_vacated;
+        head_behind <= busy | start_event | chain_retire | head_vacated;
       end else begin
         head_check <= (head_check & ~timed) | (expire & ~queue_room);
       end
 
-      head_vacated <= retire & ~head_load;
+      head_vacated <= chain_retire & ~head_load;
 
       busy <= start_event | (busy & ~end_event);
 
