@@ -118,11 +118,13 @@ cycles to K + 4 while its descriptor is already in the block. Such a
 descriptor became the head before its S + W, so it is retired at once only
 when its S + W lies before the first cycle from which it can start. Otherwise
 its burst can start in any cycle of its window from that cycle on, the
-window's last included. This applies only behind a burst: an armed head
+window's last included. This applies only behind a burst. An armed head
 that times out is retired when its S + W + 8 is reached, and the
-descriptor behind it, or behind heads retired at once after it, becomes
-the head in that cycle and is retired at once if that cycle is its
-S + W or later.
+descriptor behind it becomes the head in that cycle; each head retired at
+once in a row behind it adds two cycles to that cycle, as behind a burst.
+Such a head, and any head that becomes the head while no burst runs and
+none has just ended, is retired at once when the cycle in which it becomes
+the head is its S + W or later.
 
 A descriptor that reaches the burst timer after ke + 1 (section 8, second
 word to arm) becomes the head in the first cycle in which it can be armed,
