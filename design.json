@@ -91,7 +91,7 @@
       "+test=axi +registers",
       "+test=fifo_full",
       "+test=numbers_config +then=numbers_phase,numbers_trim,numbers_estimate",
-      "+test=stale_head +then=stale_window,late_head,stale_chain",
+      "+test=stale_head +then=stale_window,late_head,stale_chain,timeout_head",
       "+test=status_rounds +then=status_long"
     ],
     "timescale": "1ns/1ps"

@@ -1085,7 +1085,7 @@ module bwr_tb;
 
   function automatic bit has_directed_phase();
     return test_name inside {"guards", "fifo_full", "ln_reset", "mac_reset", "both_resets", "late_head",
-                             "stale_chain"};
+                             "stale_chain", "timeout_head"};
   endfunction
 
   function automatic logic [31:0] burst_word(logic [6:0] tag, logic [1:0] number, bit short_start);
@@ -1095,14 +1095,15 @@ module bwr_tb;
   task automatic run_directed();
     register_phase = 1'b1;
     case (test_name)
-      "guards":      minimum_spacing();
-      "fifo_full":   status_backlog();
-      "ln_reset":    reset_phase(RESET_LINE);
-      "mac_reset":   reset_phase(RESET_MAC);
-      "both_resets": reset_phase(RESET_BOTH);
-      "late_head":   late_head_rounds();
-      "stale_chain": stale_chain_rounds();
-      default:       ;
+      "guards":       minimum_spacing();
+      "fifo_full":    status_backlog();
+      "ln_reset":     reset_phase(RESET_LINE);
+      "mac_reset":    reset_phase(RESET_MAC);
+      "both_resets":  reset_phase(RESET_BOTH);
+      "late_head":    late_head_rounds();
+      "stale_chain":  stale_chain_rounds();
+      "timeout_head": timeout_head_rounds();
+      default:        ;
     endcase
     if (status_missing() != 0)
       fail($sformatf("%0d expected status words missing after the directed phase", status_missing()));
@@ -1821,6 +1822,272 @@ module bwr_tb;
   function automatic bit chain_update_seen(int time_value);
     foreach (chain_update_time[i])
       if (chain_update_time[i] == time_value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Heads behind a head that times out
+  // ==========================================================================
+
+  localparam int         TIMEOUT_ROUNDS      = 5;
+  localparam int         TIMEOUT_AHEAD       = 400;
+  localparam int         TIMEOUT_QUEUED      = 100;
+  localparam int         TIMEOUT_A_LENGTH    = 20;
+  localparam int         TIMEOUT_STALE_REACH = -30;
+  localparam int         TIMEOUT_STALE_HALF  = 2;
+  localparam logic [5:0] TIMEOUT_A_CODE      = 6'd30;
+  localparam logic [5:0] TIMEOUT_STALE_CODE  = 6'd17;
+  localparam logic [5:0] TIMEOUT_B_CODE      = 6'd59;
+  localparam logic [5:0] TIMEOUT_C_CODE      = 6'd44;
+
+  // Per round, with T_to the cycle in which A's S + W + 8 is reached: A's
+  // half window, stale heads between A and B, B's S + W against T_to, B's
+  // half window and length, B's samples and their first cycle against
+  // T_to, C's first window cycle against T_to, and C's half window and
+  // length. The last round is the control, in which B's S + W comes one
+  // cycle after T_to.
+  localparam int TIMEOUT_A_HALF   [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0};
+  localparam int TIMEOUT_STALE    [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0};
+  localparam int TIMEOUT_B_REACH  [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1};
+  localparam int TIMEOUT_B_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2};
+  localparam int TIMEOUT_B_LENGTH [TIMEOUT_ROUNDS] = '{200, 200, 200, 200, 30};
+  localparam int TIMEOUT_B_SENT   [TIMEOUT_ROUNDS] = '{0, 3, 0, 2, 30};
+  localparam int TIMEOUT_B_FROM   [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1};
+  localparam int TIMEOUT_C_OPEN   [TIMEOUT_ROUNDS] = '{4, 4, 2, 2, 51};
+  localparam int TIMEOUT_C_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2};
+  localparam int TIMEOUT_C_LENGTH [TIMEOUT_ROUNDS] = '{21, 21, 25, 25, 21};
+
+  bit         timeout_watch        = 1'b0;
+  bit         timeout_b_at_once    = 1'b0;
+  bit         timeout_stale_queued = 1'b0;
+  logic [6:0] timeout_b_tag        = '0;
+  logic [6:0] timeout_stale_tag    = '0;
+  int         timeout_time         = 0;
+  int         timeout_c_result     = 0;
+  int         timeout_window       = 64;
+  int         timeout_start_time  [$];
+  int         timeout_end_time    [$];
+  int         timeout_update_time [$];
+  logic [5:0] timeout_update_code [$];
+
+  // The starting code of a head retired at once is reported when it shows,
+  // ahead of the status words. Gain results come only from C's burst here.
+  always @(tick) begin
+    if (timeout_watch && fec_valid && fec_sob)
+      timeout_start_time.push_back(line_time - LAT);
+    if (timeout_watch && fec_valid && fec_eob)
+      timeout_end_time.push_back(line_time - LAT);
+    if (timeout_watch && vga_update) begin
+      timeout_update_time.push_back(line_time);
+      timeout_update_code.push_back(vga_code);
+      if (line_time < timeout_c_result && timeout_b_at_once && vga_code == TIMEOUT_B_CODE)
+        fail($sformatf("vga_update shows starting code %0d of head tag 0x%02h in T %0d (T_to + %0d), but a head retired at once in T_to is not armed",
+                       vga_code, timeout_b_tag, line_time, line_time - timeout_time));
+      if (line_time < timeout_c_result && timeout_stale_queued && vga_code == TIMEOUT_STALE_CODE)
+        fail($sformatf("vga_update shows starting code %0d of stale head tag 0x%02h in T %0d (T_to + %0d), but a head retired at once is not armed",
+                       vga_code, timeout_stale_tag, line_time, line_time - timeout_time));
+    end
+  end
+
+  task automatic timeout_head_rounds();
+    logic [31:0] window;
+    read_register(REG_GAIN_WINDOW, window);
+    timeout_window = (window[9:0] < 10'd16) ? 16 : int'(window[9:0]);
+    for (int round = 0; round < TIMEOUT_ROUNDS; round++)
+      timeout_head_round(round);
+  endtask
+
+  // Descriptor A, armed with its ONU silent, times out in T_to, its
+  // S + W + 8. Behind it wait a stale head in some rounds, then B, then C,
+  // all queued long before. B becomes the head in T_to. With its S + W in
+  // T_to it is retired at once, so its starting code is never shown and it
+  // starts no burst, even with samples in its window from T_to. C's samples
+  // begin in its window's first cycle, and its burst must start there and
+  // take every sample. In the control round B's S + W is T_to + 1, so B is
+  // armed in T_to and starts its burst from samples in T_to + 1, its
+  // window's last cycle, and C follows B's burst as usual.
+  task automatic timeout_head_round(input int round);
+    logic [31:0] bursts;
+    logic [31:0] no_bursts;
+    logic [31:0] nodesc_before;
+    logic [31:0] nodesc_after;
+    logic [6:0]  tag;
+    logic [6:0]  b_tag;
+    logic [6:0]  c_tag;
+    logic [5:0]  code;
+    string       step;
+    string       starts;
+    string       ends;
+    int          stale;
+    int          a_half;
+    int          a_start;
+    int          a_arm;
+    int          b_reach;
+    int          b_half;
+    int          b_sent;
+    int          b_first;
+    int          b_end;
+    int          b_result;
+    int          c_open;
+    int          c_half;
+    int          c_end;
+    int          c_result;
+    int          update;
+    int          nodesc_expected;
+    int          start_count;
+    bit          b_starts;
+    bit          a_shown;
+    bit          b_shown;
+    bit          c_shown;
+    bit          known;
+
+    stale        = TIMEOUT_STALE[round];
+    a_half       = TIMEOUT_A_HALF[round];
+    b_half       = TIMEOUT_B_HALF[round];
+    b_sent       = TIMEOUT_B_SENT[round];
+    c_half       = TIMEOUT_C_HALF[round];
+    b_starts     = TIMEOUT_B_REACH[round] > 0;
+    tag          = 7'h50 + 7'(4 * round);
+    b_tag        = tag + 7'(stale + 1);
+    c_tag        = b_tag + 7'd1;
+    timeout_time = line_time + TIMEOUT_AHEAD;
+    a_start      = timeout_time - 8 - 2 * a_half;
+    a_arm        = a_start - 4;
+    b_reach      = timeout_time + TIMEOUT_B_REACH[round];
+    b_first      = timeout_time + TIMEOUT_B_FROM[round];
+    b_end        = b_first + b_sent - 1;
+    b_result     = (b_first + timeout_window - 1 < b_end ? b_first + timeout_window - 1 : b_end) + VGA_LATENCY;
+    c_open       = timeout_time + TIMEOUT_C_OPEN[round];
+    c_end        = c_open + TIMEOUT_C_LENGTH[round] - 1;
+    c_result     = (c_open + timeout_window - 1 < c_end ? c_open + timeout_window - 1 : c_end) + VGA_LATENCY;
+    step = $sformatf("time-out head, round %0d (%0d stale, B's S + W = T_to + %0d, %0d samples of B from T_to + %0d, C's window from T_to + %0d)",
+                     round, stale, TIMEOUT_B_REACH[round], b_sent, TIMEOUT_B_FROM[round], TIMEOUT_C_OPEN[round]);
+
+    $display("%s: A times out in T_to = %0d, C's window T %0d to %0d", step, timeout_time, c_open, c_open + 2 * c_half);
+    read_register(REG_BURST_COUNT, bursts);
+    read_register(REG_NOBURST_COUNT, no_bursts);
+    read_register(REG_NODESC_COUNT, nodesc_before);
+
+    // descriptors and their status words
+    offer_descriptor(tag, TIMEOUT_A_CODE, 1'b0, 17'(TIMEOUT_A_LENGTH), 20'(a_start + a_half), 11'(a_half));
+    expect_status(no_burst_word(tag, TIMEOUT_A_CODE, 1'b0), STATUS_NO_BURST_ND);
+    if (stale > 0) begin
+      offer_descriptor(tag + 7'd1, TIMEOUT_STALE_CODE, 1'b0, 17'd200,
+                       20'(timeout_time + TIMEOUT_STALE_REACH - TIMEOUT_STALE_HALF), 11'(TIMEOUT_STALE_HALF));
+      expect_status(no_burst_word(tag + 7'd1, TIMEOUT_STALE_CODE, 1'b0), STATUS_NO_BURST_ND);
+    end
+    offer_descriptor(b_tag, TIMEOUT_B_CODE, 1'b0, 17'(TIMEOUT_B_LENGTH[round]), 20'(b_reach - b_half), 11'(b_half));
+    if (b_starts)
+      expect_status(burst_word(b_tag, bursts[1:0], 1'b0), STATUS_BURST);
+    else
+      expect_status(no_burst_word(b_tag, TIMEOUT_B_CODE, 1'b0), STATUS_NO_BURST_ND);
+    offer_descriptor(c_tag, TIMEOUT_C_CODE, 1'b0, 17'(TIMEOUT_C_LENGTH[round]), 20'(c_open + c_half), 11'(c_half));
+    expect_status(burst_word(c_tag, bursts[1:0] + 2'(b_starts), b_starts), STATUS_BURST);
+
+    timeout_start_time.delete();
+    timeout_end_time.delete();
+    timeout_update_time.delete();
+    timeout_update_code.delete();
+    timeout_b_tag        = b_tag;
+    timeout_stale_tag    = tag + 7'd1;
+    timeout_b_at_once    = !b_starts;
+    timeout_stale_queued = stale > 0;
+    timeout_c_result     = c_result;
+    directed_bursts      = 1'b1;
+
+    // every word in the block well before A's arm
+    wait_line(timeout_time - TIMEOUT_QUEUED, step);
+    if (mac_desc_valid || mac_next != mac_total)
+      fail($sformatf("%s: %0d descriptor words not yet taken %0d cycles before T_to",
+                     step, mac_total - mac_next, TIMEOUT_QUEUED));
+
+    // B's samples, if any, then C's from its window's first cycle
+    timeout_watch = 1'b1;
+    if (b_sent > 0) begin
+      wait_line(b_first, step);
+      send_samples(b_sent);
+    end
+    wait_line(c_open, step);
+    send_samples(TIMEOUT_C_LENGTH[round]);
+    idle(LAT + 40);
+    wait_status(step);
+    timeout_watch   = 1'b0;
+    directed_bursts = 1'b0;
+
+    // bursts delivered
+    starts = "";
+    foreach (timeout_start_time[i])
+      starts = {starts, $sformatf(" %0d", timeout_start_time[i])};
+    ends = "";
+    foreach (timeout_end_time[i])
+      ends = {ends, $sformatf(" %0d", timeout_end_time[i])};
+    start_count = b_starts ? 2 : 1;
+    if (timeout_start_time.size() != start_count ||
+        (b_starts && timeout_start_time[0] != b_first) || timeout_start_time[start_count - 1] != c_open)
+      fail($sformatf("%s: bursts delivered from T%s, %s expected", step, starts,
+                     b_starts ? $sformatf("B's from T %0d, its window's last cycle, and C's from T %0d", b_first, c_open)
+                              : $sformatf("only C's, from T %0d, its window's first cycle", c_open)));
+    if (timeout_end_time.size() != start_count ||
+        (b_starts && timeout_end_time[0] != b_end) || timeout_end_time[start_count - 1] != c_end)
+      fail($sformatf("%s: bursts delivered up to T%s, %s expected", step, ends,
+                     b_starts ? $sformatf("B's last cycle T %0d and C's T %0d", b_end, c_end)
+                              : $sformatf("C's last cycle T %0d", c_end)));
+
+    // VGA updates: A's starting code, the gain results and the starting
+    // codes of B in the control round and of C
+    a_shown = 1'b0;
+    b_shown = 1'b0;
+    c_shown = 1'b0;
+    foreach (timeout_update_time[i]) begin
+      update = timeout_update_time[i];
+      code   = timeout_update_code[i];
+      known  = 1'b0;
+      if (update == c_result || (b_starts && update == b_result))
+        known = 1'b1;
+      else if (!a_shown && code == TIMEOUT_A_CODE && update > a_arm && update < timeout_time) begin
+        a_shown = 1'b1;
+        known   = 1'b1;
+      end
+      else if (b_starts && !b_shown && code == TIMEOUT_B_CODE && update > timeout_time && update < b_result) begin
+        b_shown = 1'b1;
+        known   = 1'b1;
+      end
+      else if (!c_shown && code == TIMEOUT_C_CODE && update > timeout_time && update < c_result) begin
+        c_shown = 1'b1;
+        known   = 1'b1;
+      end
+      else if (update < c_result && ((!b_starts && code == TIMEOUT_B_CODE) || (stale > 0 && code == TIMEOUT_STALE_CODE)))
+        known = 1'b1;
+      if (!known)
+        fail($sformatf("%s: vga_update with code %0d in T %0d (T_to %s %0d) is neither a starting code of an armed head nor a gain result due",
+                       step, code, update, update < timeout_time ? "-" : "+",
+                       update < timeout_time ? timeout_time - update : update - timeout_time));
+    end
+    if (!a_shown)
+      fail($sformatf("%s: starting code %0d of A not shown between its arm in T %0d and T_to", step, TIMEOUT_A_CODE, a_arm));
+    if (b_starts && !b_shown)
+      fail($sformatf("%s: starting code %0d of B not shown after T_to, though B's S + W is T_to + 1", step, TIMEOUT_B_CODE));
+    if (b_starts && !timeout_update_seen(b_result))
+      fail($sformatf("%s: no vga_update for B's gain result in T %0d", step, b_result));
+    if (!c_shown)
+      fail($sformatf("%s: starting code %0d of C not shown between T_to and T %0d", step, TIMEOUT_C_CODE, c_result));
+    if (!timeout_update_seen(c_result))
+      fail($sformatf("%s: no vga_update for C's gain result in T %0d", step, c_result));
+
+    // counters
+    nodesc_expected = b_starts ? 0 : b_sent;
+    read_register(REG_NODESC_COUNT, nodesc_after);
+    if (nodesc_after - nodesc_before != 32'(nodesc_expected))
+      fail($sformatf("%s: NODESC_COUNT grew by %0d, %0d expected", step,
+                     nodesc_after - nodesc_before, nodesc_expected));
+    expect_register(REG_BURST_COUNT, bursts + (b_starts ? 32'd2 : 32'd1), RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, no_bursts + 32'(1 + stale) + (b_starts ? 32'd0 : 32'd1), RESP_OKAY);
+  endtask
+
+  function automatic bit timeout_update_seen(int time_value);
+    foreach (timeout_update_time[i])
+      if (timeout_update_time[i] == time_value)
         return 1'b1;
     return 1'b0;
   endfunction

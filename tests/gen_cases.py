@@ -459,6 +459,14 @@ RUNS = {
         Burst(start=300, cycles=40, half=8, amplitude=12, code=44, offer=0),
     ]),
 
+    # Burst A, descriptor B armed with a silent ONU, which times out, and
+    # burst C behind it
+    "timeout_head": Run(seed=33, items=[
+        Burst(start=150, cycles=60, half=2, amplitude=14, code=30, offer=0),
+        Descriptor(start=260, half=2, length=40, code=18, offer=0),
+        Burst(start=330, cycles=40, half=8, amplitude=12, code=44, offer=0),
+    ]),
+
     # Status words of stale heads retired at once behind a burst
     "status_rounds": Run(seed=23, items=[
         item
