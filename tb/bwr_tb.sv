@@ -1830,7 +1830,7 @@ module bwr_tb;
   // Heads behind a head that times out
   // ==========================================================================
 
-  localparam int         TIMEOUT_ROUNDS      = 5;
+  localparam int         TIMEOUT_ROUNDS      = 7;
   localparam int         TIMEOUT_AHEAD       = 400;
   localparam int         TIMEOUT_QUEUED      = 100;
   localparam int         TIMEOUT_A_LENGTH    = 20;
@@ -1845,23 +1845,26 @@ module bwr_tb;
   // half window, stale heads between A and B, B's S + W against T_to, B's
   // half window and length, B's samples and their first cycle against
   // T_to, C's first window cycle against T_to, and C's half window and
-  // length. The last round is the control, in which B's S + W comes one
-  // cycle after T_to.
-  localparam int TIMEOUT_A_HALF   [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0};
-  localparam int TIMEOUT_STALE    [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0};
-  localparam int TIMEOUT_B_REACH  [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1};
-  localparam int TIMEOUT_B_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2};
-  localparam int TIMEOUT_B_LENGTH [TIMEOUT_ROUNDS] = '{200, 200, 200, 200, 30};
-  localparam int TIMEOUT_B_SENT   [TIMEOUT_ROUNDS] = '{0, 3, 0, 2, 30};
-  localparam int TIMEOUT_B_FROM   [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1};
-  localparam int TIMEOUT_C_OPEN   [TIMEOUT_ROUNDS] = '{4, 4, 2, 2, 51};
-  localparam int TIMEOUT_C_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2};
-  localparam int TIMEOUT_C_LENGTH [TIMEOUT_ROUNDS] = '{21, 21, 25, 25, 21};
+  // length. Round 4 is the control in which B's S + W comes one cycle
+  // after T_to. In round 5 C's S + W is the cycle in which C becomes the
+  // head, and in round 6 the cycle after it.
+  localparam int TIMEOUT_A_HALF   [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0, 1, 1};
+  localparam int TIMEOUT_STALE    [TIMEOUT_ROUNDS] = '{0, 0, 1, 1, 0, 1, 1};
+  localparam int TIMEOUT_B_REACH  [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1, 0, 0};
+  localparam int TIMEOUT_B_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2, 1, 1};
+  localparam int TIMEOUT_B_LENGTH [TIMEOUT_ROUNDS] = '{200, 200, 200, 200, 30, 200, 200};
+  localparam int TIMEOUT_B_SENT   [TIMEOUT_ROUNDS] = '{0, 3, 0, 4, 30, 0, 0};
+  localparam int TIMEOUT_B_FROM   [TIMEOUT_ROUNDS] = '{0, 0, 0, 0, 1, 0, 0};
+  localparam int TIMEOUT_C_OPEN   [TIMEOUT_ROUNDS] = '{4, 4, 4, 4, 51, 2, 3};
+  localparam int TIMEOUT_C_HALF   [TIMEOUT_ROUNDS] = '{2, 2, 1, 1, 2, 1, 1};
+  localparam int TIMEOUT_C_LENGTH [TIMEOUT_ROUNDS] = '{21, 21, 25, 25, 21, 25, 25};
 
   bit         timeout_watch        = 1'b0;
   bit         timeout_b_at_once    = 1'b0;
+  bit         timeout_c_at_once    = 1'b0;
   bit         timeout_stale_queued = 1'b0;
   logic [6:0] timeout_b_tag        = '0;
+  logic [6:0] timeout_c_tag        = '0;
   logic [6:0] timeout_stale_tag    = '0;
   int         timeout_time         = 0;
   int         timeout_c_result     = 0;
@@ -1872,7 +1875,8 @@ module bwr_tb;
   logic [5:0] timeout_update_code [$];
 
   // The starting code of a head retired at once is reported when it shows,
-  // ahead of the status words. Gain results come only from C's burst here.
+  // ahead of the status words. Gain results come only from the bursts of B
+  // and C here, and a round in which C is retired at once has none.
   always @(tick) begin
     if (timeout_watch && fec_valid && fec_sob)
       timeout_start_time.push_back(line_time - LAT);
@@ -1881,12 +1885,15 @@ module bwr_tb;
     if (timeout_watch && vga_update) begin
       timeout_update_time.push_back(line_time);
       timeout_update_code.push_back(vga_code);
-      if (line_time < timeout_c_result && timeout_b_at_once && vga_code == TIMEOUT_B_CODE)
-        fail($sformatf("vga_update shows starting code %0d of head tag 0x%02h in T %0d (T_to + %0d), but a head retired at once in T_to is not armed",
+      if ((timeout_c_at_once || line_time < timeout_c_result) && timeout_b_at_once && vga_code == TIMEOUT_B_CODE)
+        fail($sformatf("vga_update shows starting code %0d of head tag 0x%02h in T %0d (T_to + %0d), but a head retired at once is not armed",
                        vga_code, timeout_b_tag, line_time, line_time - timeout_time));
-      if (line_time < timeout_c_result && timeout_stale_queued && vga_code == TIMEOUT_STALE_CODE)
+      if ((timeout_c_at_once || line_time < timeout_c_result) && timeout_stale_queued && vga_code == TIMEOUT_STALE_CODE)
         fail($sformatf("vga_update shows starting code %0d of stale head tag 0x%02h in T %0d (T_to + %0d), but a head retired at once is not armed",
                        vga_code, timeout_stale_tag, line_time, line_time - timeout_time));
+      if (timeout_c_at_once && vga_code == TIMEOUT_C_CODE)
+        fail($sformatf("vga_update shows starting code %0d of head tag 0x%02h in T %0d (T_to + %0d), but C becomes the head in its S + W and is retired at once",
+                       vga_code, timeout_c_tag, line_time, line_time - timeout_time));
     end
   end
 
@@ -1900,13 +1907,22 @@ module bwr_tb;
 
   // Descriptor A, armed with its ONU silent, times out in T_to, its
   // S + W + 8. Behind it wait a stale head in some rounds, then B, then C,
-  // all queued long before. B becomes the head in T_to. With its S + W in
-  // T_to it is retired at once, so its starting code is never shown and it
-  // starts no burst, even with samples in its window from T_to. C's samples
-  // begin in its window's first cycle, and its burst must start there and
-  // take every sample. In the control round B's S + W is T_to + 1, so B is
-  // armed in T_to and starts its burst from samples in T_to + 1, its
-  // window's last cycle, and C follows B's burst as usual.
+  // all queued long before. The descriptor behind A becomes the head in
+  // T_to, and each head retired at once behind A moves the next one's
+  // first cycle as the head on by two cycles. So B becomes the head in
+  // T_to, or in T_to + 2 behind the stale head, and C two cycles after B.
+  // With its S + W in T_to B is retired at once, so its starting code is
+  // never shown and it starts no burst, even with samples from T_to. C's
+  // samples begin in its window's first cycle, and while C's S + W lies
+  // after the cycle in which it becomes the head its burst must start in
+  // the first window cycle from then on and take every later sample.
+  // In round 4 B's S + W is T_to + 1, so B is armed in T_to and starts
+  // its burst from samples in T_to + 1, its window's last cycle, and C
+  // follows B's burst as usual. In round 5 C becomes the head in its own
+  // S + W, so C is retired at once and all its samples are counted
+  // without a descriptor. In round 6 C becomes the head one cycle before
+  // its S + W, inside its window, so its first sample is counted without a
+  // descriptor and its burst starts in the next cycle.
   task automatic timeout_head_round(input int round);
     logic [31:0] bursts;
     logic [31:0] no_bursts;
@@ -1919,6 +1935,8 @@ module bwr_tb;
     string       step;
     string       starts;
     string       ends;
+    string       starts_expected;
+    string       ends_expected;
     int          stale;
     int          a_half;
     int          a_start;
@@ -1931,16 +1949,22 @@ module bwr_tb;
     int          b_result;
     int          c_open;
     int          c_half;
+    int          c_reach;
+    int          c_head;
+    int          c_first;
     int          c_end;
     int          c_result;
     int          update;
     int          nodesc_expected;
-    int          start_count;
+    int          start_expected [$];
+    int          end_expected   [$];
     bit          b_starts;
+    bit          c_starts;
     bit          a_shown;
     bit          b_shown;
     bit          c_shown;
     bit          known;
+    bit          mismatch;
 
     stale        = TIMEOUT_STALE[round];
     a_half       = TIMEOUT_A_HALF[round];
@@ -1959,12 +1983,19 @@ module bwr_tb;
     b_end        = b_first + b_sent - 1;
     b_result     = (b_first + timeout_window - 1 < b_end ? b_first + timeout_window - 1 : b_end) + VGA_LATENCY;
     c_open       = timeout_time + TIMEOUT_C_OPEN[round];
+    c_reach      = c_open + 2 * c_half;
     c_end        = c_open + TIMEOUT_C_LENGTH[round] - 1;
-    c_result     = (c_open + timeout_window - 1 < c_end ? c_open + timeout_window - 1 : c_end) + VGA_LATENCY;
-    step = $sformatf("time-out head, round %0d (%0d stale, B's S + W = T_to + %0d, %0d samples of B from T_to + %0d, C's window from T_to + %0d)",
-                     round, stale, TIMEOUT_B_REACH[round], b_sent, TIMEOUT_B_FROM[round], TIMEOUT_C_OPEN[round]);
 
-    $display("%s: A times out in T_to = %0d, C's window T %0d to %0d", step, timeout_time, c_open, c_open + 2 * c_half);
+    // C behind B's burst, or the head two cycles after B
+    c_head   = timeout_time + 2 * (stale + 1);
+    c_starts = b_starts || c_reach > c_head;
+    c_first  = (!b_starts && c_head > c_open) ? c_head : c_open;
+    c_result = (c_first + timeout_window - 1 < c_end ? c_first + timeout_window - 1 : c_end) + VGA_LATENCY;
+    step = $sformatf("time-out head, round %0d (%0d stale, B's S + W = T_to + %0d, %0d samples of B from T_to + %0d, C's window T_to + %0d to T_to + %0d)",
+                     round, stale, TIMEOUT_B_REACH[round], b_sent, TIMEOUT_B_FROM[round], TIMEOUT_C_OPEN[round],
+                     c_reach - timeout_time);
+
+    $display("%s: A times out in T_to = %0d, C's window T %0d to %0d", step, timeout_time, c_open, c_reach);
     read_register(REG_BURST_COUNT, bursts);
     read_register(REG_NOBURST_COUNT, no_bursts);
     read_register(REG_NODESC_COUNT, nodesc_before);
@@ -1982,16 +2013,21 @@ module bwr_tb;
       expect_status(burst_word(b_tag, bursts[1:0], 1'b0), STATUS_BURST);
     else
       expect_status(no_burst_word(b_tag, TIMEOUT_B_CODE, 1'b0), STATUS_NO_BURST_ND);
-    offer_descriptor(c_tag, TIMEOUT_C_CODE, 1'b0, 17'(TIMEOUT_C_LENGTH[round]), 20'(c_open + c_half), 11'(c_half));
-    expect_status(burst_word(c_tag, bursts[1:0] + 2'(b_starts), b_starts), STATUS_BURST);
+    offer_descriptor(c_tag, TIMEOUT_C_CODE, 1'b0, 17'(TIMEOUT_C_LENGTH[round]), 20'(c_reach - c_half), 11'(c_half));
+    if (c_starts)
+      expect_status(burst_word(c_tag, bursts[1:0] + 2'(b_starts), b_starts), STATUS_BURST);
+    else
+      expect_status(no_burst_word(c_tag, TIMEOUT_C_CODE, 1'b0), STATUS_NO_BURST_ND);
 
     timeout_start_time.delete();
     timeout_end_time.delete();
     timeout_update_time.delete();
     timeout_update_code.delete();
     timeout_b_tag        = b_tag;
+    timeout_c_tag        = c_tag;
     timeout_stale_tag    = tag + 7'd1;
     timeout_b_at_once    = !b_starts;
+    timeout_c_at_once    = !c_starts;
     timeout_stale_queued = stale > 0;
     timeout_c_result     = c_result;
     directed_bursts      = 1'b1;
@@ -2012,30 +2048,53 @@ module bwr_tb;
     send_samples(TIMEOUT_C_LENGTH[round]);
     idle(LAT + 40);
     wait_status(step);
-    timeout_watch   = 1'b0;
-    directed_bursts = 1'b0;
+    timeout_watch     = 1'b0;
+    timeout_c_at_once = 1'b0;
+    directed_bursts   = 1'b0;
 
     // bursts delivered
-    starts = "";
+    if (b_starts) begin
+      start_expected.push_back(b_first);
+      end_expected.push_back(b_end);
+    end
+    if (c_starts) begin
+      start_expected.push_back(c_first);
+      end_expected.push_back(c_end);
+    end
+    starts = (timeout_start_time.size() == 0) ? " none" : "";
     foreach (timeout_start_time[i])
-      starts = {starts, $sformatf(" %0d", timeout_start_time[i])};
-    ends = "";
+      starts = {starts, $sformatf(" T %0d", timeout_start_time[i])};
+    ends = (timeout_end_time.size() == 0) ? " none" : "";
     foreach (timeout_end_time[i])
-      ends = {ends, $sformatf(" %0d", timeout_end_time[i])};
-    start_count = b_starts ? 2 : 1;
-    if (timeout_start_time.size() != start_count ||
-        (b_starts && timeout_start_time[0] != b_first) || timeout_start_time[start_count - 1] != c_open)
-      fail($sformatf("%s: bursts delivered from T%s, %s expected", step, starts,
-                     b_starts ? $sformatf("B's from T %0d, its window's last cycle, and C's from T %0d", b_first, c_open)
-                              : $sformatf("only C's, from T %0d, its window's first cycle", c_open)));
-    if (timeout_end_time.size() != start_count ||
-        (b_starts && timeout_end_time[0] != b_end) || timeout_end_time[start_count - 1] != c_end)
-      fail($sformatf("%s: bursts delivered up to T%s, %s expected", step, ends,
-                     b_starts ? $sformatf("B's last cycle T %0d and C's T %0d", b_end, c_end)
-                              : $sformatf("C's last cycle T %0d", c_end)));
+      ends = {ends, $sformatf(" T %0d", timeout_end_time[i])};
+    if (b_starts)
+      starts_expected = $sformatf("B's from T %0d, its window's last cycle, and C's from T %0d", b_first, c_first);
+    else if (c_starts)
+      starts_expected = $sformatf("only C's, from T %0d, its first window cycle from T_to + %0d, in which it becomes the head",
+                                  c_first, c_head - timeout_time);
+    else
+      starts_expected = $sformatf("none, since C becomes the head in T %0d, its S + W", c_head);
+    if (b_starts)
+      ends_expected = $sformatf("B's to T %0d and C's to T %0d", b_end, c_end);
+    else if (c_starts)
+      ends_expected = $sformatf("C's to T %0d", c_end);
+    else
+      ends_expected = "none";
+    mismatch = timeout_start_time.size() != start_expected.size();
+    foreach (start_expected[i])
+      if (!mismatch && timeout_start_time[i] != start_expected[i])
+        mismatch = 1'b1;
+    if (mismatch)
+      fail($sformatf("%s: bursts delivered from%s, expected %s", step, starts, starts_expected));
+    mismatch = timeout_end_time.size() != end_expected.size();
+    foreach (end_expected[i])
+      if (!mismatch && timeout_end_time[i] != end_expected[i])
+        mismatch = 1'b1;
+    if (mismatch)
+      fail($sformatf("%s: bursts delivered up to%s, expected %s", step, ends, ends_expected));
 
     // VGA updates: A's starting code, the gain results and the starting
-    // codes of B in the control round and of C
+    // codes of B in round 4 and of C when it starts
     a_shown = 1'b0;
     b_shown = 1'b0;
     c_shown = 1'b0;
@@ -2043,7 +2102,7 @@ module bwr_tb;
       update = timeout_update_time[i];
       code   = timeout_update_code[i];
       known  = 1'b0;
-      if (update == c_result || (b_starts && update == b_result))
+      if ((c_starts && update == c_result) || (b_starts && update == b_result))
         known = 1'b1;
       else if (!a_shown && code == TIMEOUT_A_CODE && update > a_arm && update < timeout_time) begin
         a_shown = 1'b1;
@@ -2053,11 +2112,13 @@ module bwr_tb;
         b_shown = 1'b1;
         known   = 1'b1;
       end
-      else if (!c_shown && code == TIMEOUT_C_CODE && update > timeout_time && update < c_result) begin
+      else if (c_starts && !c_shown && code == TIMEOUT_C_CODE && update > timeout_time && update < c_result) begin
         c_shown = 1'b1;
         known   = 1'b1;
       end
-      else if (update < c_result && ((!b_starts && code == TIMEOUT_B_CODE) || (stale > 0 && code == TIMEOUT_STALE_CODE)))
+      else if ((!c_starts || update < c_result) &&
+               ((!b_starts && code == TIMEOUT_B_CODE) || (stale > 0 && code == TIMEOUT_STALE_CODE) ||
+                (!c_starts && code == TIMEOUT_C_CODE)))
         known = 1'b1;
       if (!known)
         fail($sformatf("%s: vga_update with code %0d in T %0d (T_to %s %0d) is neither a starting code of an armed head nor a gain result due",
@@ -2070,19 +2131,19 @@ module bwr_tb;
       fail($sformatf("%s: starting code %0d of B not shown after T_to, though B's S + W is T_to + 1", step, TIMEOUT_B_CODE));
     if (b_starts && !timeout_update_seen(b_result))
       fail($sformatf("%s: no vga_update for B's gain result in T %0d", step, b_result));
-    if (!c_shown)
+    if (c_starts && !c_shown)
       fail($sformatf("%s: starting code %0d of C not shown between T_to and T %0d", step, TIMEOUT_C_CODE, c_result));
-    if (!timeout_update_seen(c_result))
+    if (c_starts && !timeout_update_seen(c_result))
       fail($sformatf("%s: no vga_update for C's gain result in T %0d", step, c_result));
 
     // counters
-    nodesc_expected = b_starts ? 0 : b_sent;
+    nodesc_expected = (b_starts ? 0 : b_sent) + (c_starts ? c_first - c_open : TIMEOUT_C_LENGTH[round]);
     read_register(REG_NODESC_COUNT, nodesc_after);
     if (nodesc_after - nodesc_before != 32'(nodesc_expected))
       fail($sformatf("%s: NODESC_COUNT grew by %0d, %0d expected", step,
                      nodesc_after - nodesc_before, nodesc_expected));
-    expect_register(REG_BURST_COUNT, bursts + (b_starts ? 32'd2 : 32'd1), RESP_OKAY);
-    expect_register(REG_NOBURST_COUNT, no_bursts + 32'(1 + stale) + (b_starts ? 32'd0 : 32'd1), RESP_OKAY);
+    expect_register(REG_BURST_COUNT, bursts + 32'(b_starts) + 32'(c_starts), RESP_OKAY);
+    expect_register(REG_NOBURST_COUNT, no_bursts + 32'(1 + stale) + 32'(!b_starts) + 32'(!c_starts), RESP_OKAY);
   endtask
 
   function automatic bit timeout_update_seen(int time_value);
