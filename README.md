@@ -11,8 +11,9 @@ level records. The block is one flat level, `bwr`.
 ![placed and routed strip of run r20, each unit's cells coloured from ingress in the west to the east units](runs/img/r20_overview.png)
 
 **Signed off: run r20** (runs/r20_eco_judge_first_signoff.rst) laid out
-the current RTL (commit ba6ff04) with the flow of commit aea07fb from an
-empty build folder, and `signoff run` ended SIGNOFF PASS (28 checks
+the RTL of commit ba6ff04 with the flow of commit aea07fb from an empty
+build folder, and `signoff run` with the files of commit c0e120b ended
+SIGNOFF PASS (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable): setup +2.26 ps and hold +8.54 ps over both modes and the SS,
 TT and FF corners, clock-pin slew at TT 38.1 ps (60), static drop 2.16%
@@ -23,6 +24,15 @@ checks, scan-shift, fourstate, cell-mix and vga-latency pass, and
 clock-latency fails: clk_ln's routed insertion is 360.7 ps against 350,
 and group A's mean 341.1 ps, 1.1 ps outside its 25 ps window from the
 315 ps plan (signoff/pending).
+
+**The RTL at this commit is not the one signed off.** It adds the burst
+timer mend of RV-50 (commit 5bb4a2c: a head that becomes the head when
+the armed head ahead of it times out, in its own S + W, is retired at once
+and shows no starting code), which no layout carries yet; run r20 carries
+the RTL of commit ba6ff04. The mend passes bench timeout_head and every
+other bench run (function check of this commit: bench 17 of 17 items,
+coverage 99.4% of lines and 97.7% of branches, mutants 29 of 30 and 18 of
+20 in control logic, with the same three survivors).
 
 The RTL changed after run r14 to mend five defects that directed bench
 runs showed (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
@@ -56,7 +66,7 @@ and mutants check of this commit (`make function`):
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 samples per cycle | 48 (bench workload run) | function check, r20 sign-off |
-| Bench runs passing | 12 of 12 | 12 of 12 (22 cases, chained); gate-level runs 24 of 24 | function check, r20 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12 (23 cases, chained); gate-level runs 24 of 24 on the RTL of ba6ff04 | function check, r20 sign-off |
 | Line and branch coverage | 90% | 99.4% and 97.7% | function check, r20 sign-off |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | function check, r20 sign-off |
 | Size | about 50,000 instances (corrected to the first synthesis, about 101,000 cells) | 101,158 synthesised, 111,728 placed standard cells at FFE_TAPS = 2 | r20 sign-off, make cell-mix |
@@ -149,6 +159,11 @@ Open, listed in signoff/pending with its figures and cause:
   changes the clock stage and every stage after it.
 
 Open, not in signoff/pending:
+- The RTL mend of RV-50 (commit 5bb4a2c) is not laid out: run r20, the
+  signed-off layout, carries the RTL of commit ba6ff04, whose burst timer
+  arms a head that becomes the head in its S + W behind a time-out (bench
+  timeout_head fails on it in rounds 0, 1 and 5). The next layout takes
+  the mend from synthesis; no ECO of run r20's database was made.
 - Functional setup closes with +2.26 ps at the slow corner (u_record group
   sums fed from u_ingress.ing_data, captured on a gate B leaf clocked
   before the launch). Run r20 reached it by threshold-voltage swaps alone
@@ -205,8 +220,8 @@ utilization), and the floorplan stage keeps its 306 rows. After the freeze
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
-Six such changes followed, each with the directed bench runs that fail
-without it (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
+Seven such changes followed, each with the directed bench runs that fail
+without it (doc/design_review.rst RV-34 to RV-36 and RV-48 to RV-50):
 
 | Commit | Change | Runs |
 |---|---|---|
@@ -215,6 +230,7 @@ without it (doc/design_review.rst RV-34 to RV-36, RV-48 and RV-49):
 | e0abcb8 | status words wait for room in the status FIFO; STATUS_DROP counts words lost to a MAC-side reset | status_rounds, status_long, fifo_full, mac_reset |
 | ec59bac | a head that reaches the timer while a burst runs is judged against its S + W for the first cycle in which it can be armed | late_head (chained behind stale_window) |
 | 36c7886, ba6ff04 | a descriptor that waited behind one or two heads retired at once is retired only when its S + W lies before the first cycle from which it can start, and can start in its window's last cycle | stale_chain (chained behind late_head) |
+| 5bb4a2c | only heads retired at once behind a burst mark the descriptor behind them as waiting; a head that becomes the head at a time-out, or behind heads retired at once that no burst's end started, in its S + W or later is retired at once | timeout_head (chained behind stale_chain) |
 
 At synthesis they add 0.3% of cells (101,172 against 100,919) and leave
 the area within 0.1% (17,224.2 um2 with the macros, against 17,237.9 um2),
