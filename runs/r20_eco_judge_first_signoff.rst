@@ -149,6 +149,13 @@ runs/signoff.csv still held run r14's figures. On the same database,
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS bwr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``make signoff`` then ran again on the same build with the files of
+commit c0e120b (log /var/cache/bwr-r20.signoff4.log): make rebuilt no
+stage, and sign-off ended ``SIGNOFF PASS bwr: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` (record now compared with
+runs/signoff.csv and passed). Its own checks gave the results below, and
+the target exits with an error on clock-latency alone.
+
 Its figures (build/signoff/bwr/report.json):
 
 ==========================================  ==========================================

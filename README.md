@@ -179,9 +179,8 @@ Open, not in signoff/pending:
   against run r09's 44.8 ps); doc/integration.rst still carries runs r08
   and r09's figures, and release 1.2 is not made.
 - `make signoff` exits with an error while the own clock-latency check
-  fails; its sign-off run itself passes (run r20 ran it, then
-  `signoff run --record` once the stale pending row was removed and
-  runs/signoff.csv was written, see the run record).
+  fails; its sign-off run itself passes (run r20, with the files of
+  commit c0e120b: SIGNOFF PASS, 29 checks, the record compared).
 - Build time: detailed routing took 46 min on run r20's AMD EPYC machine
   and 1 h 48 min on run r19's Intel Xeon machine, and a routing in full of
   an ECO stage 55 min against 2 h 2 min. Run r20 took 3 h 5 min from its
