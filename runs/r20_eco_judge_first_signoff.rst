@@ -207,9 +207,12 @@ What this run leaves open
   corners loaded and the judge, one corner a session as in sign-off, read
   2.26 ps. A rebuild on another machine gives the same figure only if it
   gives the same hashes.
-- The guard of flow/eco_vt_setup.tcl (a cell changed other than in its
-  threshold voltage, or in size) was not seen to fail on a bad input in
-  this run.
+- The guard of flow/eco_vt_setup.tcl was seen to fail once on a bad
+  input: a scratch copy of the script that, after its 272 swaps on
+  5_3_eco_shift (the same count as the stage's), replaced one buffer by
+  another drive (hold18805, BUFx2 to BUFx4) stopped with
+  ``[ERROR FLW-0113] hold18805 changed from BUFx2_ASAP7_75t_R to
+  BUFx4_ASAP7_75t_R, not in threshold voltage alone`` and saved nothing.
 - 5_4's first try and the routed repair that followed it ran on the
   script of commit 259dfb9 and were stopped; the stage's output comes from
   its second start on the script of commit aea07fb.

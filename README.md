@@ -171,9 +171,6 @@ Open, not in signoff/pending:
   registers), with no routed functional repair. The swap stage stops at
   +5 ps in its own session, where the judge and sign-off, one corner a
   session, read 2.26 ps.
-- The guard of flow/eco_vt_setup.tcl, which fails the session if a cell
-  changed other than in threshold voltage, has not been seen to fail on a
-  bad input.
 - The `make views` output was last made on run r14's database and is not
   handed off (its abstract comparison: hold up to 46.5 ps optimistic at SS,
   against run r09's 44.8 ps); doc/integration.rst still carries runs r08
