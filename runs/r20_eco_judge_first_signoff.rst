@@ -198,6 +198,16 @@ Own checks
   mean over every sink is 337.2 ps, where the clock stage estimated
   322.5 ps (run r19's record of the same stage). signoff/pending lists it.
 
+The threshold-voltage stage's guard
+===================================
+
+The guard of flow/eco_vt_setup.tcl was seen to fail once on a bad
+input: a scratch copy of the script that, after its 272 swaps on
+5_3_eco_shift (the same count as the stage's), replaced one buffer by
+another drive (hold18805, BUFx2 to BUFx4) stopped with
+``[ERROR FLW-0113] hold18805 changed from BUFx2_ASAP7_75t_R to
+BUFx4_ASAP7_75t_R, not in threshold voltage alone`` and saved nothing.
+
 What this run leaves open
 =========================
 
@@ -207,12 +217,6 @@ What this run leaves open
   corners loaded and the judge, one corner a session as in sign-off, read
   2.26 ps. A rebuild on another machine gives the same figure only if it
   gives the same hashes.
-- The guard of flow/eco_vt_setup.tcl was seen to fail once on a bad
-  input: a scratch copy of the script that, after its 272 swaps on
-  5_3_eco_shift (the same count as the stage's), replaced one buffer by
-  another drive (hold18805, BUFx2 to BUFx4) stopped with
-  ``[ERROR FLW-0113] hold18805 changed from BUFx2_ASAP7_75t_R to
-  BUFx4_ASAP7_75t_R, not in threshold voltage alone`` and saved nothing.
 - 5_4's first try and the routed repair that followed it ran on the
   script of commit 259dfb9 and were stopped; the stage's output comes from
   its second start on the script of commit aea07fb.
